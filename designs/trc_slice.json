@@ -1,0 +1,54 @@
+{
+ "top": "trc_slice",
+ "files": [
+  "rtl/common/*.sv",
+  "rtl/slice/*.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "trc_tb",
+  "files": [
+   "rtl/top/*.sv",
+   "model/trc_model_pkg.sv",
+   "tb/*.sv"
+  ],
+  "inc": [],
+  "instance": "dut.u_slice_0",
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/trc_model_pkg.sv",
+ "macros": [
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/trc_slice/config.mk",
+  "sdc": [
+   "sdc/trc_slice_func.sdc",
+   "sdc/trc_slice_shift.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_headers_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

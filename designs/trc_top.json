@@ -1,0 +1,81 @@
+{
+ "top": "trc_top",
+ "files": [
+  "rtl/common/*.sv",
+  "rtl/slice/*.sv",
+  "rtl/top/*.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "reg_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  },
+  {
+   "port": "test_clk",
+   "period_ns": 2.5,
+   "target_ns": 2.5
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "reg_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "trc_tb",
+  "files": [
+   "model/trc_model_pkg.sv",
+   "tb/*.sv"
+  ],
+  "inc": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=backlog",
+   "+test=sketch",
+   "+test=heavy",
+   "+test=roots",
+   "+test=register",
+   "+test=resets",
+   "+test=export",
+   "+test=shift"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/trc_model_pkg.sv",
+ "macros": [
+  "fakeregfile_128x64",
+  "fakeram_256x128",
+  "fakeram_256x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/trc_top/config.mk",
+  "sdc": [
+   "sdc/trc_top_func.sdc",
+   "sdc/trc_top_shift.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_headers_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# runs each CI step, keeps going after a failure, and ends with the count
+set -uo pipefail
+cd "$(dirname "$0")/.."
+cores="${NUM_CORES:-8}"
+passed=0
+failed=0
+missed=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  local started=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    missed+=("$name")
+    echo "=== $name FAILED in $((SECONDS - started)) s"
+  fi
+}
+
+# a signoff run passes on PASS, OPEN or PARTIAL; its exit code says so
+verdict() {
+  local config="$1"
+  local out="$2"
+  shift 2
+  signoff run "$config" -j "$cores" --out "$out" "$@"
+}
+
+step lock signoff lock
+step slice-function verdict signoff/trc_slice.toml build/ci/slice-function --only lock,design,bench,mutants
+step top-function verdict signoff/trc_top.toml build/ci/top-function --only lock,design,bench,mutants
+step slice-placement make NUM_CORES="$cores" ci-gpl-trc_slice
+step slice-early verdict signoff/trc_slice.toml build/ci/slice-early --early build/trc_slice/gpl.odb
+step top-early verdict signoff/trc_top.toml build/ci/top-early --early build/trc_top/synth.v
+step floorplan-check env LEVEL=trc_slice ODB=build/trc_slice/gpl.odb CONFIG=flow/trc_slice/config.mk \
+  openroad -no_init -exit scripts/check_floorplan.tcl
+step floorplan-check-fails-on-bad-input scripts/check_floorplan_fault.sh
+
+echo "failed steps: ${missed[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

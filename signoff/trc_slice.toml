@@ -1,0 +1,37 @@
+include = "signoff/trc_slice.limits.toml"
+design = "designs/trc_slice.json"
+patience = 3
+
+[files]
+synth = "build/trc_slice/synth.v"
+odb = "build/trc_slice/final.odb"
+gds = "build/trc_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/trc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/trc_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
+# scan flops and chains are added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops and are stitched into chains after synthesis"
+
+# route and length fields of the header descriptor
+[[allow]]
+what = "unread_input"
+names = ["hdr_desc[67]", "hdr_desc[68]", "hdr_desc[69]", "hdr_desc[70]", "hdr_desc[71]", "hdr_desc[72]", "hdr_desc[73]", "hdr_desc[74]", "hdr_desc[75]", "hdr_desc[76]", "hdr_desc[77]", "hdr_desc[78]", "hdr_desc[79]", "hdr_desc[80]", "hdr_desc[81]", "hdr_desc[82]", "hdr_desc[83]", "hdr_desc[84]", "hdr_desc[85]", "hdr_desc[86]", "hdr_desc[87]", "hdr_desc[88]", "hdr_desc[89]", "hdr_desc[90]", "hdr_desc[91]", "hdr_desc[92]", "hdr_desc[93]", "hdr_desc[94]", "hdr_desc[95]"]
+reason = "route and length fields of the flit header descriptor, which the tracer does not use"
+
+[power]
+mode = "func"
+workload = "test=workload"

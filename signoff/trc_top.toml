@@ -1,0 +1,39 @@
+include = "signoff/trc_top.limits.toml"
+design = "designs/trc_top.json"
+patience = 4
+
+[files]
+synth = "build/trc_top/synth.v"
+odb = "build/trc_top/final.odb"
+gds = "build/trc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/trc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/trc_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+# scan flops and chains are added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan0_in*", "scan0_out*", "scan1_in*", "scan1_out*", "scan2_in*", "scan2_out*", "scan3_in*", "scan3_out*", "scan_top_in*", "scan_top_out*"]
+stage = "layout"
+reason = "scan flops replace the flops and are stitched into chains after synthesis"
+
+[power]
+mode = "func"
+workload = "test=workload"
