@@ -1,0 +1,177 @@
+Design Review
+=============
+
+The architecture was reviewed against the statement of work by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across the boundaries and corners, the clock and power plans, and
+the design's own hazards. Each case below failed on the plan as it then
+stood, and the fix is part of the Nonthra-TRC Specification and Interface.
+Cases A to C come from later changes to the architecture, reviewed the same
+way, and cases D to F from details that the interface fixes to the cycle.
+
+Tests are runs of the top-level testbench (``+test=NAME``). Physical cases
+are covered by runs of the flow and of ``signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A word idle for a whole epoch is stale in the next. Its first write
+       set ``touched`` but not ``stale``, so every later read counted from
+       zero and the estimate stuck at 1. A lane of an older flow whose epoch
+       bit matched again survived the whole-word write. The SRAM is
+       arbitrary after power-up.
+     - serious
+     - A current-epoch write clears ``stale`` as it sets ``touched``. Each
+       lane is written as it reads. Forwarded words are judged by their
+       epoch bits alone. Reset sets every ``stale`` and clears every
+       ``touched``.
+     - sketch (stale word hit back to back and more than three cycles
+       apart, shared word across a stale roll, first epoch)
+   * - R2
+     - A core reset during a read cleared the core's acknowledge after the
+       register port had sampled it. ``csr_ack`` rose with zero data, fell
+       while ``csr_req`` was high, and the request was served twice.
+     - serious
+     - The core takes no new request in reset, and its acknowledge and read
+       data clear only when the synchronized request is low.
+     - register (core reset in each cycle of a transfer, stability
+       assertion)
+   * - R3
+     - The Johnson counter had no reset. Its phase was unknown to the
+       tester, and in four-state simulation no shift clock toggled.
+     - serious
+     - The two counter flops (``DFFASRHQNx1``) clear asynchronously while
+       ``test_mode`` is low. They are the one exception to every flop being
+       scannable.
+     - shift, four-state simulation, scan shift simulation on the final
+       netlist
+   * - R4
+     - With a root count of 32 or less, 32 pairs can change faster than the
+       log writes. Pending flags were overwritten, and a log read that
+       waited for an idle cycle never completed.
+     - serious
+     - ``ROOT_COUNT`` reads back no lower than 64, pending pairs are served
+       round-robin, and a log read takes the SRAM in the cycle after it
+       arrives.
+     - roots (32 pairs at the floor with a log read waiting)
+   * - R5
+     - The top's IR share of 1.8% assumed half the area per bump that the
+       bump pattern gives, which puts the top near 2.4%.
+     - serious
+     - The split at the workload's power is 2.0% for the top and 0.4% for
+       the slice. The M8 and M9 straps and the pad are sized for the top's
+       share.
+     - first full grid run (``signoff`` IR at both levels, functional and
+       shift workloads)
+   * - R6
+     - An epoch of 2 cycles brought the same epoch bit back before an
+       in-flight flit wrote, so a stale count was kept.
+     - minor
+     - ``EPOCH_LENGTH`` reads back no lower than 16.
+     - sketch (epoch length written as 2), register (read-back)
+   * - R7
+     - A core reset withdrew ``exp_valid`` between the two beats of a record,
+       and the collector joined the next record's beats to the cut one.
+       Holding the beat through reset was rejected, because a port must be
+       idle while its logic is in reset.
+     - minor
+     - Records are exactly two beats, and the collector drops a first beat
+       followed by another first beat.
+     - export (core reset in mid-record, framing checked)
+   * - R8
+     - A registered ``exp_ready`` sent a beat twice.
+     - minor
+     - ``exp_ready`` drives the output registers' load enable directly.
+     - export (random ``exp_ready``)
+   * - R9
+     - Reads of items wider than 32 bits could tear between words.
+     - minor
+     - Reading the first word copies the whole item into a holding
+       register.
+     - heavy (entry replaced between the words of a read), roots (log
+       reads)
+   * - R10
+     - The log entry held VC occupancy, which never reaches the top, and
+       ``rec_ready`` was listed as a slice output.
+     - minor
+     - The log entry has no occupancy, and ``rec_ready`` is a slice input.
+     - Nonthra-TRC Interface (Event log entry, Slice ports)
+   * - R11
+     - Taking one slice link at a time, with a turnaround cycle, gave 0.2
+       records per cycle against 0.25 offered, so slices dropped records
+       with the FIFO empty.
+     - minor
+     - Each link has its own holding register, and only the FIFO write is
+       arbitrated.
+     - workload (every port sampling at N = 16, no drops)
+   * - R12
+     - With an outline off the bump grid, one IR run covers only one copy of
+       the tile.
+     - minor
+     - The outline is on the bump grid, and the integration notes require
+       the tiles on it (see case A).
+     - CI floorplan check, Nonthra-TRC Integration Notes
+   * - R13
+     - The kit's regfile model has one port, and the fakeram models OR a
+       write into the array.
+     - minor
+     - Each SRAM has its own behavioural model that matches the LEF pins and
+       replaces the word on a write.
+     - ``signoff`` macro and gate-level simulation checks
+   * - A
+     - With VDD and VSS bumps in a checkerboard and a tile height of three
+       pitches, a tile placed one row up lands its VDD pads on VSS bumps.
+     - serious
+     - Each bump column carries one rail, with M9 straps to match, and the
+       tile width and the x offset between copies are multiples of 100 um.
+       The die is 400 x 150 um.
+     - CI floorplan check, first full grid run
+   * - B
+     - Writes at or just after an epoch roll left wrong sketch flags. A
+       flow's second flit four cycles behind its first read a stale word as
+       zero and undercounted, and a write at the roll edge was undecided.
+     - serious
+     - An old-epoch write at or after the roll edge clears ``stale`` and does
+       not set ``touched``, with priority over the roll's update of
+       ``stale``.
+     - sketch (epoch roll in flight)
+   * - C
+     - Entering shift mode gave slices 2 and 3 an extra clock edge. With the
+       counter cleared, ``shift_clk2`` and ``shift_clk3`` rested high, and
+       the clock multiplexers switched from a low ``clk`` to a high shift
+       clock.
+     - serious
+     - Each shift clock is a ``test_clk`` pulse through a clock gate enabled
+       by its counter state, so all four rest low. ``clk``, ``reg_clk`` and
+       ``test_clk`` are stopped low whenever ``test_mode`` changes.
+     - shift (shift-clock phases, entry into shift mode), scan shift
+       simulation
+   * - D
+     - Power-up with both resets from a random state. If ``rst_n`` ended
+       first, the core could accept the register port's power-up request
+       and write an arbitrary register.
+     - serious
+     - ``rst_n`` rises no earlier than ``reg_rst_n`` when both are asserted.
+     - resets (both together from a random start, first access after each)
+   * - E
+     - The four shift-clock gates with their test enable on ``scan_en``, like
+       every other gate, pass every ``test_clk`` pulse in shift mode, and
+       the stagger is lost.
+     - serious
+     - The shift-clock gates have their test enable tied low.
+     - shift (phases checked with ``scan_en`` high)
+   * - F
+     - With ``exp_ready`` as the only load enable, ``exp_valid`` cannot rise
+       while ``exp_ready`` is low, and a collector that waits for
+       ``exp_valid`` deadlocks.
+     - minor
+     - The output registers load when ``exp_ready`` is high or ``exp_valid``
+       is low.
+     - export (``exp_ready`` held low until ``exp_valid`` rises)

@@ -1,0 +1,658 @@
+Nonthra-TRC Specification
+=========================
+
+Nonthra-TRC is a flow telemetry and congestion-root tracer for one four-port
+tile of an HPC router, built in ASAP7 at 1.0 GHz. The router has 64 ports in
+16 tiles and each tile carries one tracer, so the macro is placed 16 times
+and its area is paid 16 times over.
+
+The design has two levels. The port slice ``trc_slice`` is hardened once and
+placed four times. It hashes every flit header into a count-min sketch,
+keeps a table of heavy hitters, filters its port's VC status and samples
+one header in N into a path record. The top ``trc_top`` holds the four
+slices and the shared logic: the root detector, the record FIFO and export
+stream, the event log, the time base and the register port.
+
+=========  ==========================================================  =============  ==============================
+Level      Contents                                                    Planned cells  SRAMs
+=========  ==========================================================  =============  ==============================
+trc_slice  input registers, 4 hash units, 4 sketch rows, minimum,      24,000         4 x fakeregfile_128x64
+           heavy-hitter table, VC monitor, sampler and record queue,
+           slice registers
+trc_top    4 x trc_slice, time base, record arbiter and FIFO, export,  16,000 own     2 x fakeram_256x128,
+           root detector, event log, register port, clock and reset                   1 x fakeram_256x64
+           logic
+=========  ==========================================================  =============  ==============================
+
+The tile has about 112,000 cells and 19 SRAMs. Ports, formats, registers and
+the cycle timing seen at the pins are defined in the Nonthra-TRC Interface.
+This document describes how the units produce them, and derives the clocks,
+resets, scan, floorplan, power grid and budgets.
+
+The heavy-hitter depth ``HH_ENTRIES`` is the slice's sizing parameter
+(default 16, accepted range 8 to 24). It is set once, after the first
+synthesis, to bring the slice nearest 24,000 cells, and the top never
+overrides it.
+
+
+Port slice
+----------
+
+Input registers
+~~~~~~~~~~~~~~~
+
+The slice registers ``hdr_valid``, ``hdr_desc[66:0]``, ``vc_occupancy`` and
+``vc_stall`` at its south pins, and ``time_now``, ``epoch_now``,
+``epoch_roll`` and the register bus at its north pins, all at the same edge.
+The edge that captures a header is edge 0 of that header, and the header
+keeps the time and epoch bit captured with it through the pipeline.
+``hdr_desc[95:67]`` is not read.
+
+Hash functions
+~~~~~~~~~~~~~~
+
+Each of the four sketch rows j has its own H3 hash of the 64-bit key K. Row j
+has a constant matrix of 64 nine-bit rows q(j, 0) to q(j, 63), and
+
+    h(j, K) = XOR of q(j, i) over every bit i at which K[i] = 1.
+
+The constants come from the 32-bit xorshift generator
+x = x ^ (x << 13), x = x ^ (x >> 17), x = x ^ (x << 5), all modulo 2^32.
+Row j starts from the seed x = 0x9E3779B9 * (j + 1) modulo 2^32, and
+q(j, i) is bits 8:0 of x after i + 1 steps. The RTL and the model each
+compute the matrices from this definition. Each matrix has rank 9, so every
+index is reachable. The following values check an implementation.
+
+=====================  ======  ======  ======  ======
+Key                    h(0)    h(1)    h(2)    h(3)
+=====================  ======  ======  ======  ======
+0x0000000000000001     0x019   0x032   0x1EA   0x064
+0x8000000000000000     0x0C0   0x1E9   0x1F8   0x0B7
+0x0123456789ABCDEF     0x143   0x0B9   0x1E5   0x18E
+0xFFFFFFFFFFFFFFFF     0x097   0x171   0x1EE   0x06D
+=====================  ======  ======  ======  ======
+
+The nine-bit index selects word h[8:2] of the row's SRAM and lane h[1:0]
+within it.
+
+Sketch rows
+~~~~~~~~~~~
+
+Each row is a ``fakeregfile_128x64`` behind the ``sketch_ram`` wrapper, with
+128 words of four 16-bit lanes. Lane n occupies bits 16n+15 to 16n and holds
+``{epoch, count[14:0]}``. The design never relies on what a read returns when
+the same word is written at the same edge. Every write rewrites the whole
+word, so ``wmask_in`` is tied high. Each lane is written as it reads, so a
+lane that reads as zero is written as zero, the addressed lane is
+incremented with saturation at 32767, and every lane takes the flit's epoch
+bit.
+
+A flit reads its word at edge 2 and writes it at edge 5. The three flits
+ahead of it write at its edges 2, 3 and 4, so in cycle 3 the flit compares
+its word address with theirs. Their new words sit in the new-word register
+and two registers behind it, and the youngest match replaces the SRAM word.
+The word-address compares are made in cycle 1 and registered, so only the
+select reaches cycle 3.
+
+The epoch bit alone aliases, because a word that no flit writes for a whole
+epoch looks current again two rolls later. Each row therefore keeps two
+flags per word in flops: ``touched`` (written in the current epoch) and
+``stale`` (its contents are not from the previous or the current epoch). At
+every edge the flags of each word change by these rules, in order of
+priority.
+
+1. Reset sets every ``stale`` and clears every ``touched``, since the SRAM
+   holds arbitrary data after power-up.
+2. A write whose epoch bit equals the slice's ``epoch_now`` in the cycle
+   before the edge sets ``touched`` and clears ``stale``.
+3. A write whose epoch bit differs from it (a flit of the old epoch landing
+   at or after the roll edge) clears ``stale`` and leaves ``touched`` alone.
+   At the roll edge this takes priority over rule 4 for that word.
+4. At the roll edge (the edge that ends the cycle in which the slice's
+   ``epoch_roll`` register is high) every ``stale`` takes the inverse of
+   ``touched`` and every ``touched`` clears.
+
+A write of the current epoch never lands on a roll edge, because a flit of
+the new epoch writes no earlier than four edges after the roll edge. A write
+of the old epoch must not set ``touched``, because the word would then count
+as current in the next epoch while its lanes carry the older epoch bit.
+
+A lane read from the SRAM counts as zero when its epoch bit differs from the
+flit's or its word is stale. The flags are read in cycle 2 and registered
+with the read data. Any snapshot taken after edge 1 and before edge 4 gives
+the same answer, because a write to the same word at edges 2 to 4 is
+forwarded and the flags are then not used. A forwarded word is judged by
+its epoch bits alone, since the flags lag the three writes in flight. With
+the epoch length held at 16 cycles or more, no flit sees two rolls between
+its capture and its last update.
+
+Minimum and heavy-hitter table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum of the four new counts is the flit's estimate E, computed in
+cycle 4 and registered at edge 5. The heavy-hitter table holds
+``HH_ENTRIES`` entries of ``{valid, epoch, key[63:0], count[14:0]}`` in flops.
+It is looked up and updated in cycle 5 and written at edge 6, and the rule
+(including ties, free entries and the clearing at each roll) is defined in
+the Nonthra-TRC Interface, section Heavy-hitter table. The lookup uses the
+table as written at edge 5, so the table is a one-cycle loop like the
+sketch rows. An entry of the previous epoch stays readable but counts as
+free, and at each roll the entries older than the previous epoch are
+cleared.
+
+VC monitor
+~~~~~~~~~~
+
+For each VC the monitor keeps two filters, one on the raw backed-up
+condition (occupancy at or above ``OCC_THRESHOLD``) and one on the raw stall
+bit. Each filter has a state bit and a 16-bit counter. In a cycle in which
+the raw value equals the state, the counter clears. Otherwise, if the
+counter is at ``FILTER_CYCLES`` - 1 or more, the state takes the raw value
+and the counter clears, and if not, the counter increments. The state bits
+drive ``cong_backed_up`` and ``cong_stalled`` from registers at the north
+pins.
+
+Sampler and record queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 16-bit interval counter runs over valid headers. A valid header in cycle 0
+is sampled when the counter is at N - 1 or more, and the counter then clears,
+otherwise it increments. ``FLIT_COUNT`` and ``SAMPLE_COUNT`` increment at
+edge 1 and the sample's sequence number is ``SAMPLE_COUNT[4:0]`` before that
+increment. The sample flag travels down the pipeline with the flit. In cycle
+5 the record is formed from the fields carried with the flit and its
+estimate, and pushed into the two-entry record queue at edge 6, or dropped
+with ``DROP_COUNT`` incremented if the queue is full. The queue's head record
+is sent over the link as four beats, and leaves the queue when its last beat
+moves. The record format and the link framing are given in the Nonthra-TRC
+Interface, section Path record.
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+The register bus inputs are registered at the north pins. A request sampled
+at edge e is decoded in cycle e. A write loads its register at edge e+1. A
+read selects its value in cycle e, registers it at edge e+1 and moves it to
+the ``cfg_rdata`` output register at edge e+2. A read of ``HH_STATE(i)`` loads
+the 81-bit entry into the slice's holding register at edge e+1, so the key
+words read later belong to the same snapshot.
+
+Slice pipeline
+~~~~~~~~~~~~~~
+
+Cycle n is the cycle after edge n of the flit.
+
+=====  ====================================================================================  ===========
+Cycle  Work                                                                                  Registered
+=====  ====================================================================================  ===========
+c0     sampler decision, four H3 hashes of the key                                           edge 1
+c1     word address to each row's read port, word-address compares with the flits ahead      edge 2
+c2     SRAM read (data 218 ps after edge 2), stale flag of the word, youngest match found     edge 3
+c3     forward select, lane select, epoch and stale check, saturating increment, new word    edge 4
+c4     write port takes the new word and the flags update (both at edge 5), minimum of four  edge 5
+c5     heavy-hitter lookup and update, record formed and queued                              edge 6
+=====  ====================================================================================  ===========
+
+A flit's counters are written at edge 5, inside the limit of 7 cycles. The
+loop from one flit's new word to the next flit's increment closes in cycle 3
+alone.
+
+Throughput
+~~~~~~~~~~
+
+Each slice takes one header per cycle with no stall, so the tile takes four
+headers per cycle. The export stream sends one record every two cycles while
+``exp_ready`` is high. The testbench's workload run drives every port every
+cycle with random keys and prints ``FIGURE headers_per_cycle``, which must be
+at least 4.0, and its backlog run prints ``FIGURE export_records_per_cycle``,
+which must be at least 0.5. The workload run also gives the activity for the
+power analysis.
+
+
+Top
+---
+
+Time base
+~~~~~~~~~
+
+The time base holds the 48-bit timestamp, the 32-bit epoch cycle counter,
+``EPOCH_COUNT``, ``epoch_now`` and ``epoch_roll``, updated by the rules in the
+Nonthra-TRC Interface, section Start-up, time and epochs.
+``timestamp[31:0]``, ``epoch_now`` and ``epoch_roll`` are copied at every edge
+into one distribution register stage, which drives all slices. The stage is
+built as one copy above each slice, so all copies carry the same value in
+the same cycle.
+
+Record arbiter and FIFO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice link ends in its own 128-bit holding register in the strip above
+that slice. ``rec_ready`` is a register. It falls at the edge at which a last
+beat moves and rises again at the edge that writes that record into the
+FIFO. A round-robin arbiter writes one complete record per cycle into the
+FIFO.
+
+The FIFO holds 512 records in the two ``fakeram_256x128`` banks. Record w of
+the write sequence goes to bank w[0] at address w[8:1], so consecutive
+records alternate banks. Because the banks are single-port, a write has
+priority over a read of the same bank. A two-record prefetch buffer reads
+ahead of the export stream. The write rate is at most 0.25 records per cycle
+on average (four slices at N = 16) and at most one per cycle in a burst, and
+writes alternate banks, so each bank has a free cycle at least every other
+cycle. A read of one record every two cycles therefore always finds its bank
+free within two cycles, and the prefetch buffer keeps the stream at one
+record per two cycles. When the FIFO holds 512 records the arbiter stops
+writing, and the slices then drop and count.
+
+The FIFO write bus runs east through the strip above the slices, and each
+holding register joins it through a 2:1 multiplexer above its slice, so only
+one 128-bit bus crosses the strip.
+
+Export
+~~~~~~
+
+The output registers hold one 64-bit beat with ``exp_valid`` and
+``exp_last``. They load at every edge at which ``exp_ready`` is high or
+``exp_valid`` is low, taking the first half of the prefetch buffer's head
+record, then its second half, after which the prefetch entry is free.
+``exp_ready`` has no register of its own, so a beat is never sent twice.
+
+Root detector
+~~~~~~~~~~~~~
+
+The top registers each slice's ``cong_backed_up`` and ``cong_stalled`` once,
+in the strip above the slice. For each of the 32 pairs the detector keeps the
+root flag and a 16-bit counter, and filters the condition ``backed_up &
+!stalled`` against ``ROOT_COUNT`` with the same rule as the VC monitor. The
+flags are the ``root_flag`` output registers, placed at the north pins.
+Because ``ROOT_COUNT`` reads back no lower than 64, a pair cannot change
+again before its earlier change has been logged.
+
+Event log
+~~~~~~~~~
+
+The log is a circular buffer of 256 entries in the ``fakeram_256x64``. Each
+flag change marks its pair pending, and pending pairs are written one per
+cycle in round-robin order. A register read of the log takes the SRAM for one
+cycle and the pending pairs wait that cycle. The entry format, the order, the
+logging cycle and the outcome of a read against a write are defined in the
+Nonthra-TRC Interface, sections Event log entry and Root flags and the event
+log. With all 32 pairs changing at once and a read waiting, the last pair is
+written within 34 cycles, well inside the 64-cycle floor of ``ROOT_COUNT``.
+
+Register port and its crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port logic runs on ``reg_clk``. Its request register follows
+``csr_req``, but rises only while the synchronized acknowledge is low. The
+address, direction and write-data registers load at every edge at which the
+request register is low, so they hold from the request until it falls.
+``csr_ack`` rises when the synchronized acknowledge is high with the request
+register set, and falls with the synchronized acknowledge. ``csr_rdata`` is
+loaded from the core's read-data register when ``csr_ack`` rises.
+
+The request register crosses into ``clk`` through a ``sync_2ff``, and the
+address, direction and data cross as qualified data, stable for at least two
+``clk`` edges before the core samples them. The core accepts a request when
+the synchronized request is high, its acknowledge is low, no access is in
+progress and the core is out of reset. It completes every access in four
+cycles, sets its acknowledge and read-data registers together, and clears
+them at the first edge at which the synchronized request is low. The
+acknowledge crosses back through a ``sync_2ff`` on ``reg_clk``. The read data
+crosses as qualified data. It is set with the acknowledge and holds until
+the request falls, so it has been stable for at least one ``reg_clk`` cycle
+when the port loads it. The two crossing synchronizers have no reset, so
+they always follow their source.
+
+The timing of each step and the effect of each reset on a transfer are given
+in the Nonthra-TRC Interface, sections Transfer timing and Resets at the
+register port. The qualified-data paths in both directions are constrained
+as maximum-delay paths of one ``clk`` period, well inside the two edges of
+settling that the synchronizers give them. A testbench assertion checks
+that the address, direction and data do not change while the request is
+high.
+
+Holding registers
+~~~~~~~~~~~~~~~~~
+
+An item wider than 32 bits is copied whole into a holding register when its
+first word is read, and its other words are read from the copy. The top has
+a 48-bit time holding register and a 64-bit log holding register, and each
+slice has an 81-bit heavy-hitter holding register.
+
+
+Clocks and modes
+----------------
+
+==========================  ==========================  =======  ======
+Clock                       Source                      Period   Modes
+==========================  ==========================  =======  ======
+clk                         port                        1.0 ns   func
+reg_clk                     port, asynchronous to clk   10 ns    func
+test_clk                    port                        2.5 ns   shift
+shift_clk0 to shift_clk3    test_clk, rising at 0,      10 ns    shift
+                            2.5, 5.0 and 7.5 ns
+==========================  ==========================  =======  ======
+
+The modes are ``func`` and ``shift``. At the slice level the functional clock
+is ``clk`` and the shift clock on the same port is ``shift_clk``.
+
+Shift clocks
+~~~~~~~~~~~~
+
+A two-flop Johnson counter on ``test_clk`` runs through the states 00, 01,
+11 and 10. Its flops are ``DFFASRHQNx1`` cells, cleared asynchronously while
+``test_mode`` is low. Four ``clock_gate`` instances on ``test_clk`` make the
+shift clocks. The gate of ``shift_clkN`` is enabled in the N-th state of the
+sequence, and its test enable is tied low, because with it on
+``scan_en`` every gate would pass every pulse. Each gate latches its enable
+while ``test_clk`` is low, so every shift clock rests low. Because the
+counter starts in state 00, ``shift_clk0`` passes the first ``test_clk``
+pulse after ``test_mode`` rises, and ``shift_clkN`` passes pulses 4m + N + 1.
+The tester and the four-state simulation therefore know every phase.
+
+Clock multiplexers
+~~~~~~~~~~~~~~~~~~
+
+Six ``clock_mux`` instances select by ``test_mode``:
+
+* one per slice, ``clk`` or ``shift_clkP``,
+* one for the top's core logic, ``clk`` or ``shift_clk0``,
+* one for the register port logic, ``reg_clk`` or ``shift_clk0``.
+
+The multiplexers switch only while both inputs are low, so ``clk``,
+``reg_clk`` and ``test_clk`` must be stopped low whenever ``test_mode``
+changes. Otherwise a slice whose shift clock rested high would see an extra
+edge on entering shift mode. ``scan_en`` also changes only with the clocks
+stopped.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group with a common enable is clocked through a
+``clock_gate`` wrapper (ICGx1 behind it), with its test enable on
+``scan_en``. Every enable includes the reset term, so gated flops are clocked
+while their reset is applied.
+
+
+Resets
+------
+
+Both resets are asynchronous active-low inputs. Each is synchronized by a
+``sync_2ff`` in its own domain and used synchronously, because no ASAP7 scan
+flop has an asynchronous reset. The only asynchronous clears in the design
+are those of the two Johnson-counter flops, which ``test_mode`` drives.
+The visible timing of both resets is given in the Nonthra-TRC Interface,
+sections Start-up, time and epochs and Resets at the register port.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` passes the synchronizer and a core reset register, which resets
+the top's logic. One more register per slice drives each slice's ``rst_n``,
+so the slices enter and leave reset one edge after the top. While the core
+is in reset:
+
+* headers are ignored and ``exp_valid`` and ``root_flag`` are low,
+* the FIFO, prefetch buffer, record queues and holding registers are empty,
+* every sketch flag is stale and no ``touched`` flag is set,
+* the heavy-hitter tables are empty and every counter is zero,
+* the time base, the log pointers and the pending flags are zero,
+* every register takes its reset value,
+* the core gives no new acknowledge, but keeps one that it has already given.
+
+The SRAM contents are not cleared. The register port logic and the two
+crossing synchronizers are not affected.
+
+``rst_n`` must be low for at least 16 ``clk`` cycles with ``clk`` running.
+The need is derived as follows. A low level on the asynchronous input may be
+missed by one edge. Every flop with a reset is then cleared by one edge,
+because every clock-gate enable includes the reset. Registers without a reset
+(pipeline data and SRAM input data) must be reloaded from the pins or from
+reset flops while the reset is applied, so that none keeps a value from
+before it. The longest such chain is the slice pipeline of six stages plus
+the SRAM read, seven edges. The reset therefore needs at
+least eight cycles. The latency of the synchronizer and the two distribution
+registers delays the pulse but does not shorten it. The specification
+requires 16 cycles, twice the need.
+
+Register-port reset
+~~~~~~~~~~~~~~~~~~~
+
+``reg_rst_n`` is synchronized on ``reg_clk`` and resets only the register port
+logic: ``csr_ack`` and ``csr_rdata`` are low and the request register is
+clear. The core sees the request fall, clears its acknowledge and completes
+its side of the handshake. A write in progress is done once or not at all.
+
+``reg_rst_n`` must be low for at least 4 ``reg_clk`` cycles with ``reg_clk``
+and ``clk`` running. The request register is cleared two edges after the
+first low sample. The core sees it low and clears its acknowledge within
+four ``clk`` cycles, well inside one ``reg_clk`` cycle, and the acknowledge
+synchronizer needs two more ``reg_clk`` edges to read low. With one cycle for
+the asynchronous sampling, the need is three cycles, and four are required.
+
+Both resets
+~~~~~~~~~~~
+
+At power-up the register port's request register and its address
+registers hold arbitrary values until its own reset has acted. If the core
+left reset first it could accept that request and write an arbitrary
+register. When both resets are asserted together, ``rst_n`` must therefore
+rise no earlier than ``reg_rst_n``. Both are applied after every return from
+shift mode.
+
+
+Scan
+----
+
+Every flop is scannable except the two Johnson-counter flops, which stay off
+the chains because shift data must never drive the shift clocks. After
+synthesis every other flop is replaced by a scan flop (``SDFHx1`` and its
+sizes).
+
+Each slice has eight chains of equal length within one flop, from
+``scan_in[k]`` to ``scan_out[k]``, all on the slice's shift clock. The top's
+own flops, including the register port's, form eight chains on
+``shift_clk0`` from ``scan_top_in[k]`` to ``scan_top_out[k]``, each no longer
+than a slice chain. No chain leaves its level, so no chain spans two shift
+phases. Chains are ordered by placement within each clock-gate group, to
+keep scan hold paths short. In shift mode ``scan_en`` holds every clock gate
+open.
+
+About 5,200 flops per slice (see Sizes and margins) give chains of about
+650 flops, so a full load takes about 6.5 us at 100 MHz. The top's own flops
+(about 2,400) give chains of about 300.
+
+
+Floorplan
+---------
+
+Die
+~~~
+
+The die is 400 x 150 um, which is 8 x 3 pitches of the router's 50 um bump
+grid. Each bump column carries one rail: VDD at x = 25, 125, 225 and 325 um,
+VSS at x = 75, 175, 275 and 375 um, with bump rows at y = 25, 75 and 125 um.
+Vertical M9 straps run under every column. The tile's width and the x offset
+between copies are multiples of 100 um, so a copy placed one row up, or one
+tile across, sees the same rail at the same column. The height needs only to
+be a multiple of 50 um. With a checkerboard of bumps, a tile placed one row
+up would land its VDD pads on VSS bumps, which is why the columns are single
+rail.
+
+The plan's first estimate gives a slice of about 5,200 um2 of cells and
+SRAMs (see Sizes and margins), or an outline of about 9,300 um2 at 56%
+utilization. The slice outline and the final utilization are fixed at RTL
+freeze from the measured slice area, and the figures below are the plan's
+estimate until then.
+
+Arrangement
+~~~~~~~~~~~
+
+* A south band about 3 um high, under the slices, holds the input and scan
+  port buffers.
+* The four slices stand in a row on that band, west to east, in R0, each
+  about 76 x 122 um, at x = 5, 86, 167 and 248 um. The channels between them
+  are 5 um and free of cells (at most 10 um by the specification).
+* The strip above the slices, 25 um high, holds the root detector under the
+  north-edge flag pins, the time base, the clock multiplexers and shift clock
+  generator near the north-middle clock pins, each slice's link holding
+  register, congestion register, reset register and time distribution
+  register above that slice, and the horizontal buses. Over the slices the
+  top has only M7, which is vertical, so every horizontal top wire runs in
+  this strip.
+* The east end, from x = 329 um, holds one ``fakeram_256x128`` about 1 um
+  from the east edge (R0, pins facing west), the second one mirrored (MY,
+  pins facing east) about 20 um to its west, and the ``fakeram_256x64`` log
+  above the mirrored one. The FIFO and export logic sit in the 20 um between
+  the FIFO banks, the arbiter's write port and the log logic west of them,
+  and the register port and export output registers at the east edge above
+  the east bank, next to their pins.
+
+Inside a slice, two regfiles stand on the west edge (MY, pins facing east)
+and two on the east edge (R0, pins facing west). Each row's pipeline lies
+beside its regfile. The input registers and hash units lie along the south
+edge under the header pins, and the minimum, heavy-hitter table, VC monitor
+and record queue lie toward the north edge and its pins.
+
+Derivation
+~~~~~~~~~~
+
+Height: the south band (3 um), the slice (122 um) and the strip (25 um) make
+the 150 um. Width: 5 um at the west edge for the top's scan pins, four slices
+of 76 um with four channels of 5 um, and 71 um for the east end make the
+400 um. The east end needs about 57 um (two banks of 16.72 um, the 20 um
+column and halos), so a slice can grow to about 78 um wide, or about 9,550
+um2 of outline, before the floorplan changes. At 56% that is about 5,350 um2
+of cells and SRAMs, 3% above the estimate. Each heavy-hitter entry adds about
+40 um2 of cells, so ``HH_ENTRIES`` of about 20 or more would need a taller
+slice, and with it a die 200 um high.
+
+The strip carries at its busiest cross-section, east of slice 3, the FIFO
+write bus (128 bits and control), the register-bus outputs (44), the read
+data (32), the time distribution (34) and the congestion vectors on their
+way to the root detector (64), about 330 wires. The 25 um strip has about
+520 tracks of M4 and 390 of M6, so the buses use about 37% of them.
+
+The layout is checked against these rules by the CI floorplan check.
+
+
+Power
+-----
+
+The slice routes on M1 to M6 and has its power pins on M6, which is
+horizontal. The top routes signals on M1 to M7 and builds its grid up to M9.
+M7 straps over the slices reach the slices' M6 pins, M8 straps run
+horizontally across the die, and M9 straps run vertically under each bump
+column. The SRAMs have their power pins on M4 and are reached from M5 to M7
+straps over them. The sign-off sources are the M9 straps under each bump.
+
+Each rail has 12 bumps (4 columns of 3), so each bump feeds about 5,000 um2.
+Current reaches a rail's M9 strap over at most 50 um of M8, and then runs at
+most 25 um along M9 to a bump.
+
+Static IR drop is limited to 3% of the supply at 1.25 times the power of each
+mode's heaviest workload. Drop is linear in current, so at the workload's
+own power the two levels share 2.4%: 2.0% for the top's grid down to the
+slice pins and 0.4% inside the slice. The M8 and M9 straps and the bump pad
+are sized for the top's share. The functional workload is every port
+carrying a flit each cycle with random flow keys, and the shift workload is
+continuous random shift with the stagger active. The SRAM powers used for
+the analysis are the estimates of the statement of work (section Physical
+requirements), listed in the Nonthra-TRC Integration Notes.
+
+
+Slice port budgets
+------------------
+
+The slice is timed alone with budgets at its pins, derived from the top's
+port budgets and from the top's wire to each slice. The top's wire is taken
+at about 0.7 ps per um of buffered wire on M4 to M7 at the slow corner, from
+the platform's layer RC (M4 about 20 ohm and 0.19 fF per um) with a buffer
+every 100 um. This is a planning figure, replaced by the first placed top.
+The top's register clock-to-output is taken as 60 ps. Slice 0, farthest from
+the east end, sets the budgets, which are the same for every copy.
+
+==========================================  =====  ============  ===================================================
+Slice ports                                 Dir    Delay at pin  Derivation
+==========================================  =====  ============  ===================================================
+hdr_valid, hdr_desc                         in     500 ps        450 ps at the top pin, port buffer and under 10 um
+                                                                 of wire in the south band (50 ps)
+vc_occupancy, vc_stall                      in     550 ps        500 ps at the top pin, the same 50 ps
+rst_n, rec_ready, time_now, epoch_now,      in     200 ps        top register in the strip above the slice, under
+epoch_roll                                                       60 um of wire
+cfg_req, cfg_write, cfg_addr, cfg_wdata     in     400 ps        register port logic at the east end, up to 330 um
+                                                                 of wire (290 ps)
+rec_valid, rec_data, rec_last,              out    300 ps        top register above the slice, under 60 um of wire,
+cong_backed_up, cong_stalled                                     setup and margin
+cfg_rdata                                   out    400 ps        read multiplexer and register at the east end, up
+                                                                 to 330 um of wire
+scan_in, scan_out                           both   2.6 ns        2.5 ns at the top's scan pins on the 10 ns shift
+                                                                 clock, plus the south band
+==========================================  =====  ============  ===================================================
+
+Every slice input except ``rst_n`` and ``rec_ready`` is registered at its
+pin, and every output leaves from a register at its pin, so the slice keeps
+at least 400 ps of each boundary path. Setup uncertainty is 30 ps on ``clk``
+and 300 ps on the shift clock, and hold uncertainty 8 ps, with 5% OCV, at
+both levels.
+
+
+Sizes and margins
+-----------------
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The slice's storage follows from this specification.
+
+===============================================  =====
+Slice storage                                    Flops
+===============================================  =====
+input registers (header, VC status, time, bus)   202
+payload carried down the pipeline (5 stages)     540
+hash indices, row addresses, read data,          1264
+new word and forwarding registers
+sketch flags (4 rows x 128 words x 2)            1024
+heavy-hitter table (16 x 81) and holding         1377
+VC monitor (16 filters)                          272
+sampler, counters and slice registers            197
+record queue, link and read data                 360
+===============================================  =====
+
+That is about 5,200 flops, or about 1,900 um2 as ``SDFHx1`` (0.36 um2).
+The plan's 24,000 cells per slice at about 4,100 um2 leave some 18,800 logic
+cells, mostly the hash trees, the flag multiplexers, the heavy-hitter
+compares and the forwarding. With the four regfiles (4 x 281 um2) the slice
+holds about 5,200 um2, and the outline at 56% is about 9,300 um2. The top's
+own 16,000 cells (about 2,400 flops) take about 2,400 um2 beside its SRAMs
+(2 x 1,404 um2 and 702 um2). On the 60,000 um2 die, the four slice outlines
+take about 37,200 um2, and the top's own 5,900 um2 of cells and SRAMs fill
+about 26% of the rest, which is set by the bump grid and not by the logic.
+These are estimates until the first synthesis.
+
+SRAM timing
+~~~~~~~~~~~
+
+The kit's SRAM views are typical only, so every SRAM figure is an estimate.
+They give 218 ps from the clock to read data, 50 ps setup and 50 ps hold on
+every input, and a minimum period of 157 ps. The read path in cycle 2 is
+then 218 ps plus wire and setup, about 400 ps of the 970 ps available. The
+50 ps hold, with 8 ps of uncertainty, falls on about 80 inputs of each
+regfile (address, data and enables, with the mask tied) and on about 350
+inputs of the top's three SRAMs. Allowing two small buffers per input, that
+is about 50 um2 per slice, about 1.2% of its cell area against the 8% limit
+for hold buffers.
+
+The one-cycle loops
+~~~~~~~~~~~~~~~~~~~
+
+The sketch loop runs from the new-word register through the forward
+multiplexer (select precomputed), the lane multiplexer, the epoch and stale
+gate, the 15-bit saturating increment and the lane merge, back to the
+new-word register. That is about 11 levels of logic in the 905 ps left after
+clock-to-output, setup and uncertainty, or about 80 ps per level. The
+heavy-hitter update is the second loop. Its slowest part, the smallest count
+among 16 entries, is a tree of four levels of 15-bit compares, about 28
+levels of logic, or about 32 ps per level. It is expected to be the slice's
+critical path, and the SLVT share (at most 32% of cells) is kept for it.
