@@ -62,7 +62,7 @@ RTL and are connected when the chains are stitched in the flow.
 Slice ports
 -----------
 
-``trc_slice`` has the parameter ``HH_ENTRIES`` (16), which the top never
+``trc_slice`` has the parameter ``HH_ENTRIES`` (18), which the top never
 overrides. Its one clock pin ``clk`` receives ``clk`` in functional mode and
 the slice's own shift clock (``shift_clkP``) in shift mode. The slice
 registers the header, VC-status, time and register-bus inputs at its pins,
@@ -97,8 +97,11 @@ cfg_rdata       32     out  clk     north  read data
 slice_id        2      in   static  north  port number P, tied by the top
 ==============  =====  ===  ======  =====  ====================================================
 
-The slice state returns to its reset values at each edge at which ``rst_n`` is
-sampled low.
+Every slice register that has a reset value takes it at each edge at which
+``rst_n`` is sampled low. Pipeline data registers (the time and key stages,
+SRAM data, forwarding words, record-queue entries and ``rec_data``) have no
+reset value and reload during reset, and no output or state that they feed
+is used before reset ends.
 
 
 Header descriptor and VC status
@@ -388,7 +391,7 @@ cfg_addr                Name               Acc  Reset  Content
 0x100 + 4i + 3                             RO   0      reads 0
 ======================  =================  ===  =====  ===========================================================
 
-The entry index i runs from 0 to ``HH_ENTRIES`` - 1 (0x100 to 0x13F). The
+The entry index i runs from 0 to ``HH_ENTRIES`` - 1 (0x100 to 0x147). The
 holding register is one per slice, resets to zero and holds the entry of the
 last HH_STATE read, whatever index a later key read names. For example,
 slice 2's HH_STATE(3) is at 0x6000 + 4 x 0x10C = 0x6430.

@@ -30,9 +30,10 @@ This document describes how the units produce them, and derives the clocks,
 resets, scan, floorplan, power grid and budgets.
 
 The heavy-hitter depth ``HH_ENTRIES`` is the slice's sizing parameter
-(default 16, accepted range 8 to 24). It is set once, after the first
-synthesis, to bring the slice nearest 24,000 cells, and the top never
-overrides it.
+(accepted range 8 to 24). It was set after the first synthesis to 18, which
+brings the slice nearest 24,000 cells (23,961 cells in flat synthesis at the
+slow corner, against 22,274 with 16 entries and 24,494 with 20), and the top
+never overrides it.
 
 
 Port slice
@@ -398,7 +399,8 @@ is in reset:
 * every sketch flag is stale and no ``touched`` flag is set,
 * the heavy-hitter tables are empty and every counter is zero,
 * the time base, the log pointers and the pending flags are zero,
-* every register takes its reset value,
+* every control and configuration register takes its reset value (pipeline
+  data registers have none),
 * the core gives no new acknowledge, but keeps one that it has already given.
 
 The SRAM contents are not cleared. The register port logic and the two
@@ -526,7 +528,8 @@ column and halos), so a slice can grow to about 78 um wide, or about 9,550
 um2 of outline, before the floorplan changes. At 56% that is about 5,350 um2
 of cells and SRAMs, 3% above the estimate. Each heavy-hitter entry adds about
 40 um2 of cells, so ``HH_ENTRIES`` of about 20 or more would need a taller
-slice, and with it a die 200 um high.
+slice, and with it a die 200 um high. The chosen 18 entries stay inside the
+150 um height.
 
 The strip carries at its busiest cross-section, east of slice 3, the FIFO
 write bus (128 bits and control), the register-bus outputs (44), the read
@@ -652,7 +655,12 @@ multiplexer (select precomputed), the lane multiplexer, the epoch and stale
 gate, the 15-bit saturating increment and the lane merge, back to the
 new-word register. That is about 11 levels of logic in the 905 ps left after
 clock-to-output, setup and uncertainty, or about 80 ps per level. The
-heavy-hitter update is the second loop. Its slowest part, the smallest count
-among 16 entries, is a tree of four levels of 15-bit compares, about 28
-levels of logic, or about 32 ps per level. It is expected to be the slice's
-critical path, and the SLVT share (at most 32% of cells) is kept for it.
+heavy-hitter update is the second loop. A tree of 15-bit compares for the
+smallest count among 18 entries would take about 28 levels of logic, so the
+table keeps the order of every pair of entries in flops instead (153 order
+bits at 18 entries). The key and free-entry compares and the order lag one
+update, are made in cycle 4, and are corrected in cycle 5 for the previous
+flit's write. Admission is decided in cycle 4 as "all four new counts at or
+above the threshold", which is exact because the minimum reaches the
+threshold only when all four counts do. The sketch loop is then the slice's
+critical path.

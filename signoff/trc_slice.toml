@@ -32,6 +32,12 @@ what = "unread_input"
 names = ["hdr_desc[67]", "hdr_desc[68]", "hdr_desc[69]", "hdr_desc[70]", "hdr_desc[71]", "hdr_desc[72]", "hdr_desc[73]", "hdr_desc[74]", "hdr_desc[75]", "hdr_desc[76]", "hdr_desc[77]", "hdr_desc[78]", "hdr_desc[79]", "hdr_desc[80]", "hdr_desc[81]", "hdr_desc[82]", "hdr_desc[83]", "hdr_desc[84]", "hdr_desc[85]", "hdr_desc[86]", "hdr_desc[87]", "hdr_desc[88]", "hdr_desc[89]", "hdr_desc[90]", "hdr_desc[91]", "hdr_desc[92]", "hdr_desc[93]", "hdr_desc[94]", "hdr_desc[95]"]
 reason = "route and length fields of the flit header descriptor, which the tracer does not use"
 
+# upper half of the register write data
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no slice register is wider than 16 bits"
+
 [power]
 mode = "func"
 workload = "test=workload"
