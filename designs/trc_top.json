@@ -46,12 +46,13 @@
   "plusargs": [
    "+test=workload",
    "+test=backlog",
+   "+test=export",
    "+test=sketch",
+   "+test=saturate",
    "+test=heavy",
    "+test=roots",
    "+test=register",
    "+test=resets",
-   "+test=export",
    "+test=shift"
   ]
  },
