@@ -27,7 +27,16 @@
   "inc": [],
   "instance": "dut.u_slice_0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=backlog",
+   "+test=export",
+   "+test=sketch",
+   "+test=saturate",
+   "+test=heavy",
+   "+test=roots",
+   "+test=register",
+   "+test=resets",
+   "+test=shift"
   ]
  },
  "spec": "doc/specification.rst",

@@ -61,7 +61,8 @@
  "macros": [
   "fakeregfile_128x64",
   "fakeram_256x128",
-  "fakeram_256x64"
+  "fakeram_256x64",
+  "trc_slice"
  ],
  "platform": "asap7",
  "flow": {

@@ -386,7 +386,7 @@ if {$level eq "trc_slice"} {
   check_sides $rules
   set misplaced {}
   foreach bterm [$block getBTerms] {
-    if {[regexp {^(hdr|vc|scan)(\d)_} [$bterm getName]] -> group port] && [llength $slices] == 4} {
+    if {[regexp {^(hdr|vc|scan)(\d)_} [$bterm getName] -> group port] && [llength $slices] == 4} {
       lassign [box_of [lindex $slices $port 0]] x0 y0 x1 y1
       set x [pin_x $bterm]
       if {$x < $x0 || $x > $x1} {

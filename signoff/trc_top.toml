@@ -1,4 +1,4 @@
-include = "signoff/trc_top.limits.toml"
+include = ["signoff/trc_top.limits.toml", "flow/trc_top/bumps.toml"]
 design = "designs/trc_top.json"
 patience = 4
 
@@ -37,3 +37,43 @@ reason = "scan flops replace the flops and are stitched into chains after synthe
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[macro]]
+name = "trc_slice"
+lef = "build/trc_slice/views/trc_slice.lef"
+lib = { slow = "build/trc_slice/views/trc_slice_slow.lib", fast = "build/trc_slice/views/trc_slice_fast.lib", typical = "build/trc_slice/views/trc_slice_typical.lib" }
+
+# scan ports: a fifth of their clock's period each way, in both modes
+[[timing.port]]
+name = "scan*"
+modes = ["func", "shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+# functional ports in shift mode, on their slice's phase or phase 0: a fifth of the period
+[[timing.port]]
+name = "hdr*"
+modes = ["shift"]
+input_pct = [0, 20]
+
+[[timing.port]]
+name = "vc*"
+modes = ["shift"]
+input_pct = [0, 20]
+
+[[timing.port]]
+name = "root*"
+modes = ["shift"]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = "exp*"
+modes = ["shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = "csr*"
+modes = ["shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]

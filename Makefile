@@ -1,0 +1,200 @@
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR = /tmp
+
+# the platform sets its own list, so ours goes on ORFS's command line
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# levels that use a child's views
+NEEDS.trc_top = views-trc_slice
+
+config = $(or $(CONFIG.$1),flow/$1/config.mk)
+results = build/$1/orfs/results/asap7/$1/base
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(2) \
+	DESIGN_CONFIG=$(CURDIR)/$(call config,$1) \
+	DESIGN_NICKNAME=$1 \
+	WORK_HOME=$(CURDIR)/build/$1/orfs \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# stage digests
+orfs_stages.synth = synth
+orfs_stages.floorplan = floorplan
+orfs_stages.gpl = place
+orfs_stages.place = place
+orfs_stages.cts = cts
+orfs_stages.route = grt route
+orfs_stages.finish = final
+
+digest_variables = $(shell tclsh flow/lib/digest.tcl $1 "$(orfs_stages.$1)" -)
+
+define stamp
+	@mkdir -p build/$*/stamps
+	@$(call orfs,$*,-f $(CURDIR)/flow/lib/digest.mk) digest-variables \
+		DIGEST_OUT=$(CURDIR)/build/$*/stamps/$1.variables \
+		DIGEST_VARIABLES='$(call digest_variables,$1)'
+	@tclsh flow/lib/digest.tcl $1 "$(orfs_stages.$1)" build/$*/stamps/$1.variables $@ $2
+endef
+
+define keep
+	cp $(call results,$*)/$1 build/$*/$2
+endef
+
+.SECONDARY:
+.SECONDEXPANSION:
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+.PHONY: synth-%
+synth-%: build/%/synth.odb ;
+
+build/%/stamps/synth.sha: FORCE $$(NEEDS.$$*)
+	$(call stamp,synth)
+
+build/%/synth.odb: build/%/stamps/synth.sha
+	$(call orfs,$*) do-yosys-canonicalize do-yosys do-1_synth
+	$(call keep,1_2_yosys.v,synth.v)
+	$(call keep,1_synth.sdc,synth.sdc)
+	$(call keep,1_synth.odb,synth.odb)
+	@grep -E " cells$$|Chip area" build/$*/orfs/reports/asap7/$*/base/synth_stat.txt
+
+# floorplan
+.PHONY: floorplan-%
+floorplan-%: build/%/floorplan.odb ;
+
+build/%/stamps/floorplan.sha: build/%/synth.odb FORCE
+	$(call stamp,floorplan,build/$*/stamps/synth.sha)
+
+build/%/floorplan.odb: build/%/stamps/floorplan.sha
+	$(call orfs,$*) do-floorplan
+	$(call keep,2_floorplan.sdc,floorplan.sdc)
+	$(call keep,2_floorplan.odb,floorplan.odb)
+
+# global placement
+.PHONY: gpl-%
+gpl-%: build/%/gpl.odb ;
+
+build/%/stamps/gpl.sha: build/%/floorplan.odb FORCE
+	$(call stamp,gpl,build/$*/stamps/floorplan.sha)
+
+build/%/gpl.odb: build/%/stamps/gpl.sha
+	$(call orfs,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call keep,3_3_place_gp.odb,gpl.odb)
+
+# detailed placement
+.PHONY: place-%
+place-%: build/%/placed.odb ;
+
+build/%/stamps/place.sha: build/%/gpl.odb FORCE
+	$(call stamp,place,build/$*/stamps/gpl.sha)
+
+build/%/placed.odb: build/%/stamps/place.sha
+	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call keep,3_place.sdc,placed.sdc)
+	$(call keep,3_place.odb,placed.odb)
+
+# clock tree
+.PHONY: cts-%
+cts-%: build/%/cts.odb ;
+
+build/%/stamps/cts.sha: build/%/placed.odb FORCE
+	$(call stamp,cts,build/$*/stamps/place.sha)
+
+build/%/cts.odb: build/%/stamps/cts.sha
+	$(call orfs,$*) do-cts
+	$(call keep,4_cts.sdc,cts.sdc)
+	$(call keep,4_cts.odb,cts.odb)
+
+# routing
+.PHONY: route-%
+route-%: build/%/route.odb ;
+
+build/%/stamps/route.sha: build/%/cts.odb FORCE
+	$(call stamp,route,build/$*/stamps/cts.sha)
+
+build/%/route.odb: build/%/stamps/route.sha
+	$(call orfs,$*) do-route
+	$(call keep,5_route.sdc,route.sdc)
+	$(call keep,5_route.odb,route.odb)
+
+# final report and GDS
+.PHONY: finish-%
+finish-%: build/%/final.gds ;
+
+build/%/stamps/finish.sha: build/%/route.odb FORCE
+	$(call stamp,finish,build/$*/stamps/route.sha)
+
+build/%/final.gds: build/%/stamps/finish.sha
+	$(call orfs,$*) do-finish do-gds
+	$(call keep,6_final.sdc,final.sdc)
+	$(call keep,6_final.odb,final.odb)
+	$(call keep,6_final.v,final.v)
+	$(call keep,6_final.gds,final.gds)
+
+# reports and views of a built stage
+VIEWS_FROM ?= placed
+TIMING_FROM ?= placed
+
+.PHONY: timing-% image-% views-% early-%
+timing-%: build/%/$(TIMING_FROM).odb
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/timing.tcl \
+		RUN_LOG_NAME_STEM=$(TIMING_FROM)_timing \
+		TIMING_DATABASE=$(CURDIR)/$< \
+		TIMING_REPORT=$(CURDIR)/build/$*/reports/$(TIMING_FROM)_timing.rpt
+
+image-%: build/%/placed.odb
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl \
+		RUN_LOG_NAME_STEM=image \
+		IMAGE_DATABASE=$(CURDIR)/build/$*/placed.odb \
+		IMAGE_FILE=$(CURDIR)/build/$*/placed.png
+
+views-%: build/%/views.done ;
+
+build/%/views.done: build/%/$(VIEWS_FROM).odb
+	for corner in slow fast typical; do \
+		$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner \
+			VIEWS_CORNER=$$corner \
+			VIEWS_DATABASE=$(CURDIR)/$< \
+			VIEWS_DIR=$(CURDIR)/build/$*/views || exit 1; \
+	done
+	touch $@
+
+early-%: build/%/placed.odb
+	signoff run signoff/$*.toml --early build/$*/placed.odb
+
+# checks on a level's global placement, for continuous integration
+.PHONY: ci ci-gpl-%
+ci:
+	scripts/ci.sh
+
+ci-gpl-%: build/%/gpl.odb
+	@mkdir -p build/$*/reports
+	@for sdc in sdc/$*_*.sdc; do \
+		log=build/$*/reports/gpl_check_$$(basename $$sdc .sdc).log; \
+		$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/gpl_check.tcl \
+			RUN_LOG_NAME_STEM=gpl_check \
+			CHECK_DATABASE=$(CURDIR)/$< \
+			CHECK_SDC=$(CURDIR)/$$sdc \
+			CHECK_FREE_PORTS="$(or $(FREE_PORTS.$*),scan_en)" > $$log 2>&1; \
+		status=$$?; \
+		grep -E "^(PASS|FAIL)" $$log; \
+		if grep -E "STA-0(138|349|351|354|361|363|366)" $$log; then \
+			echo "FAIL $$sdc names an object that does not exist"; exit 1; \
+		fi; \
+		grep -q "^GPL CHECK PASS" $$log && [ $$status -eq 0 ] || { echo "FAIL gpl check on $$sdc, see $$log"; exit 1; }; \
+	done
+
+.PHONY: clean-%
+clean-%:
+	rm -rf build/$*
+
+# trc_top: sign-off power sources from the bump plan
+.PHONY: sources-trc_top
+sources-trc_top: flow/trc_top/bumps.toml
+
+flow/trc_top/bumps.toml: flow/trc_top/bumps.tcl
+	tclsh $< > $@

@@ -1,0 +1,57 @@
+LEVEL_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+REPO_DIR := $(abspath $(LEVEL_DIR)/../..)
+export LIB_FLOW_DIR := $(REPO_DIR)/flow/lib
+
+export DESIGN_NAME = trc_top
+export PLATFORM = asap7
+
+include $(LIB_FLOW_DIR)/asap7.mk
+
+# The slice comes from its Liberty view alone. Its RTL would give synthesis the HH_ENTRIES
+# parameter, which the view lacks, and the hierarchy check would stop.
+export VERILOG_FILES = $(sort $(wildcard $(REPO_DIR)/rtl/common/*.sv $(REPO_DIR)/rtl/top/*.sv))
+export SDC_FILE = $(LEVEL_DIR)/flow.sdc
+export FLOW_SDC_FILE = $(LEVEL_DIR)/flow.sdc
+export FUNC_SDC_FILE = $(REPO_DIR)/sdc/trc_top_func.sdc
+
+# macros, the slice from its views and the record and log SRAMs from the platform
+SLICE_VIEWS ?= $(REPO_DIR)/build/trc_slice/views
+export SLICE_LEF = $(SLICE_VIEWS)/trc_slice.lef
+RAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+RAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SLICE_LEF) $(RAM_LEFS)
+# the regfile's view lets rtl/common/sketch_ram.sv elaborate, although only the slice uses it
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/trc_slice_slow.lib $(RAM_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/trc_slice_slow.lib $(RAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/trc_slice_fast.lib $(RAM_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -n 's/^set clk_period //p' $(FUNC_SDC_FILE))
+
+# floorplan on 8 by 3 bump pitches
+export DIE_AREA = 0 0 400 150
+export CORE_AREA = 1.08 1.08 398.898 148.77
+export MAX_ROUTING_LAYER = M7
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/scan.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2.7
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/pads.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# clock tree
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+export POST_CTS_TCL = $(LIB_FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# M8 and M9 carry only the grid and have no resistance in the platform
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
+
+# the level's own variables for the stage digest
+export LEVEL_VARIABLES = SLICE_LEF FUNC_SDC_FILE FLOW_SDC_FILE LIB_FLOW_DIR
