@@ -21,6 +21,8 @@
   "top": "trc_tb",
   "files": [
    "rtl/top/*.sv",
+   "model/macros/fakeram_256x128.sv",
+   "model/macros/fakeram_256x64.sv",
    "model/trc_model_pkg.sv",
    "tb/*.sv"
   ],

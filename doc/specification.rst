@@ -568,35 +568,44 @@ requirements), listed in the Nonthra-TRC Integration Notes.
 Slice port budgets
 ------------------
 
-The slice is timed alone with budgets at its pins, derived from the top's
-port budgets and from the top's wire to each slice. The top's wire is taken
-at about 0.7 ps per um of buffered wire on M4 to M7 at the slow corner, from
-the platform's layer RC (M4 about 20 ohm and 0.19 fF per um) with a buffer
-every 100 um. This is a planning figure, replaced by the first placed top.
-The top's register clock-to-output is taken as 60 ps. Slice 0, farthest from
-the east end, sets the budgets, which are the same for every copy.
+The slice is timed alone with budgets at its pins. The delays count from the
+mean clock arrival at the slice's own registers, and every minimum delay is
+0 ps, because hold across the boundary is checked again in flat timing.
 
-==========================================  =====  ============  ===================================================
-Slice ports                                 Dir    Delay at pin  Derivation
-==========================================  =====  ============  ===================================================
-hdr_valid, hdr_desc                         in     500 ps        450 ps at the top pin, port buffer and under 10 um
-                                                                 of wire in the south band (50 ps)
-vc_occupancy, vc_stall                      in     550 ps        500 ps at the top pin, the same 50 ps
-rst_n, rec_ready, time_now, epoch_now,      in     200 ps        top register in the strip above the slice, under
-epoch_roll                                                       60 um of wire
-cfg_req, cfg_write, cfg_addr, cfg_wdata     in     400 ps        register port logic at the east end, up to 330 um
-                                                                 of wire (290 ps)
-rec_valid, rec_data, rec_last,              out    300 ps        top register above the slice, under 60 um of wire,
-cong_backed_up, cong_stalled                                     setup and margin
-cfg_rdata                                   out    400 ps        read multiplexer and register at the east end, up
-                                                                 to 330 um of wire
-scan_in, scan_out                           both   2.6 ns        2.5 ns at the top's scan pins on the 10 ns shift
-                                                                 clock, plus the south band
-==========================================  =====  ============  ===================================================
+Header and VC-status inputs come from the top's south pins through one port
+buffer and a few microns of wire in the south band. At the slow corner with
+10 fF that buffer costs about 60 ps when it is driven by the BUFx4 that the
+requirements assume outside, so the slice receives the top's 450 ps and
+500 ps plus 70 ps.
+
+The north ports face the top's registers across up to 300 um of wire.
+Repeated every 100 um with BUFx8 (LVT), 300 um of M6 or M7 costs about 150 ps
+at the slow corner. A top register adds about 50 ps of clock to output, or
+about 40 ps of setup, and up to 30 ps of skew against the slice's mean
+arrival is allowed. Inputs from the top then need about 230 ps and outputs to
+the top about 220 ps. Both directions get 300 ps, which leaves 70 ps and 80 ps
+for the top's own buffers.
+
+==========================================  =====  ============
+Slice ports                                 Dir    Delay at pin
+==========================================  =====  ============
+hdr_valid, hdr_desc                         in     520 ps
+vc_occupancy, vc_stall                      in     570 ps
+rst_n, rec_ready, time_now, epoch_now,      in     300 ps
+epoch_roll, cfg_req, cfg_write, cfg_addr,
+cfg_wdata, slice_id
+rec_valid, rec_data, rec_last,              out    300 ps
+cong_backed_up, cong_stalled, cfg_rdata
+scan_in, scan_out (functional mode)         both   500 ps
+every port (shift mode)                     both   3.0 ns
+==========================================  =====  ============
 
 Every slice input except ``rst_n`` and ``rec_ready`` is registered at its
 pin, and every output leaves from a register at its pin, so the slice keeps
-at least 400 ps of each boundary path. Setup uncertainty is 30 ps on ``clk``
+at least 400 ps of each boundary path. The top's own scan and shift-mode port
+budgets are a fifth of the clock period of each port (200 ps on ``clk`` for
+the scan ports in the functional mode, 2 ns on the shift clocks), because the
+requirements give none for them. Setup uncertainty is 30 ps on ``clk``
 and 300 ps on the shift clock, and hold uncertainty 8 ps, with 5% OCV, at
 both levels.
 
@@ -617,7 +626,7 @@ payload carried down the pipeline (5 stages)     540
 hash indices, row addresses, read data,          1264
 new word and forwarding registers
 sketch flags (4 rows x 128 words x 2)            1024
-heavy-hitter table (16 x 81) and holding         1377
+heavy-hitter table (18 x 81) and holding         1522
 VC monitor (16 filters)                          272
 sampler, counters and slice registers            197
 record queue, link and read data                 360

@@ -210,32 +210,52 @@ proc check_chains {in_pattern out_pattern scan_flops count max_length balance} {
     set seen [dict create]
     set ends_at_port 0
     while {$net ne "NULL"} {
-      foreach port [$net getBTerms] {
-        if {[string match $out_pattern [$port getName]]} {
-          set ends_at_port 1
-        }
-      }
       set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI" && ![dict exists $seen [$inst getName]]} {
-          dict set seen [$inst getName] 1
-          dict set on_chain [$inst getName] 1
-          incr length
-          set output [$inst findITerm QN]
-          if {$output eq "NULL"} {
-            set output [$inst findITerm Q]
+      # breadth first through buffers and inverters to the next scan input
+      set frontier [list $net]
+      set visited [dict create]
+      while {[llength $frontier] && $next eq "NULL"} {
+        set following {}
+        foreach candidate $frontier {
+          if {[dict exists $visited [$candidate getName]]} {
+            continue
           }
-          set next [$output getNet]
-          break
+          dict set visited [$candidate getName] 1
+          foreach port [$candidate getBTerms] {
+            if {[string match $out_pattern [$port getName]]} {
+              set ends_at_port 1
+            }
+          }
+          foreach iterm [$candidate getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI" && ![dict exists $seen [$inst getName]]} {
+              set next $inst
+              break
+            }
+          }
+          if {$next ne "NULL"} {
+            break
+          }
+          foreach iterm [$candidate getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+              lappend following [[$inst findITerm Y] getNet]
+            }
+          }
         }
-        # buffers and inverters on the chain pass it on
-        if {[[$iterm getMTerm] getName] eq "A" && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          set next [[$inst findITerm Y] getNet]
-          break
-        }
+        set frontier [lsearch -all -inline -not $following NULL]
       }
-      set net $next
+      if {$next eq "NULL"} {
+        break
+      }
+      dict set seen [$next getName] 1
+      dict set on_chain [$next getName] 1
+      incr length
+      set output [$next findITerm QN]
+      if {$output eq "NULL"} {
+        set output [$next findITerm Q]
+      }
+      set net [$output getNet]
     }
     lappend lengths $length
     if {!$ends_at_port} {

@@ -5,9 +5,10 @@ cd "$(dirname "$0")/.."
 work=build/ci/floorplan_fault
 mkdir -p "$work"
 cat > "$work/turn.tcl" <<'TCL'
-read_db build/trc_slice/gpl.odb
+read_db build/trc_slice/placed.odb
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
   }
 }

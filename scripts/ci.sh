@@ -34,11 +34,14 @@ step lock signoff lock
 step slice-function verdict signoff/trc_slice.toml build/ci/slice-function --only lock,design,bench,mutants
 step top-function verdict signoff/trc_top.toml build/ci/top-function --only lock,design,bench,mutants
 step slice-placement make NUM_CORES="$cores" ci-gpl-trc_slice
+step gpl-check-fails-on-bad-input scripts/check_gpl_fault.sh trc_slice
 step slice-early verdict signoff/trc_slice.toml build/ci/slice-early --early build/trc_slice/gpl.odb
-step top-early verdict signoff/trc_top.toml build/ci/top-early --early build/trc_top/synth.v
-step floorplan-check env LEVEL=trc_slice ODB=build/trc_slice/gpl.odb CONFIG=flow/trc_slice/config.mk \
+step slice-detailed-placement make NUM_CORES="$cores" place-trc_slice
+step floorplan-check env LEVEL=trc_slice ODB=build/trc_slice/placed.odb CONFIG=flow/trc_slice/config.mk \
   openroad -no_init -exit scripts/check_floorplan.tcl
 step floorplan-check-fails-on-bad-input scripts/check_floorplan_fault.sh
+step top-synthesis make NUM_CORES="$cores" synth-trc_top
+step top-early verdict signoff/trc_top.toml build/ci/top-early --early build/trc_top/synth.v
 
 echo "failed steps: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -15,6 +15,40 @@ sdc = ["sdc/trc_slice_func.sdc"]
 name = "shift"
 sdc = ["sdc/trc_slice_shift.sdc"]
 
+# port budgets of the slice, derived in the specification from the top's
+[[timing.port]]
+name = "hdr*"
+modes = ["func"]
+input_ns = [0.0, 0.52]
+
+[[timing.port]]
+name = "vc*"
+modes = ["func"]
+input_ns = [0.0, 0.57]
+
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]
