@@ -198,3 +198,43 @@ sources-trc_top: flow/trc_top/bumps.toml
 
 flow/trc_top/bumps.toml: flow/trc_top/bumps.tcl
 	tclsh $< > $@
+
+# project's own sign-off scripts, run one after another because Verilator takes 4 threads
+SCRIPTS_FROM ?= placed
+TARGETS_FROM ?= placed
+
+.PHONY: scan-shift-% four-state four-state-netlist targets-% flat-timing script-faults
+scan-shift-%:
+	LEVEL=$* FROM=$(SCRIPTS_FROM) scripts/scan_shift/run.sh
+
+four-state:
+	scripts/four_state/run.sh
+
+four-state-netlist:
+	FROM=$(SCRIPTS_FROM) scripts/four_state/run.sh
+
+targets-%: build/%/$(TARGETS_FROM).odb
+	LEVEL=$* ODB=$< openroad -no_init -exit scripts/check_targets.tcl
+
+flat-timing:
+	FROM=$(SCRIPTS_FROM) sta -no_init -exit scripts/flat_timing.tcl
+
+script-faults:
+	scripts/scan_shift/fault.sh
+	scripts/four_state/fault.sh
+	scripts/check_targets_fault.sh
+	scripts/flat_timing_fault.sh
+	scripts/check_floorplan_fault.sh
+
+# every level from a clean checkout to GDS, signoff at each level, then the own scripts;
+# each signoff run is kept going after a failure so that every result is seen
+.PHONY: signoff
+signoff:
+	$(MAKE) finish-trc_slice
+	$(MAKE) VIEWS_FROM=final views-trc_slice
+	$(MAKE) finish-trc_top
+	signoff run signoff/trc_slice.toml -j $(NUM_CORES); echo $$? > build/signoff_slice.status
+	signoff run signoff/trc_top.toml -j $(NUM_CORES); echo $$? > build/signoff_top.status
+	$(MAKE) SCRIPTS_FROM=final TARGETS_FROM=final scan-shift-trc_slice scan-shift-trc_top \
+		four-state four-state-netlist targets-trc_slice targets-trc_top flat-timing
+	test "$$(cat build/signoff_slice.status)" = 0 && test "$$(cat build/signoff_top.status)" = 0

@@ -1,0 +1,142 @@
+# openroad -no_init -exit scripts/check_targets.tcl
+# env: LEVEL (trc_slice or trc_top), ODB (database), FLOORPLAN_ODB (slice only, default floorplan.odb beside ODB)
+
+set level $::env(LEVEL)
+set odb_file $::env(ODB)
+set failures 0
+
+proc result {name ok detail} {
+  if {$ok} {
+    puts "PASS $name $detail"
+  } else {
+    puts "FAIL $name $detail"
+    incr ::failures
+  }
+}
+
+proc give_up {message} {
+  puts "FAIL $message"
+  puts "TARGETS FAIL"
+  exit 1
+}
+
+if {$level ni {trc_slice trc_top}} {
+  give_up "unknown level $level"
+}
+if {![file exists $odb_file]} {
+  give_up "input $odb_file is missing"
+}
+
+proc area {block master} {
+  return [expr {double([$master getWidth]) * [$master getHeight] / [$block getDefUnits] ** 2}]
+}
+
+# standard cells, without fill, decap and taps
+proc standard_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+        || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc utilization {block} {
+  set used 0.0
+  foreach inst [standard_cells $block] {
+    set used [expr {$used + [area $block [$inst getMaster]]}]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set used [expr {$used + [area $block [$inst getMaster]]}]
+    }
+  }
+  set core [$block getCoreArea]
+  return [expr {100.0 * $used / ([$core dx] * double([$core dy]) / [$block getDefUnits] ** 2)}]
+}
+
+read_db $odb_file
+set block [ord::get_db_block]
+set cells [standard_cells $block]
+if {[llength $cells] == 0} {
+  give_up "no standard cells in $odb_file"
+}
+
+# SLVT share of cells
+set slvt 0
+set cell_area 0.0
+set hold_count 0
+set hold_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  set cell_area [expr {$cell_area + [area $block $master]}]
+
+  # repair_timing -hold names the buffers that it inserts hold1, hold2 and so on
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + [area $block $master]}]
+  }
+}
+set share [expr {100.0 * $slvt / [llength $cells]}]
+result slvt [expr {$share <= 32.0}] [format "%.1f%% of %d cells are SLVT, at most 32%%" $share [llength $cells]]
+
+# hold buffers against cell area
+set share [expr {100.0 * $hold_area / $cell_area}]
+result hold_buffers [expr {$share < 8.0}] \
+  [format "%d hold buffers, %.1f of %.1f um2 (%.2f%%), under 8%%" $hold_count $hold_area $cell_area $share]
+if {$hold_count == 0} {
+  puts "note: no hold buffers, hold repair has not run on this database"
+}
+
+# slice utilization, judged on the floorplan
+if {$level eq "trc_slice"} {
+  set floorplan_file [file join [file dirname $odb_file] floorplan.odb]
+  if {[info exists ::env(FLOORPLAN_ODB)]} {
+    set floorplan_file $::env(FLOORPLAN_ODB)
+  }
+  if {![file exists $floorplan_file]} {
+    give_up "input $floorplan_file is missing"
+  }
+  set floorplan [odb::dbDatabase_create]
+  odb::read_db $floorplan $floorplan_file
+  set planned [utilization [[$floorplan getChip] getBlock]]
+  result utilization [expr {abs($planned - 56.0) <= 2.0}] \
+    [format "%.1f%% at the floorplan, 56%% within 2 points" $planned]
+  puts [format "utilization %.1f%% in %s" [utilization $block] [file tail $odb_file]]
+}
+
+# channels between the slices, west to east
+if {$level eq "trc_top"} {
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "trc_slice"} {
+      set box [$inst getBBox]
+      lappend slices [list [$inst getName] [$box xMin] [$box xMax]]
+    }
+  }
+  set slices [lsort -integer -index 1 $slices]
+  set widths {}
+  set previous ""
+  foreach slice $slices {
+    if {$previous ne ""} {
+      lappend widths [format %.3f [expr {double([lindex $slice 1] - [lindex $previous 2]) / [$block getDefUnits]}]]
+    }
+    set previous $slice
+  }
+  set widest [expr {[llength $widths] ? [tcl::mathfunc::max {*}$widths] : 0.0}]
+  result channels [expr {[llength $slices] == 4 && $widest <= 10.0}] \
+    "[llength $slices] slices, channels $widths um, at most 10"
+}
+
+if {$failures} {
+  puts "TARGETS FAIL ($failures)"
+  exit 1
+}
+puts "TARGETS PASS"
