@@ -164,7 +164,7 @@ module trc_tb;
   end
 
   // collector state
-  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_CUT} ready_t;
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_CUT, READY_AFTER_VALID} ready_t;
 
   ready_t      ready_mode = READY_HIGH;
   int unsigned ready_percent = 70;
@@ -176,6 +176,11 @@ module trc_tb;
   int unsigned skipped [PORTS];
   bit          allow_drops [PORTS];
   int unsigned resets_at_first_beat = 0;
+
+  // estimates that chosen samples must carry, by port and time, and the sampler
+  // count after the last header queued on each port
+  int unsigned queued_running [PORTS];
+  int unsigned expected_estimate [PORTS][longint];
 
   initial begin
     for (int p = 0; p < PORTS; p++) begin
@@ -451,6 +456,7 @@ module trc_tb;
       READY_HIGH: ready = 1;
       READY_LOW: ready = 0;
       READY_CUT: ready = !first_beat_held;
+      READY_AFTER_VALID: ready = exp_valid === 1'b1;
       default: ready = $urandom_range(1, 100) <= ready_percent;
     endcase
     exp_ready <= ready;
@@ -505,6 +511,11 @@ module trc_tb;
       if (!allow_drops[p])
         fail($sformatf("export: port %0d lost %0d records before %s", p, found, record_text(seen)));
       skipped[p] += found;
+    end
+    if (expected_estimate[p].exists(seen.time_now)) begin
+      check($sformatf("port %0d estimate of the sample at time %0d", p, seen.time_now),
+            seen.estimate, expected_estimate[p][seen.time_now]);
+      expected_estimate[p].delete(seen.time_now);
     end
     if (pack_record(model.slices[p].records[found]) !== bits)
       fail($sformatf("export: record mismatch, expected %s, seen %s",
@@ -785,6 +796,22 @@ module trc_tb;
     cycles(1500);
     ready_percent = 10;
     cycles(200);
+
+    // a collector that raises exp_ready only once exp_valid is high, from an idle stream
+    begin
+      int unsigned received;
+      ready_mode = READY_AFTER_VALID;
+      for (int p = 0; p < PORTS; p++)
+        traffic[p] = TRAFFIC_IDLE;
+      cycles(300);
+      received = records_received;
+      for (int p = 0; p < PORTS; p++)
+        traffic[p] = TRAFFIC_RANDOM;
+      cycles(1000);
+      if (records_received - received < 200)
+        fail($sformatf("export: %0d records in 1000 cycles to a collector that waits for exp_valid",
+                       records_received - received));
+    end
     finish_traffic();
   endtask
 
@@ -897,6 +924,164 @@ module trc_tb;
     end
   endfunction
 
+  // chosen samples
+  function automatic int unsigned sample_interval(int p);
+    return at_least(model.slices[p].sample_interval, 16);
+  endfunction
+
+  function automatic void send_counted(int p, logic [63:0] key);
+    send(p, key);
+    if (queued_running[p] >= sample_interval(p) - 1)
+      queued_running[p] = 0;
+    else
+      queued_running[p]++;
+  endfunction
+
+  // valid headers that must go before the next one is sampled
+  function automatic int unsigned to_next_sample(int p);
+    if (queued_running[p] >= sample_interval(p) - 1)
+      return 0;
+    return sample_interval(p) - 1 - queued_running[p];
+  endfunction
+
+  function automatic void send_fillers(int p, int unsigned count, logic [63:0] avoid [$]);
+    repeat (count)
+      send_counted(p, filler_key(avoid));
+  endfunction
+
+  // key sampled with time tau, after fillers
+  function automatic void sampled_hit(int p, logic [63:0] key, longint tau, logic [63:0] avoid [$],
+                                      int unsigned estimate);
+    int unsigned fillers;
+    fillers = to_next_sample(p);
+    gap_until(p, tau - fillers);
+    send_fillers(p, fillers, avoid);
+    expected_estimate[p][tau] = estimate;
+    send_counted(p, key);
+  endfunction
+
+  // key at tau and again four cycles later, the second one sampled
+  function automatic void sampled_pair(int p, logic [63:0] key, longint tau, logic [63:0] avoid [$],
+                                       int unsigned estimate);
+    int unsigned fillers;
+    fillers = to_next_sample(p);
+    fillers = (fillers == 0) ? sample_interval(p) - 1 : fillers - 1;
+    gap_until(p, tau - fillers);
+    send_fillers(p, fillers, avoid);
+    send_counted(p, key);
+    gap(p, 3);
+    expected_estimate[p][tau + 4] = estimate;
+    send_counted(p, key);
+  endfunction
+
+  typedef struct {
+    longint tau;
+    int     kind;
+    int     pair;
+  } roll_event_t;
+
+  // a key that shares every row's word with key but the word of row, which is clear of avoid
+  function automatic logic [63:0] crowd_apart(logic [63:0] key, int row, logic [63:0] avoid [$]);
+    logic [8:0] difference [ROWS];
+    logic [8:0] care [ROWS];
+    logic [63:0] crowd;
+    for (int word = 1; word < 128; word++) begin
+      bit clash;
+      for (int r = 0; r < ROWS; r++) begin
+        difference[r] = r == row ? {7'(word), 2'b00} : 9'd0;
+        care[r] = r == row ? 9'h1FC : 9'h1FF;
+      end
+      crowd = key ^ model.hash.key_for(difference, care, random_key());
+      if (!model.hash.solved)
+        continue;
+      clash = 0;
+      foreach (avoid[i])
+        if (model.hash.index(row, crowd) >> 2 == model.hash.index(row, avoid[i]) >> 2)
+          clash = 1;
+      if (!clash)
+        return crowd;
+    end
+    $fatal(1, "crowd_apart: no free word in row %0d", row);
+    return key;
+  endfunction
+
+  // Pair i straddles roll first + 2i, with its first flit 1 + offset cycles before it.
+  // Its flow hits its words three times two epochs earlier, so that a stale word that
+  // is wrongly read back shows the old count. Once the words have been idle for a
+  // whole epoch after the pair, a crowd raises all rows but one and the flow hits
+  // again, so that an old count in that one row shows in the estimate.
+  // The first write lands 3 - offset edges after the slice's roll edge, so it lands at
+  // or after that edge only when the second flit already carries the new epoch. With
+  // both flits in the old epoch (offset 4 to 8) it lands one to five edges before.
+  function automatic void roll_pairs(int p, logic [63:0] keys [$], int offsets [$], longint first,
+                                     int unsigned length);
+    roll_event_t events [$];
+    logic [63:0] avoid [$];
+    logic [63:0] crowds [$];
+    avoid = keys;
+    foreach (keys[i])
+      crowds.push_back(crowd_apart(keys[i], (i + p) % ROWS, keys));
+    foreach (crowds[i])
+      avoid.push_back(crowds[i]);
+    queued_running[p] = model.slices[p].running;
+    foreach (keys[i]) begin
+      longint roll;
+      longint tau;
+      longint again;
+      roll = (first + 2 * i) * length;
+      tau = roll - 1 - offsets[i];
+      again = (tau + 4 < roll) ? roll + length : roll + 2 * length + 4;
+      events.push_back('{tau: roll - 3 * length + 6, kind: 0, pair: i});
+      events.push_back('{tau: tau, kind: 1, pair: i});
+      events.push_back('{tau: again, kind: 2, pair: i});
+      events.push_back('{tau: again + 24, kind: 3, pair: i});
+    end
+    events.sort() with (item.tau);
+    foreach (events[e]) begin
+      roll_event_t event_item;
+      longint roll;
+      event_item = events[e];
+      roll = (first + 2 * event_item.pair) * length;
+      case (event_item.kind)
+        0: begin
+          gap_until(p, event_item.tau);
+          repeat (3)
+            send_counted(p, keys[event_item.pair]);
+        end
+        1: sampled_pair(p, keys[event_item.pair], event_item.tau, avoid,
+                        event_item.tau + 4 < roll ? 2 : 1);
+        2: begin
+          gap_until(p, event_item.tau);
+          repeat (6)
+            send_counted(p, crowds[event_item.pair]);
+        end
+        default: sampled_hit(p, keys[event_item.pair], event_item.tau, avoid, 1);
+      endcase
+    end
+  endfunction
+
+  // The last header of an epoch reads its word's flags after the roll edge. Its flow
+  // hits five cycles earlier with another header between, which clocks the flags once
+  // more before the roll, and the estimate must still be 2.
+  function automatic void last_header_cases(int p, logic [63:0] keys [$], longint first,
+                                            int unsigned length);
+    queued_running[p] = model.slices[p].running;
+    foreach (keys[i]) begin
+      longint roll;
+      int unsigned fillers;
+      roll = (first + i) * length;
+      fillers = to_next_sample(p);
+      fillers = (fillers >= 2) ? fillers - 2 : fillers + sample_interval(p) - 2;
+      gap_until(p, roll - 6 - fillers);
+      send_fillers(p, fillers, keys);
+      send_counted(p, keys[i]);
+      send_counted(p, filler_key(keys));
+      gap(p, 3);
+      expected_estimate[p][roll - 1] = 2;
+      send_counted(p, keys[i]);
+    end
+  endfunction
+
   // forwarding, shared words, rolls, idle words and the first epoch after reset
   task automatic run_sketch();
     flow_set_t sets [PORTS][ROWS][4];
@@ -951,6 +1136,44 @@ module trc_tb;
       if (model.slices[p].heavy.find(sets[p][3][(3 + p) % 4].a) >= 0)
         read_heavy(p, model.slices[p].heavy.find(sets[p][3][(3 + p) % 4].a));
 
+    // writes at and just after a roll, every offset on every port
+    restart(64);
+    all_slices_write(CFG_SAMPLE_INTERVAL, 16);
+    cycles(4);
+    start = next_time(0) / 64 + 4;
+    for (int p = 0; p < PORTS; p++) begin
+      logic [63:0] keys [$];
+      int offsets [$];
+      for (int i = 0; i < 9; i++) begin
+        keys.push_back(filler_key(keys));
+        offsets.push_back((i + 2 * p) % 9);
+      end
+      traffic[p] = TRAFFIC_QUEUE;
+      roll_pairs(p, keys, offsets, start, 64);
+    end
+    drain_queues();
+    wait_export_idle();
+    for (int p = 0; p < PORTS; p++)
+      if (expected_estimate[p].num() != 0)
+        fail($sformatf("sketch: %0d chosen samples of port %0d never exported", expected_estimate[p].num(), p));
+
+    // the last header of each epoch
+    restart(64);
+    all_slices_write(CFG_SAMPLE_INTERVAL, 16);
+    cycles(4);
+    start = next_time(0) / 64 + 2;
+    for (int p = 0; p < PORTS; p++) begin
+      logic [63:0] keys [$];
+      for (int i = 0; i < 6; i++)
+        keys.push_back(filler_key(keys));
+      last_header_cases(p, keys, start, 64);
+    end
+    drain_queues();
+    wait_export_idle();
+    for (int p = 0; p < PORTS; p++)
+      if (expected_estimate[p].num() != 0)
+        fail($sformatf("sketch: %0d last headers of port %0d never exported", expected_estimate[p].num(), p));
+
     // epoch length written below 16
     restart(5);
     reg_read(ADDR_EPOCH_LENGTH, data);
@@ -990,7 +1213,7 @@ module trc_tb;
     finish_traffic();
   endtask
 
-  // saturation of the sketch counters and the table count
+  // saturation of the sketch counters and the table count, and FLIT_COUNT past 16 bits
   task automatic run_saturate();
     logic [63:0] keys [PORTS];
     logic [63:0] shared;
@@ -1009,7 +1232,7 @@ module trc_tb;
     for (int p = 0; p < PORTS; p++) begin
       keys[p] = random_key();
       traffic[p] = TRAFFIC_QUEUE;
-      for (int i = 0; i < 33800; i++)
+      for (int i = 0; i < 65600; i++)
         send(p, keys[p]);
     end
     shared = crowd_of(keys[2], 3);
@@ -1151,6 +1374,22 @@ module trc_tb;
       slice_read(1, CFG_HH_BASE + 4 * entry + 3, data);
     end
     read_heavy(1, entry);
+
+    // Counts that fall with the entry index, so that every later entry is written below
+    // every earlier one, then newcomers that replace the smallest entry in turn from the
+    // last index to the first
+    restart();
+    all_slices_write(CFG_ADMIT_THRESHOLD, 2);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic[p] = TRAFFIC_QUEUE;
+      for (int i = 0; i < HH_ENTRIES; i++)
+        send_many(p, random_key(), HH_ENTRIES + 2 - i);
+      for (int i = 0; i < HH_ENTRIES; i++)
+        send_many(p, random_key(), HH_ENTRIES + 3 + i);
+    end
+    drain_queues();
+    for (int p = 0; p < PORTS; p++)
+      read_heavy_table(p);
 
     // free entries of the previous epoch, roll clears and the header that updates an
     // entry at the roll edge, in epochs of 64 cycles
@@ -1589,7 +1828,9 @@ module trc_tb;
       traffic[p] = TRAFFIC_RANDOM;
     end
     ready_mode = READY_LOW;
-    cycles(2300);
+    cycles(2700);
+    reg_read(ADDR_EXPORT_LEVEL, data);
+    check("EXPORT_LEVEL before the reset", data, 512);
     core_reset(16);
     for (int p = 0; p < PORTS; p++)
       allow_drops[p] = 0;
@@ -1645,6 +1886,81 @@ module trc_tb;
       traffic[p] = TRAFFIC_RANDOM;
     cycles(300);
     finish_traffic();
+  endtask
+
+  // A load of some test_clk pulses, one capture pulse of clk with test_mode low, then
+  // shift mode entered again. The capture leaves a header in every slice's input
+  // register and a new one waits on every port, so an edge that reaches a slice before
+  // its first shift clock pulse counts one header more in FLIT_COUNT, and one on the
+  // top's own clock shows in TIME_LO. Zero-delay simulation cannot show a runt pulse
+  // that skew between test_mode and the clocks could make at the clock multiplexers,
+  // nor an edge on the register port clock, whose flops hold while csr_req is low.
+  task automatic shift_entry(int unsigned load_pulses);
+    logic [31:0] data;
+
+    restart();
+    cycles(4);
+    clk_run = 0;
+    reg_run = 0;
+    #20;
+
+    // load, ending with the counter on phase load_pulses mod 4
+    test_mode = 1;
+    #5;
+    for (int p = 0; p < PORTS; p++)
+      hdr_valid[p] = 0;
+    for (int pulse = 0; pulse < load_pulses; pulse++) begin
+      #1.25;
+      test_clk = 1;
+      if (pulse % 4 == 0)
+        model.time_base.advance();
+      #1.25;
+      test_clk = 0;
+    end
+    #5;
+    test_mode = 0;
+    #5;
+
+    // capture
+    for (int p = 0; p < PORTS; p++) begin
+      hdr_valid[p] = 1;
+      hdr_desc[p] = {32'($urandom), random_key()};
+    end
+    #5;
+    clk_run = 1;
+    @(posedge clk);
+    clk_run = 0;
+    #5;
+    for (int p = 0; p < PORTS; p++) begin
+      hdr_valid[p] = 1;
+      hdr_desc[p] = {32'($urandom), random_key()};
+    end
+    #5;
+
+    // entry, then eight pulses with no header
+    test_mode = 1;
+    #20;
+    check("ports after entering shift mode", {root_flag, exp_valid, csr_ack}, 0);
+    for (int p = 0; p < PORTS; p++)
+      hdr_valid[p] = 0;
+    for (int pulse = 0; pulse < 8; pulse++) begin
+      #1.25;
+      test_clk = 1;
+      if (pulse % 4 == 0)
+        model.time_base.advance();
+      #1.25;
+      test_clk = 0;
+    end
+    #5;
+    test_mode = 0;
+    #5;
+    clk_run = 1;
+    reg_run = 1;
+    cycles(10);
+    for (int p = 0; p < PORTS; p++)
+      slice_read(p, CFG_FLIT_COUNT, data);
+    reg_read(ADDR_TIME_LO, data);
+    reg_reset(4);
   endtask
 
   // capture pulses on the four shift clocks, with scan_en low
@@ -1709,8 +2025,12 @@ module trc_tb;
       slice_read(p, CFG_FLIT_COUNT, data);
     reg_read(ADDR_TIME_LO, data);
 
-    // both resets before functional use
+    // entry into shift mode after a capture, with each phase next
     reg_reset(4);
+    for (int load_pulses = 4; load_pulses < 8; load_pulses++)
+      shift_entry(load_pulses);
+
+    // both resets before functional use
     restart();
     all_slices_write(CFG_SAMPLE_INTERVAL, 16);
     for (int p = 0; p < PORTS; p++)
