@@ -41,7 +41,7 @@ are covered by runs of the flow and of ``signoff``.
      - serious
      - The core takes no new request in reset, and its acknowledge and read
        data clear only when the synchronized request is low.
-     - register (core reset in each cycle of a transfer, stability
+     - resets and register (core reset in each cycle of a transfer, stability
        assertion)
    * - R3
      - The Johnson counter had no reset. Its phase was unknown to the
@@ -84,7 +84,7 @@ are covered by runs of the flow and of ``signoff``.
      - minor
      - Records are exactly two beats, and the collector drops a first beat
        followed by another first beat.
-     - export (core reset in mid-record, framing checked)
+     - resets and export (core reset in mid-record, framing checked)
    * - R8
      - A registered ``exp_ready`` sent a beat twice.
      - minor
@@ -140,8 +140,13 @@ are covered by runs of the flow and of ``signoff``.
      - serious
      - An old-epoch write at or after the roll edge clears ``stale`` and does
        not set ``touched``, with priority over the roll's update of
-       ``stale``.
-     - sketch (epoch roll in flight)
+       ``stale``. With this design's timing the slice's flags roll after the
+       writes of every flit that carries the old epoch and could still read
+       the word, so the undercount cannot occur; the rule stands for writes
+       that land after the roll and that no old-epoch read follows, and its
+       priority at the roll edge cannot be seen at the ports.
+     - sketch (flit pairs four cycles apart at every offset around the roll,
+       then the word idle for an epoch and hit behind a crowd)
    * - C
      - Entering shift mode gave slices 2 and 3 an extra clock edge. With the
        counter cleared, ``shift_clk2`` and ``shift_clk3`` rested high, and
@@ -159,14 +164,18 @@ are covered by runs of the flow and of ``signoff``.
        and write an arbitrary register.
      - serious
      - ``rst_n`` rises no earlier than ``reg_rst_n`` when both are asserted.
-     - resets (both together from a random start, first access after each)
+     - resets (both together, first access after each); the random start
+       state comes from the gate-level simulation's random starts, which
+       have not been run yet
    * - E
      - The four shift-clock gates with their test enable on ``scan_en``, like
        every other gate, pass every ``test_clk`` pulse in shift mode, and
        the stagger is lost.
      - serious
      - The shift-clock gates have their test enable tied low.
-     - shift (phases checked with ``scan_en`` high)
+     - scan shift simulation through every chain on the netlist, with the
+       stagger active (the shift run keeps ``scan_en`` low, so it cannot
+       see this case)
    * - F
      - With ``exp_ready`` as the only load enable, ``exp_valid`` cannot rise
        while ``exp_ready`` is low, and a collector that waits for

@@ -482,11 +482,14 @@ be a multiple of 50 um. With a checkerboard of bumps, a tile placed one row
 up would land its VDD pads on VSS bumps, which is why the columns are single
 rail.
 
-The plan's first estimate gives a slice of about 5,200 um2 of cells and
+The plan's first estimate gave a slice of about 5,200 um2 of cells and
 SRAMs (see Sizes and margins), or an outline of about 9,300 um2 at 56%
-utilization. The slice outline and the final utilization are fixed at RTL
-freeze from the measured slice area, and the figures below are the plan's
-estimate until then.
+utilization. The first full-size synthesis with scan flops gave 3,891 um2 of
+cells, so the flow derives a core of 74.304 x 120.960 um (56% with the four
+regfiles) and a slice outline of 76.464 x 123.120 um, rounded to the row and
+track grid. The abstract of the placed slice, with its pin margin, measures
+77.328 x 123.120 um, and the top places that. The outline is fixed at RTL
+freeze.
 
 Arrangement
 ~~~~~~~~~~~
@@ -494,16 +497,17 @@ Arrangement
 * A south band about 3 um high, under the slices, holds the input and scan
   port buffers.
 * The four slices stand in a row on that band, west to east, in R0, each
-  about 76 x 122 um, at x = 5, 86, 167 and 248 um. The channels between them
-  are 5 um and free of cells (at most 10 um by the specification).
-* The strip above the slices, 25 um high, holds the root detector under the
+  77.328 x 123.120 um, at x = 3.456, 85.968, 168.480 and 250.992 um and
+  y = 4.32 um. The channels between them are 5.184 um and free of cells
+  under hard blockages (at most 10 um by the specification).
+* The strip above the slices, 21.3 um high, holds the root detector under the
   north-edge flag pins, the time base, the clock multiplexers and shift clock
   generator near the north-middle clock pins, each slice's link holding
   register, congestion register, reset register and time distribution
   register above that slice, and the horizontal buses. Over the slices the
   top has only M7, which is vertical, so every horizontal top wire runs in
   this strip.
-* The east end, from x = 329 um, holds one ``fakeram_256x128`` about 1 um
+* The east end, from x = 328 um, holds one ``fakeram_256x128`` about 1 um
   from the east edge (R0, pins facing west), the second one mirrored (MY,
   pins facing east) about 20 um to its west, and the ``fakeram_256x64`` log
   above the mirrored one. The FIFO and export logic sit in the 20 um between
@@ -520,10 +524,10 @@ and record queue lie toward the north edge and its pins.
 Derivation
 ~~~~~~~~~~
 
-Height: the south band (3 um), the slice (122 um) and the strip (25 um) make
-the 150 um. Width: 5 um at the west edge for the top's scan pins, four slices
-of 76 um with four channels of 5 um, and 71 um for the east end make the
-400 um. The east end needs about 57 um (two banks of 16.72 um, the 20 um
+Height: the south band (3.24 um), the slice (123.12 um) and the strip
+(21.3 um) make the 150 um with the core margins. Width: 3.5 um at the west
+edge for the top's scan pins, four slices of 77.3 um with three channels of
+5.2 um, and about 72 um for the east end make the 400 um. The east end needs about 57 um (two banks of 16.72 um, the 20 um
 column and halos), so a slice can grow to about 78 um wide, or about 9,550
 um2 of outline, before the floorplan changes. At 56% that is about 5,350 um2
 of cells and SRAMs, 3% above the estimate. Each heavy-hitter entry adds about
@@ -534,8 +538,8 @@ slice, and with it a die 200 um high. The chosen 18 entries stay inside the
 The strip carries at its busiest cross-section, east of slice 3, the FIFO
 write bus (128 bits and control), the register-bus outputs (44), the read
 data (32), the time distribution (34) and the congestion vectors on their
-way to the root detector (64), about 330 wires. The 25 um strip has about
-520 tracks of M4 and 390 of M6, so the buses use about 37% of them.
+way to the root detector (64), about 330 wires. The 21.3 um strip has about
+440 tracks of M4 and 330 of M6, so the buses use about 44% of them.
 
 The layout is checked against these rules by the CI floorplan check.
 

@@ -1082,6 +1082,55 @@ module trc_tb;
     end
   endfunction
 
+  // a key whose index in row falls in word, the other rows free
+  function automatic logic [63:0] key_in_word(int row, int word);
+    logic [8:0] target [ROWS];
+    logic [8:0] care [ROWS];
+    logic [63:0] key;
+    do begin
+      for (int r = 0; r < ROWS; r++) begin
+        target[r] = {7'(word), 2'($urandom)};
+        care[r] = r == row ? 9'h1FC : 9'h000;
+      end
+      key = model.hash.key_for(target, care, random_key());
+    end while (!model.hash.solved);
+    return key;
+  endfunction
+
+  // Every word of row is written once, left idle for the whole next epoch, and read
+  // again in the epoch after, when its epoch bits match once more. Each key follows a
+  // crowd that raises the other three rows, and is itself the sampled header, so an old
+  // count that survives in any one word of row shows as an estimate above 1.
+  function automatic void idle_word_sweep(int p, int row, longint start, int unsigned length);
+    queued_running[p] = model.slices[p].running;
+    for (int batch = 0; batch < 4; batch++) begin
+      logic [63:0] keys [$];
+      logic [63:0] crowds [$];
+      longint first;
+      first = start + 3 * batch * length;
+      for (int word = 32 * batch; word < 32 * batch + 32; word++)
+        keys.push_back(key_in_word(row, word));
+      foreach (keys[i])
+        crowds.push_back(crowd_apart(keys[i], row, keys));
+
+      gap_until(p, first);
+      foreach (keys[i])
+        send_counted(p, keys[i]);
+
+      gap_until(p, first + 2 * length);
+      foreach (keys[i]) begin
+        int unsigned count;
+        count = to_next_sample(p);
+        if (count == 0)
+          count = sample_interval(p);
+        repeat (count)
+          send_counted(p, crowds[i]);
+        expected_estimate[p][next_time(p)] = 1;
+        send_counted(p, keys[i]);
+      end
+    end
+  endfunction
+
   // forwarding, shared words, rolls, idle words and the first epoch after reset
   task automatic run_sketch();
     flow_set_t sets [PORTS][ROWS][4];
@@ -1173,6 +1222,22 @@ module trc_tb;
     for (int p = 0; p < PORTS; p++)
       if (expected_estimate[p].num() != 0)
         fail($sformatf("sketch: %0d last headers of port %0d never exported", expected_estimate[p].num(), p));
+
+    // every word idle for an epoch, with row p the minimum on port p. An epoch of 640
+    // cycles holds one batch of 32 keys at one sample in 16 headers.
+    restart(640);
+    all_slices_write(CFG_SAMPLE_INTERVAL, 16);
+    cycles(4);
+    start = (next_time(0) / 640 + 1) * 640;
+    for (int p = 0; p < PORTS; p++) begin
+      traffic[p] = TRAFFIC_QUEUE;
+      idle_word_sweep(p, p, start, 640);
+    end
+    drain_queues();
+    wait_export_idle();
+    for (int p = 0; p < PORTS; p++)
+      if (expected_estimate[p].num() != 0)
+        fail($sformatf("sketch: %0d idle word samples of port %0d never exported", expected_estimate[p].num(), p));
 
     // epoch length written below 16
     restart(5);
