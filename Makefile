@@ -26,7 +26,11 @@ orfs_stages.gpl = place
 orfs_stages.place = place
 orfs_stages.cts = cts
 orfs_stages.route = grt route
+orfs_stages.eco = route
 orfs_stages.finish = final
+
+# variables that no ORFS stage lists
+stage_variables.eco = ECO_TCL ECO_BUFFER ECO_CLOCK_BUFFER ECO_MAX_SLEW
 
 digest_variables = $(shell tclsh flow/lib/digest.tcl $1 "$(orfs_stages.$1)" -)
 
@@ -34,7 +38,7 @@ define stamp
 	@mkdir -p build/$*/stamps
 	@$(call orfs,$*,-f $(CURDIR)/flow/lib/digest.mk) digest-variables \
 		DIGEST_OUT=$(CURDIR)/build/$*/stamps/$1.variables \
-		DIGEST_VARIABLES='$(call digest_variables,$1)'
+		DIGEST_VARIABLES='$(call digest_variables,$1) $(stage_variables.$1)'
 	@tclsh flow/lib/digest.tcl $1 "$(orfs_stages.$1)" build/$*/stamps/$1.variables $@ $2
 endef
 
@@ -120,15 +124,33 @@ build/%/route.odb: build/%/stamps/route.sha
 	$(call keep,5_route.sdc,route.sdc)
 	$(call keep,5_route.odb,route.odb)
 
-# final report and GDS
+# repairs on the routed database
+.PHONY: eco-%
+eco-%: build/%/eco.odb ;
+
+build/%/stamps/eco.sha: build/%/route.odb FORCE
+	$(call stamp,eco,build/$*/stamps/route.sha)
+
+build/%/eco.odb: build/%/stamps/eco.sha
+	for step in find fix; do \
+		$(call orfs,$*) run RUN_SCRIPT='$$(ECO_TCL)' \
+			RUN_LOG_NAME_STEM=5_4_eco_$$step \
+			ECO_STEP=$$step \
+			ECO_LIST=$(CURDIR)/build/$*/reports/eco_nets.txt \
+			ECO_OUTPUT=$(CURDIR)/$@ || exit 1; \
+	done
+
+# final report and GDS, from the repaired database
 .PHONY: finish-%
 finish-%: build/%/final.gds ;
 
-build/%/stamps/finish.sha: build/%/route.odb FORCE
-	$(call stamp,finish,build/$*/stamps/route.sha)
+build/%/stamps/finish.sha: build/%/eco.odb FORCE
+	$(call stamp,finish,build/$*/stamps/eco.sha)
 
 build/%/final.gds: build/%/stamps/finish.sha
-	$(call orfs,$*) do-finish do-gds
+	cp build/$*/eco.odb $(call results,$*)/6_1_fill.odb
+	cp build/$*/route.sdc $(call results,$*)/6_1_fill.sdc
+	$(call orfs,$*) do-6_final.sdc do-6_report elapsed do-gds
 	$(call keep,6_final.sdc,final.sdc)
 	$(call keep,6_final.odb,final.odb)
 	$(call keep,6_final.v,final.v)
@@ -161,6 +183,7 @@ build/%/views.done: build/%/$(VIEWS_FROM).odb
 			VIEWS_DATABASE=$(CURDIR)/$< \
 			VIEWS_DIR=$(CURDIR)/build/$*/views || exit 1; \
 	done
+	cp sdc/$*_*.sdc build/$*/views/
 	touch $@
 
 early-%: build/%/placed.odb

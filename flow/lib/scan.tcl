@@ -87,3 +87,142 @@ proc stitch_scan_chains {flops input_ports output_ports} {
         puts "scan: chain $chain has $length flops"
     }
 }
+
+# a chain end may sit behind the port buffers that global placement adds
+proc chain_entry_net {bterm} {
+    set net [$bterm getNet]
+    while {[llength [$net getITerms]] == 1} {
+        set load [lindex [$net getITerms] 0]
+        set inst [$load getInst]
+        if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $net
+}
+
+proc chain_exit_pin {bterm} {
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] findITerm A]
+        }
+    }
+    return $bterm
+}
+
+proc pin_location {object} {
+    if {[string match *dbBTerm* $object]} {
+        set box [lindex [[lindex [$object getBPins] 0] getBoxes] 0]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [lrange [$object getAvgXY] 1 2]
+}
+
+# Groups of one clock net are taken along a path up the west half and down the east half, and the
+# flops of a group by nearest neighbour, so that neighbours on a chain share a leaf of the tree.
+proc order_flops_by_placement {flops start} {
+    set core [[ord::get_db_block] getCoreArea]
+    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+    set height [$core dy]
+
+    set groups [dict create]
+    foreach inst $flops {
+        dict lappend groups [[$inst findITerm CLK] getNet] $inst
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y - [$core yMin]}]
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        lappend keyed [list [expr {$x < $middle ? $y : 2 * $height - $y}] $members]
+    }
+
+    set ordered {}
+    lassign $start here_x here_y
+    foreach entry [lsort -real -index 0 $keyed] {
+        set left {}
+        foreach inst [lindex $entry 1] {
+            lappend left [list $inst {*}[$inst getLocation]]
+        }
+        while {[llength $left]} {
+            set best 0
+            set best_distance 1e30
+            set index 0
+            foreach item $left {
+                set distance [expr {abs([lindex $item 1] - $here_x) + abs([lindex $item 2] - $here_y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $index
+                }
+                incr index
+            }
+            lassign [lindex $left $best] inst here_x here_y
+            lappend ordered $inst
+            set left [lreplace $left $best $best]
+        }
+    }
+    return $ordered
+}
+
+# relink every chain in the order given, through any port buffers, and drop buffers left without a load
+proc restitch_scan_chains {flops input_ports output_ports} {
+    set block [ord::get_db_block]
+    set chain_count [llength $input_ports]
+    set flop_count [llength $flops]
+    set first 0
+    set lengths {}
+
+    # ends are found before any chain moves
+    set entries {}
+    set exits {}
+    foreach input $input_ports output $output_ports {
+        lappend entries [chain_entry_net [$block findBTerm $input]]
+        lappend exits [chain_exit_pin [$block findBTerm $output]]
+    }
+
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
+        set previous [lindex $entries $chain]
+        foreach inst [lrange $flops $first [expr {$first + $length - 1}]] {
+            set scan_in [$inst findITerm SI]
+            if {[$scan_in getNet] ne "NULL"} {
+                $scan_in disconnect
+            }
+            $scan_in connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+        incr first $length
+        lappend lengths $length
+
+        set exit [lindex $exits $chain]
+        $exit disconnect
+        $exit connect $previous
+    }
+
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+            set found 1
+        }
+    }
+    puts "scan: chains of $lengths flops restitched by placement, $removed unloaded buffers removed"
+}

@@ -19,10 +19,38 @@ set channel [open $directory/constraints_$corner.sdc w]
 puts $channel $constraints
 close $channel
 read_sdc $directory/constraints_$corner.sdc
-estimate_parasitics -placement
 
-set design [[ord::get_db_block] getName]
+# parasitics extracted once the level is routed, else estimated from placement
+set block [ord::get_db_block]
+set design [$block getName]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    if {$corner eq "slow"} {
+        write_spef $directory/$design.spef
+    }
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner $directory/${design}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $directory/$design.lef
+
+    # netlist without fill, taps and decaps, which have no timing view
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match DECAP* [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $directory/$design.v
 }

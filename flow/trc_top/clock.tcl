@@ -15,3 +15,11 @@ foreach entry $::macro_clocks {
 set ::macro_clocks $sram_clocks
 
 source $::env(FLOW_SDC_FILE)
+
+# The functional SDC holds test_clk low, which would leave the johnson counter and the four
+# phase gates without a tree. The tree builder is given test_clk as a clock of its own.
+unset_case_analysis [get_ports test_clk]
+create_clock -name test_clk -period 2500 [get_ports test_clk]
+
+# clock wires are routed on the upper layers, not at the platform's average
+set_wire_rc -clock -layer M5

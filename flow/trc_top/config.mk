@@ -25,6 +25,9 @@ export ADDITIONAL_LIBS = $(SLICE_VIEWS)/trc_slice_slow.lib $(RAM_LIBS) $(FLOW_HO
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/trc_slice_slow.lib $(RAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/trc_slice_fast.lib $(RAM_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
+# the slice's own layout, merged into the top's GDS once the slice is routed
+SLICE_GDS ?= $(REPO_DIR)/build/trc_slice/final.gds
+export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS))
 
 # synthesis
 export SYNTH_HIERARCHICAL = 0
@@ -47,8 +50,11 @@ export PLACE_DENSITY = 0.60
 
 # clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
-export POST_CTS_TCL = $(LIB_FLOW_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 
 # M8 and M9 carry only the grid and have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
