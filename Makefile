@@ -124,7 +124,7 @@ build/%/route.odb: build/%/stamps/route.sha
 	$(call keep,5_route.sdc,route.sdc)
 	$(call keep,5_route.odb,route.odb)
 
-# repairs on the routed database
+# repairs on the routed database, not yet part of finish: its detailed route stops with DRT-1231
 .PHONY: eco-%
 eco-%: build/%/eco.odb ;
 
@@ -140,17 +140,15 @@ build/%/eco.odb: build/%/stamps/eco.sha
 			ECO_OUTPUT=$(CURDIR)/$@ || exit 1; \
 	done
 
-# final report and GDS, from the repaired database
+# final report and GDS
 .PHONY: finish-%
 finish-%: build/%/final.gds ;
 
-build/%/stamps/finish.sha: build/%/eco.odb FORCE
-	$(call stamp,finish,build/$*/stamps/eco.sha)
+build/%/stamps/finish.sha: build/%/route.odb FORCE
+	$(call stamp,finish,build/$*/stamps/route.sha)
 
 build/%/final.gds: build/%/stamps/finish.sha
-	cp build/$*/eco.odb $(call results,$*)/6_1_fill.odb
-	cp build/$*/route.sdc $(call results,$*)/6_1_fill.sdc
-	$(call orfs,$*) do-6_final.sdc do-6_report elapsed do-gds
+	$(call orfs,$*) do-finish do-gds
 	$(call keep,6_final.sdc,final.sdc)
 	$(call keep,6_final.odb,final.odb)
 	$(call keep,6_final.v,final.v)

@@ -1,0 +1,40 @@
+Runs
+====
+
+Every run of trc_slice that decided something is listed here, and each from
+trc_slice-03 on has a record beside this file. Timing is at SS. Figures before
+routing come from placement estimates, and those of routed databases from
+sign-off's extraction. A dash marks a figure that the run did not measure.
+
+============  ======================================  ===============  ========  ======  ========  ========  =====  ================================
+Run           State                                   Stage reached    WNS (ps)  TNS     Hold WNS  Overflow  DRC    Area
+============  ======================================  ===============  ========  ======  ========  ========  =====  ================================
+trc_slice-01  RTL with 16 heavy-hitter entries        placement        +172      0       ``-``     ``-``     ``-``  ``-``
+trc_slice-02  c584d26, 18 heavy-hitter entries        placement        +116.3    0       ``-``     ``-``     ``-``  24,010 cells, 55.7%
+trc_slice-03  c584d26                                 clock tree       +17.6     0       +35.1     ``-``     ``-``  hold buffers 6.7%
+trc_slice-04  chains by placement, tree on M5         clock tree       +1.1      0       +23.9     ``-``     ``-``  4,381.7 um2, hold buffers 6.45%
+trc_slice-05  as trc_slice-04                         GDS              +23.7     0       +2.7      0         0      4,390.5 um2, 61.8%
+trc_slice-06  sign-off of trc_slice-05                SIGNOFF FAIL     +23.7     0       +2.7      0         0      4,390.5 um2, 61.8%
+trc_slice-07  routed ECO on trc_slice-05              detailed route   ``-``     ``-``   ``-``     ``-``     ``-``  six buffers added, not written
+============  ======================================  ===============  ========  ======  ========  ========  =====  ================================
+
+The DRC column counts markers that sign-off judges. The 14,195 markers in rules
+that stock ASAP7 blocks also break are not counted. trc_slice-07 stopped with
+DRT-1231 and wrote no database.
+
+trc_top
+-------
+
+The runs of trc_top from placement on, each from trc_top-01 on with a record
+beside this file. Timing and figures follow the same rules as above. The hold
+WNS of trc_top-03 is that of shift mode, and functional hold was +11.1 ps.
+
+============  ========================================  ===============  ========  ======  ========  ========  =====  ================================
+Run           State                                     Stage reached    WNS (ps)  TNS     Hold WNS  Overflow  DRC    Area
+============  ========================================  ===============  ========  ======  ========  ========  =====  ================================
+top place A   c584d26, 400 ps scan budgets              placement        -5.6      ``-``   ``-``     ``-``     ``-``  ``-``
+top place B   72945c3, scan budgets a fifth of period   placement        +173.1    0       +12.1     ``-``     ``-``  11,479 cells, 1,765.0 um2
+trc_top-01    placement rebuilt, placed slice views     clock tree       -696.0    ``-``   -802.0    ``-``     ``-``  stopped at RSZ-0060
+trc_top-02    slice views from its clock tree           global route     +0.1      0       +15.0     0         ``-``  2,126.0 um2, hold buffers 10.05%
+trc_top-03    sign-off of trc_top-02 after routing      SIGNOFF FAIL     +25.6     0       -316.2    0         34     2,126.0 um2, 74.6%
+============  ========================================  ===============  ========  ======  ========  ========  =====  ================================
