@@ -77,3 +77,38 @@ name = "csr*"
 modes = ["shift"]
 input_pct = [0, 20]
 output_pct = [0, 20]
+
+# the byte lanes of the register address
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32 bits wide and addressed by word, so the byte offset is ignored"
+
+# register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_core.core_ack", "u_register_port.request"]
+reason = "the four-phase request and acknowledge each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.address", "u_register_port.write", "u_register_port.write_data"]
+reason = "address, direction and write data are held from before the request rises until the acknowledge returns, and the core loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_core.core_read_data"]
+reason = "read data are held from before the acknowledge rises until the request falls, and the register port loads them only on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta_q"]
+reason = "the core reset is asserted asynchronously and synchronized in the clk domain before use"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset_sync.meta_q"]
+reason = "the register-port reset is asserted asynchronously and synchronized in the reg_clk domain before use"
