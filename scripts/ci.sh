@@ -31,8 +31,8 @@ verdict() {
 }
 
 step lock signoff lock
-step slice-function verdict signoff/trc_slice.toml build/ci/slice-function --only lock,design,bench,mutants
-step top-function verdict signoff/trc_top.toml build/ci/top-function --only lock,design,bench,mutants
+step slice-function verdict signoff/trc_slice.toml build/ci/slice-function --only lock,design,bench,coverage,mutants
+step top-function verdict signoff/trc_top.toml build/ci/top-function --only lock,design,bench,coverage,mutants
 step slice-placement make NUM_CORES="$cores" ci-gpl-trc_slice
 step gpl-check-fails-on-bad-input scripts/check_gpl_fault.sh trc_slice
 step slice-early verdict signoff/trc_slice.toml build/ci/slice-early --early build/trc_slice/gpl.odb

@@ -61,7 +61,7 @@ installed.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks with mutants at both levels, the slice through placement with its checks, the early constraint runs and the floorplan and scan check (about 25 minutes on four threads) |
+| `make ci` | the test command: function checks with coverage and mutants at both levels, the slice through placement with its checks, the early constraint runs and the floorplan and scan check (about 25 minutes on four threads) |
 | `make place-trc_slice`, `make place-trc_top` | a level through detailed placement; `synth`, `floorplan`, `gpl`, `cts`, `route` and `finish` name the other stages |
 | `make views-trc_slice` | the slice's abstract LEF and Liberty for the top |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own scripts (scan shift, four-state, targets, flat timing); several hours |
