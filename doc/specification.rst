@@ -645,7 +645,16 @@ own 16,000 cells (about 2,400 flops) take about 2,400 um2 beside its SRAMs
 (2 x 1,404 um2 and 702 um2). On the 60,000 um2 die, the four slice outlines
 take about 37,200 um2, and the top's own 5,900 um2 of cells and SRAMs fill
 about 26% of the rest, which is set by the bump grid and not by the logic.
-These are estimates until the first synthesis.
+
+The first full-size synthesis at the slow corner gave the slice 24,266 cells
+(5,386 flops, 88 clock gates) and 3,891 um2 of cells once the scan flops
+replace the flops. The top's own logic came to 10,243 cells (2,579 flops),
+well under the planned 16,000: its units are registers, counters and
+multiplexers with little random logic, and nothing was added to reach the
+plan's figure. The hold buffers that the regfile inputs need came out far
+above the estimate below (about 3,900 at the slice, 6.45% of its cell area),
+because the regfile clock pins were clocked 40 to 75 ps after the registers
+that feed them.
 
 SRAM timing
 ~~~~~~~~~~~
