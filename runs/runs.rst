@@ -16,11 +16,18 @@ trc_slice-04  chains by placement, tree on M5         clock tree       +1.1     
 trc_slice-05  as trc_slice-04                         GDS              +23.7     0       +2.7      0         0      4,390.5 um2, 61.8%
 trc_slice-06  sign-off of trc_slice-05                SIGNOFF FAIL     +23.7     0       +2.7      0         0      4,390.5 um2, 61.8%
 trc_slice-07  routed ECO on trc_slice-05              detailed route   ``-``     ``-``   ``-``     ``-``     ``-``  six buffers added, not written
+trc_slice-08  sign-off of trc_slice-05, recorded       SIGNOFF FAIL     +23.7     0       +2.7      0         0      4,390.5 um2, 61.8%
 ============  ======================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The DRC column counts markers that sign-off judges. The 14,195 markers in rules
 that stock ASAP7 blocks also break are not counted. trc_slice-07 stopped with
-DRT-1231 and wrote no database.
+DRT-1231 and wrote no database. trc_slice-08 and trc_top-04 repeat the
+sign-off of the same layouts with ``--record``, which wrote
+``runs/signoff.csv``. Their one failure outside ``signoff/pending`` was the
+pending row for ``record`` itself, which the recording made obsolete and
+which is now removed. Every other failing check is listed there (ir, clocks
+and electrical at the slice; routing, drc, lvs, parasitics, slack, clocks and
+electrical at the top). The sign-off has not been run again since.
 
 trc_top
 -------
@@ -37,4 +44,5 @@ top place B   72945c3, scan budgets a fifth of period   placement        +173.1 
 trc_top-01    placement rebuilt, placed slice views     clock tree       -696.0    ``-``   -802.0    ``-``     ``-``  stopped at RSZ-0060
 trc_top-02    slice views from its clock tree           global route     +0.1      0       +15.0     0         ``-``  2,126.0 um2, hold buffers 10.05%
 trc_top-03    sign-off of trc_top-02 after routing      SIGNOFF FAIL     +25.6     0       -316.2    0         34     2,126.0 um2, 74.6%
+trc_top-04    sign-off of trc_top-02, crossings listed  SIGNOFF FAIL     +25.6     0       -316.2    0         34     2,126.0 um2, 74.6%
 ============  ========================================  ===============  ========  ======  ========  ========  =====  ================================
