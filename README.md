@@ -13,28 +13,30 @@ staggered scan-shift mode.
 
 ![routed port slice, 76 x 123 um, regfiles on the west and east edges](runs/trc_slice_final.png)
 
-The design is **not signed off**. Both levels are routed and have had one
-full `signoff` run each, which ended SIGNOFF FAIL; every miss stands in
-`signoff/pending` with its figure and cause. The layout figures below come
-from runs trc_slice-05/06 and trc_top-02/03 (`runs/`), built from the tree of
-commit 86cdc1e (RTL unchanged since a2866d4); the bench, coverage and mutant
-figures come from the CI run on commit 0929d0b.
+The design is **not signed off**. Both levels are routed and streamed to
+GDS, and each has had a full `signoff` run (trc_slice-08 and trc_top-04,
+recorded in `runs/signoff.csv`) that ended SIGNOFF FAIL; every check that
+still fails stands in `signoff/pending` with its figure and cause. The
+layout figures below come from those runs and from trc_slice-05 and
+trc_top-02 (`runs/`), built from the tree of commit 86cdc1e (RTL unchanged
+since a2866d4); the bench, coverage and mutant figures come from the CI run
+on commit b3b5feb.
 
 | target (specification) | trc_slice | trc_top | run |
 | --- | --- | --- | --- |
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | setup +23.7 ps | functional setup +25.6 ps | trc_slice-06, trc_top-03 |
-| hold at FF in both modes, 8 ps uncertainty | +2.7 ps | functional +11.1 ps; **shift -194 ps (FF), -316 ps (SS), open** | trc_slice-06, trc_top-03 |
-| port budgets (headers 450 ps, VC 500 ps, root flags 550 ps, export 400 ps, register port 4 ns) | derived slice budgets, sdc check passes | sdc and constrained checks pass | trc_slice-06, trc_top-03 |
-| slice utilization 56% | 55.7% placed, 61.8% with tree and hold buffers | | trc_slice-02, trc_slice-06 |
-| channels between slices at most 10 um | | 5.18 um | floorplan check, trc_top-03 |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | setup +23.7 ps | functional setup +25.6 ps | trc_slice-08, trc_top-04 |
+| hold at FF in both modes, 8 ps uncertainty | +2.7 ps | functional +11.1 ps; **shift -194 ps (FF), -316 ps (SS), open** | trc_slice-08, trc_top-04 |
+| port budgets (headers 450 ps, VC 500 ps, root flags 550 ps, export 400 ps, register port 4 ns) | derived slice budgets, sdc check passes | sdc and constrained checks pass | trc_slice-08, trc_top-04 |
+| slice utilization 56% | 55.7% placed, 61.8% with tree and hold buffers | | trc_slice-02, trc_slice-08 |
+| channels between slices at most 10 um | | 5.18 um | floorplan check, trc_top-04 |
 | layers: slice M1 to M6, top M1 to M7, M8 and M9 power only | met | met | floorplan check |
 | SLVT at most 32% of cells | 10.9% | 14.5% (placed) | target check, trc_slice-04, top place B |
 | hold buffers under 8% of cell area | 6.45% | **10.05%, open** | trc_slice-04, trc_top-02 |
-| static IR drop (share: slice 0.4%, top 2.0% at the workload's power) | **0.420%, open** | 0.68% (functional); shift workload not run | trc_slice-06, trc_top-03 |
+| static IR drop (share: slice 0.4%, top 2.0% at the workload's power) | **0.420%, open** | 0.68% (functional); shift workload not run | trc_slice-08, trc_top-04 |
 | one header per port per cycle | 4.0 headers per cycle | | bench workload |
 | one record per two cycles on export | | 0.5 records per cycle | bench backlog |
-| cells (planned 24,000 and 16,000) | 24,266 | 10,243 of its own | synthesis, trc_slice-06, trc_top-03 |
-| DRC and LVS | pass | **34 M9.W.5 markers and one open net, open** | trc_slice-06, trc_top-03 |
+| cells (planned 24,000 and 16,000) | 24,266 | 10,243 of its own | synthesis, trc_slice-08, trc_top-04 |
+| DRC and LVS | pass | **34 M9.W.5 markers and one open net, open** | trc_slice-08, trc_top-04 |
 | scan shift through every chain, stagger active | 8 chains of 673 and 674 flops pass | 40 chains pass (placed netlists); final netlists not run | scan shift script |
 | no unknown control output after reset (four-state) | | pass on RTL and placed netlists | four-state script |
 | flat timing across both levels | | not run on the final netlists | |
