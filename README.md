@@ -47,6 +47,18 @@ clock slew at the regfile leaves, nine scan-enable pins 3 ps over the slew
 limit at FF, and the top's export-register port skew and register-port clock
 mux slew (`signoff/pending`). RTL freeze has not been declared.
 
+Known weaknesses, besides the misses above: the slice's hold slack (+2.7 ps)
+is smaller than the few picoseconds that flat timing usually loses against a
+block timed alone; the slice's Liberty views carry ideal clocks inside the
+slice, so the top's tree balances against a latency that the views do not
+show; the top was routed on views of the slice's clock-tree database rather
+than of the routed slice; the slice mutants that survive (a hash bit inverted
+for every key, an early clear of one word's `touched` flag, `cfg_rdata` kept
+through reset, two clock gates held open) are taken as equivalent at the
+ports by reasoning, not by proof; and the testbench treats the order of
+records between ports as free, so the arbiter's round-robin order is not
+checked.
+
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `design_review.rst`, `integration.rst`), the run records in `runs/`.
 
