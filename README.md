@@ -30,16 +30,16 @@ on commit b3b5feb.
 | slice utilization 56% | 55.7% placed, 61.8% with tree and hold buffers | | trc_slice-02, trc_slice-08 |
 | channels between slices at most 10 um | | 5.18 um | floorplan check, trc_top-04 |
 | layers: slice M1 to M6, top M1 to M7, M8 and M9 power only | met | met | floorplan check |
-| SLVT at most 32% of cells | 10.9% | 14.5% (placed) | target check, trc_slice-04, top place B |
-| hold buffers under 8% of cell area | 6.45% | **10.05%, open** | trc_slice-04, trc_top-02 |
+| SLVT at most 32% of cells | 10.9% | 11.4% | target check on the final databases |
+| hold buffers under 8% of cell area | 6.63% | **10.05%, open** | target check on the final databases |
 | static IR drop (share: slice 0.4%, top 2.0% at the workload's power) | **0.420%, open** | 0.68% (functional); shift workload not run | trc_slice-08, trc_top-04 |
 | one header per port per cycle | 4.0 headers per cycle | | bench workload |
 | one record per two cycles on export | | 0.5 records per cycle | bench backlog |
 | cells (planned 24,000 and 16,000) | 24,266 | 10,243 of its own | synthesis, trc_slice-08, trc_top-04 |
 | DRC and LVS | pass | **34 M9.W.5 markers and one open net, open** | trc_slice-08, trc_top-04 |
-| scan shift through every chain, stagger active | 8 chains of 673 and 674 flops pass | 40 chains pass (placed netlists); final netlists not run | scan shift script |
-| no unknown control output after reset (four-state) | | pass on RTL and placed netlists | four-state script |
-| flat timing across both levels | | not run on the final netlists | |
+| scan shift through every chain, stagger active | 8 chains of 673 and 674 flops pass | 40 chains pass with the slices on their own phases | scan shift script on the final netlists of trc_slice-08 and trc_top-04 |
+| no unknown control output after reset (four-state) | | pass on RTL and on the final netlists | four-state script |
+| flat timing across both levels | | **setup -53.6 ps, hold -24.7 ps (SS), shift hold -74 ps; 1,987 drivers without parasitics, incomplete, open** | flat timing script on the final netlists |
 | testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants | 100%, 27 of 30 | CI |
 
 Other misses at sign-off: the slice's clock port skew (66 ps against 50) and
