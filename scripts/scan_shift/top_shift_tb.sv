@@ -10,6 +10,17 @@ module top_shift_tb;
   logic [7:0] scan_out [5];
   bit   [4:0] done;
 
+  // functional inputs
+  logic [3:0]  hdr_valid = '0;
+  logic [95:0] hdr_desc [4] = '{default: '0};
+  logic [47:0] vc_occupancy [4] = '{default: '0};
+  logic [7:0]  vc_stall [4] = '{default: '0};
+  logic        exp_ready = 1'b0;
+  logic        csr_req = 1'b0;
+  logic        csr_write = 1'b0;
+  logic [15:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+
   trc_top dut (
     .clk          (1'b0),
     .rst_n        (1'b0),
@@ -18,31 +29,31 @@ module top_shift_tb;
     .test_clk     (test_clk),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .hdr0_valid   (1'b0),
-    .hdr0_desc    (96'd0),
-    .hdr1_valid   (1'b0),
-    .hdr1_desc    (96'd0),
-    .hdr2_valid   (1'b0),
-    .hdr2_desc    (96'd0),
-    .hdr3_valid   (1'b0),
-    .hdr3_desc    (96'd0),
-    .vc0_occupancy(48'd0),
-    .vc0_stall    (8'd0),
-    .vc1_occupancy(48'd0),
-    .vc1_stall    (8'd0),
-    .vc2_occupancy(48'd0),
-    .vc2_stall    (8'd0),
-    .vc3_occupancy(48'd0),
-    .vc3_stall    (8'd0),
+    .hdr0_valid   (hdr_valid[0]),
+    .hdr0_desc    (hdr_desc[0]),
+    .hdr1_valid   (hdr_valid[1]),
+    .hdr1_desc    (hdr_desc[1]),
+    .hdr2_valid   (hdr_valid[2]),
+    .hdr2_desc    (hdr_desc[2]),
+    .hdr3_valid   (hdr_valid[3]),
+    .hdr3_desc    (hdr_desc[3]),
+    .vc0_occupancy(vc_occupancy[0]),
+    .vc0_stall    (vc_stall[0]),
+    .vc1_occupancy(vc_occupancy[1]),
+    .vc1_stall    (vc_stall[1]),
+    .vc2_occupancy(vc_occupancy[2]),
+    .vc2_stall    (vc_stall[2]),
+    .vc3_occupancy(vc_occupancy[3]),
+    .vc3_stall    (vc_stall[3]),
     .root_flag    (),
     .exp_valid    (),
-    .exp_ready    (1'b0),
+    .exp_ready    (exp_ready),
     .exp_data     (),
     .exp_last     (),
-    .csr_req      (1'b0),
-    .csr_write    (1'b0),
-    .csr_addr     (16'd0),
-    .csr_wdata    (32'd0),
+    .csr_req      (csr_req),
+    .csr_write    (csr_write),
+    .csr_addr     (csr_addr),
+    .csr_wdata    (csr_wdata),
     .csr_ack      (),
     .csr_rdata    (),
     .scan0_in     (scan_in[0]),
@@ -110,6 +121,38 @@ module top_shift_tb;
     end
   end
 
+  // The shift-mode constraints give these inputs no hold requirement, because no flop
+  // captures them in shift mode. They change at every test clock edge and again 0.6 ns
+  // after it, and the flush shows that no chain sees them. +quiet_inputs holds them at 0
+  // instead.
+  bit quiet_inputs = 1'b0;
+  int input_changes = 0;
+
+  task automatic scramble_inputs();
+    for (int port = 0; port < 4; port++) begin
+      hdr_valid[port] = 1'($urandom);
+      hdr_desc[port] = {$urandom, $urandom, $urandom};
+      vc_occupancy[port] = {16'($urandom), $urandom};
+      vc_stall[port] = 8'($urandom);
+    end
+    exp_ready = 1'($urandom);
+    csr_req = 1'($urandom);
+    csr_write = 1'($urandom);
+    csr_addr = 16'($urandom);
+    csr_wdata = $urandom;
+    input_changes++;
+  endtask
+
+  initial begin
+    quiet_inputs = $test$plusargs("quiet_inputs");
+    wait (scan_en);
+    while (!quiet_inputs && done != '1) begin
+      @(test_clk);
+      scramble_inputs();
+      #0.6 scramble_inputs();
+    end
+  end
+
   initial begin
     int slice_flops = -1;
     int top_flops = -1;
@@ -121,6 +164,12 @@ module top_shift_tb;
     void'($value$plusargs("slice_flops=%d", slice_flops));
     void'($value$plusargs("top_flops=%d", top_flops));
     wait (done == '1);
+    if (quiet_inputs) begin
+      $display("chains shifted with every functional input held at 0");
+    end else begin
+      $display("chains shifted with every functional input driven at random: %0d changes, at each test clock edge and 0.6 ns after it",
+               input_changes);
+    end
     for (int group = 0; group < 5; group++) begin
       case (group)
         0: failed += g_group[0].u_chains.report(flops, shortest, longest);
