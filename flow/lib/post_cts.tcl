@@ -1,5 +1,6 @@
 source $::env(LIB_FLOW_DIR)/macro_clocks.tcl
-reconnect_macro_clocks
+buffer_macro_clocks $::env(MACRO_CLOCK_BUFFER)
+detailed_placement
 
 # port budgets count from the built tree
 set ::clock_tree_built 1

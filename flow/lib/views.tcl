@@ -30,7 +30,10 @@ foreach net [$block getNets] {
         break
     }
 }
+# Once the tree is built its latency belongs in every arc, so that the top sees when the
+# slice's registers are really clocked.
 if {$routed} {
+    set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     if {$corner eq "slow"} {
@@ -40,6 +43,13 @@ if {$routed} {
     estimate_parasitics -placement
 }
 write_timing_model -library_name ${design}_$corner $directory/${design}_$corner.lib
+
+# mean clock latency of the level's registers from its clock pin, in ps, for the top's tree
+if {$routed} {
+    set channel [open $directory/${design}_latency_$corner.txt w]
+    puts $channel [format %.1f [mean_clock_arrival clk]]
+    close $channel
+}
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $directory/$design.lef
 

@@ -34,12 +34,16 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# The flow's two-corner session reads slews about 7% below sign-off's at FF, so repairs aim
+# 10% under the libraries' limit.
+export SLEW_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/chains.tcl
 export POST_DETAIL_PLACE_TCL = $(LIB_FLOW_DIR)/place_repair.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export POST_CTS_TCL = $(LIB_FLOW_DIR)/post_cts.tcl
+export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # repairs after routing
@@ -49,4 +53,4 @@ export ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export ECO_MAX_SLEW = 280
 
 # the level's own variables, for the stage digests
-export LEVEL_VARIABLES = FLOW_SDC_FILE FUNC_SDC_FILE CORE_UTILIZATION_TARGET LIB_FLOW_DIR
+export LEVEL_VARIABLES = FLOW_SDC_FILE FUNC_SDC_FILE CORE_UTILIZATION_TARGET LIB_FLOW_DIR MACRO_CLOCK_BUFFER
