@@ -53,7 +53,8 @@
    "+test=roots",
    "+test=register",
    "+test=resets",
-   "+test=shift"
+   "+test=shift",
+   "+test=shift_load"
   ]
  },
  "spec": "doc/specification.rst",

@@ -40,8 +40,9 @@ workload = "test=workload"
 
 [[macro]]
 name = "trc_slice"
-lef = "build/trc_top/slice_views_used/trc_slice.lef"
-lib = { slow = "build/trc_top/slice_views_used/trc_slice_slow.lib", fast = "build/trc_top/slice_views_used/trc_slice_fast.lib", typical = "build/trc_top/slice_views_used/trc_slice_typical.lib" }
+lef = "build/trc_slice/views/trc_slice.lef"
+lib = { slow = "build/trc_slice/views/trc_slice_slow.lib", fast = "build/trc_slice/views/trc_slice_fast.lib", typical = "build/trc_slice/views/trc_slice_typical.lib" }
+gds = "build/trc_slice/final.gds"
 
 # scan ports: a fifth of their clock's period each way, in both modes
 [[timing.port]]

@@ -2104,6 +2104,106 @@ module trc_tb;
     finish_traffic();
   endtask
 
+  // Continuous shift on every chain, the shift workload for power. The pulses start at
+  // SHIFT_START_NS and fill exactly SHIFT_PULSES test_clk periods, because the shift-mode
+  // power configurations of both levels take their window from these two numbers.
+  localparam real SHIFT_START_NS = 1000.0;
+  localparam int  SHIFT_PULSES = 6000;
+
+  task automatic run_shift_load();
+    logic [31:0] data;
+    logic [7:0]  last_scan_out [PORTS];
+    logic [138:0] top_outputs;
+    logic [138:0] last_top_outputs;
+    int unsigned scan_changes;
+    int unsigned top_changes;
+
+    wait_csr_idle();
+    cycles(4);
+
+    // stop the functional clocks low
+    clk_run = 0;
+    reg_run = 0;
+    #20;
+    if ($realtime > SHIFT_START_NS - 20.0)
+      fail($sformatf("shift_load: shift entry at %0t is later than its window", $time));
+    else
+      #(SHIFT_START_NS - 10.0 - $realtime);
+
+    // entry, with random scan data on every chain
+    armed = 0;
+    exp_check = 0;
+    test_mode = 1;
+    #5;
+    scan_en = 1;
+    for (int p = 0; p < PORTS; p++)
+      scan_in[p] = 8'($urandom);
+    scan_top_in = 8'($urandom);
+    #5;
+    for (int p = 0; p < PORTS; p++)
+      last_scan_out[p] = scan_out[p];
+    last_top_outputs = {root_flag, exp_valid, exp_data, exp_last, csr_ack, csr_rdata, scan_top_out};
+
+    // Pulse j reaches phase (j - 1) mod 4. On the netlists the chains run through the
+    // output registers, so the top's outputs may change on phase 0 and scanP_out on
+    // phase P, and nothing may change on another phase's pulse.
+    scan_changes = 0;
+    top_changes = 0;
+    for (int pulse = 1; pulse <= SHIFT_PULSES; pulse++) begin
+      int phase;
+      phase = (pulse - 1) % 4;
+      test_clk = 1;
+      #1.0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (scan_out[p] !== last_scan_out[p]) begin
+          scan_changes++;
+          if (p != phase)
+            fail($sformatf("shift_load: scan%0d_out changed on pulse %0d of phase %0d", p, pulse, phase));
+        end
+        last_scan_out[p] = scan_out[p];
+      end
+      top_outputs = {root_flag, exp_valid, exp_data, exp_last, csr_ack, csr_rdata, scan_top_out};
+      if (top_outputs !== last_top_outputs) begin
+        top_changes++;
+        if (phase != 0)
+          fail($sformatf("shift_load: a top output changed on pulse %0d of phase %0d", pulse, phase));
+      end
+      last_top_outputs = top_outputs;
+      #0.25;
+      test_clk = 0;
+
+      // new scan data for the chains just shifted, well before their next edge
+      #0.25;
+      scan_in[phase] = 8'($urandom);
+      if (phase == 0)
+        scan_top_in = 8'($urandom);
+      #1.0;
+    end
+    $display("shift_load: %0d test_clk pulses, scan outputs changed %0d times, top outputs on %0d pulses",
+             SHIFT_PULSES, scan_changes, top_changes);
+
+    // leave shift mode with every clock low, then both resets as at power-up
+    #5;
+    scan_en = 0;
+    for (int p = 0; p < PORTS; p++)
+      scan_in[p] = '0;
+    scan_top_in = '0;
+    #5;
+    test_mode = 0;
+    #5;
+    clk_run = 1;
+    reg_run = 1;
+    power_up();
+
+    // the shifted state must not survive the resets
+    check("ports after leaving shift mode", {root_flag, exp_valid, csr_ack}, 0);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after shift mode");
+    reg_expect(ADDR_EXPORT_LEVEL, 0, "EXPORT_LEVEL after shift mode");
+    reg_read(ADDR_LOG_STATUS, data);
+    for (int p = 0; p < PORTS; p++)
+      slice_read(p, CFG_FLIT_COUNT, data);
+  endtask
+
   string test_name;
 
   initial begin : main
@@ -2122,6 +2222,7 @@ module trc_tb;
       "register": run_register();
       "resets": run_resets();
       "shift": run_shift();
+      "shift_load": run_shift_load();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_csr_idle();

@@ -1,0 +1,127 @@
+include = ["signoff/trc_top.limits.toml", "flow/trc_top/bumps.toml"]
+design = "designs/trc_top.json"
+name = "trc_top-shift"
+patience = 4
+
+[files]
+synth = "build/trc_top/synth.v"
+odb = "build/trc_top/final.odb"
+gds = "build/trc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/trc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/trc_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+# scan flops and chains are added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan0_in*", "scan0_out*", "scan1_in*", "scan1_out*", "scan2_in*", "scan2_out*", "scan3_in*", "scan3_out*", "scan_top_in*", "scan_top_out*"]
+stage = "layout"
+reason = "scan flops replace the flops and are stitched into chains after synthesis"
+
+# Shift mode, over the window of the shift_load run that holds its test_clk pulses. The
+# SRAMs' Liberty power is still counted and the 0.1 mW estimates are added on top of it.
+# Each slice counts with power_mw of the slice's own shift run (trc_slice-shift), which
+# must be renewed with every slice layout. Without it the top would take the slice's
+# functional run from build/signoff/trc_slice, or no power at all where that run is
+# missing, because the slice's Liberty view carries none.
+[power]
+mode = "shift"
+workload = "test=shift_load"
+from_ns = 1000
+to_ns = 16000
+macro_mw.fakeram_256x128 = 0.1
+macro_mw.fakeram_256x64 = 0.1
+macro_mw.trc_slice = 6.209
+
+[[macro]]
+name = "trc_slice"
+lef = "build/trc_slice/views/trc_slice.lef"
+lib = { slow = "build/trc_slice/views/trc_slice_slow.lib", fast = "build/trc_slice/views/trc_slice_fast.lib", typical = "build/trc_slice/views/trc_slice_typical.lib" }
+gds = "build/trc_slice/final.gds"
+
+# scan ports: a fifth of their clock's period each way, in both modes
+[[timing.port]]
+name = "scan*"
+modes = ["func", "shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+# functional ports in shift mode, on their slice's phase or phase 0: a fifth of the period
+[[timing.port]]
+name = "hdr*"
+modes = ["shift"]
+input_pct = [0, 20]
+
+[[timing.port]]
+name = "vc*"
+modes = ["shift"]
+input_pct = [0, 20]
+
+[[timing.port]]
+name = "root*"
+modes = ["shift"]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = "exp*"
+modes = ["shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = "csr*"
+modes = ["shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+# the byte lanes of the register address
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32 bits wide and addressed by word, so the byte offset is ignored"
+
+# register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_core.core_ack", "u_register_port.request"]
+reason = "the four-phase request and acknowledge each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.address", "u_register_port.write", "u_register_port.write_data"]
+reason = "address, direction and write data are held from before the request rises until the acknowledge returns, and the core loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_core.core_read_data"]
+reason = "read data are held from before the acknowledge rises until the request falls, and the register port loads them only on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta_q"]
+reason = "the core reset is asserted asynchronously and synchronized in the clk domain before use"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset_sync.meta_q"]
+reason = "the register-port reset is asserted asynchronously and synchronized in the reg_clk domain before use"
