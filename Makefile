@@ -107,8 +107,12 @@ cts-%: build/%/cts.odb ;
 build/%/stamps/cts.sha: build/%/placed.odb FORCE
 	$(call stamp,cts,build/$*/stamps/place.sha)
 
+# levels whose shift-mode hold needs a step of its own after the tree
+SHIFT_HOLD.trc_top = 1
+
 build/%/cts.odb: build/%/stamps/cts.sha
 	$(call orfs,$*) do-cts
+	$(if $(SHIFT_HOLD.$*),$(call orfs,$*) run RUN_SCRIPT='$$(SHIFT_HOLD_TCL)' RUN_LOG_NAME_STEM=4_2_shift_hold)
 	$(call keep,4_cts.sdc,cts.sdc)
 	$(call keep,4_cts.odb,cts.odb)
 
@@ -157,6 +161,7 @@ build/%/final.gds: build/%/stamps/finish.sha
 # reports and views of a built stage
 VIEWS_FROM ?= placed
 TIMING_FROM ?= placed
+IMAGE_FROM ?= placed
 
 .PHONY: timing-% image-% views-% early-%
 timing-%: build/%/$(TIMING_FROM).odb
@@ -165,11 +170,11 @@ timing-%: build/%/$(TIMING_FROM).odb
 		TIMING_DATABASE=$(CURDIR)/$< \
 		TIMING_REPORT=$(CURDIR)/build/$*/reports/$(TIMING_FROM)_timing.rpt
 
-image-%: build/%/placed.odb
+image-%: build/%/$(IMAGE_FROM).odb
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl \
-		RUN_LOG_NAME_STEM=image \
-		IMAGE_DATABASE=$(CURDIR)/build/$*/placed.odb \
-		IMAGE_FILE=$(CURDIR)/build/$*/placed.png
+		RUN_LOG_NAME_STEM=image_$(IMAGE_FROM) \
+		IMAGE_DATABASE=$(CURDIR)/$< \
+		IMAGE_FILE=$(CURDIR)/build/$*/$(IMAGE_FROM).png
 
 views-%: build/%/views.done ;
 
@@ -224,7 +229,7 @@ flow/trc_top/bumps.toml: flow/trc_top/bumps.tcl
 SCRIPTS_FROM ?= placed
 TARGETS_FROM ?= placed
 
-.PHONY: scan-shift-% four-state four-state-netlist targets-% flat-timing script-faults
+.PHONY: scan-shift-% four-state four-state-netlist targets-% flat-timing script-faults ir-maps
 scan-shift-%:
 	LEVEL=$* FROM=$(SCRIPTS_FROM) scripts/scan_shift/run.sh
 
@@ -241,11 +246,32 @@ flat-timing:
 	FROM=$(SCRIPTS_FROM) sta -no_init -exit scripts/flat_timing.tcl
 
 script-faults:
+	scripts/ir_map/fault.sh
 	scripts/scan_shift/fault.sh
 	scripts/four_state/fault.sh
 	scripts/check_targets_fault.sh
 	scripts/flat_timing_fault.sh
 	scripts/check_floorplan_fault.sh
+
+# static drop of both rails in both modes at both levels, with a map of each; the maps are
+# drawn even where a drop check fails
+IR_DIR ?= build/ir
+export drop_check = import json, sys; items = [i for i in json.load(open(sys.argv[1]))["checks"]["ir"]["items"] if i["name"].startswith("drop/")]; sys.exit(0 if len(items) == 2 and all(i["status"] == "pass" for i in items) else 1)
+
+ir-maps:
+	-signoff run signoff/trc_slice.toml --only power,ir --out $(IR_DIR)/trc_slice_func -j $(NUM_CORES)
+	-signoff run signoff/trc_slice_shift.toml --only power,ir --out $(IR_DIR)/trc_slice_shift -j $(NUM_CORES)
+	-signoff run signoff/trc_top.toml --only power,ir --out $(IR_DIR)/trc_top_func -j $(NUM_CORES)
+	-signoff run signoff/trc_top_shift.toml --only power,ir --out $(IR_DIR)/trc_top_shift -j $(NUM_CORES)
+	mkdir -p $(IR_DIR)/maps
+	status=0; \
+	for run in trc_slice_func trc_slice_shift trc_top_func trc_top_shift; do \
+		python3 -c "$$drop_check" $(IR_DIR)/$$run/report.json || { echo "FAIL drop of $$run"; status=1; }; \
+		for net in VDD VSS; do \
+			python3 scripts/ir_map/ir_map.py $(IR_DIR)/$$run $$net $(IR_DIR)/maps/$${run}_$$net.png || status=1; \
+		done; \
+	done; \
+	exit $$status
 
 # every level from a clean checkout to GDS, signoff at each level, then the own scripts;
 # each signoff run is kept going after a failure so that every result is seen
@@ -254,8 +280,9 @@ signoff:
 	$(MAKE) finish-trc_slice
 	$(MAKE) VIEWS_FROM=final views-trc_slice
 	$(MAKE) finish-trc_top
+	$(MAKE) VIEWS_FROM=final views-trc_top
 	signoff run signoff/trc_slice.toml -j $(NUM_CORES); echo $$? > build/signoff_slice.status
 	signoff run signoff/trc_top.toml -j $(NUM_CORES); echo $$? > build/signoff_top.status
 	$(MAKE) SCRIPTS_FROM=final TARGETS_FROM=final scan-shift-trc_slice scan-shift-trc_top \
-		four-state four-state-netlist targets-trc_slice targets-trc_top flat-timing
+		four-state four-state-netlist targets-trc_slice targets-trc_top flat-timing ir-maps
 	test "$$(cat build/signoff_slice.status)" = 0 && test "$$(cat build/signoff_top.status)" = 0

@@ -367,6 +367,41 @@ changes. Otherwise a slice whose shift clock rested high would see an extra
 edge on entering shift mode. ``scan_en`` also changes only with the clocks
 stopped.
 
+Clock trees
+~~~~~~~~~~~
+
+The slice's tree is built by the flow on M5, with each regfile's two clock
+pins off the tree while it is built. Afterwards each of those pins gets a
+buffer of its own, fed from the input of the leaf buffer that clocks the
+nearest register, so that the regfile is clocked at that register's depth
+and its 25 fF pins stay off the register leaves.
+
+The top's tree treats each slice's clock pin as a sink whose registers lie
+behind it by the slice's own latency, which the slice's views report (their
+mean is 179 ps at SS in trc_slice-09). The tree builder's own delay buffers
+on the core clock are removed after the tree is built. Each slice's branch is
+then delayed after its multiplexer, one buffer at a time, until the slice's
+registers are clocked within about 12 ps of the mean of the top's registers
+at SS. The register-port tree is delayed to the same mean, because in shift
+mode ``shift_clk0`` clocks both. The top's SRAMs hang on buffers of their own
+beside the register leaves, as the regfiles do in the slice.
+
+In shift mode, the scan inputs of a slice count from its own phase, while
+its registers lie behind the phase gate, the slice's multiplexer and the
+slice's tree, about 300 ps later. The flow's constraints see only the
+functional mode, so a step of its own after the tree times the shift
+constraints and delays each slice scan input until its shift-mode hold is
+met with the flow's margin. The same step balances the register-port tree
+against the core tree in shift mode and delays the shift-mode hold paths
+that end on scan inputs, phase-gate enables and register-port flops.
+
+The header and VC-status inputs reach only flop data pins and clock-gate
+enables. In shift mode every flop loads its scan input and every gate is
+held open, and the router's ingress that drives them is stopped, so the
+shift constraints treat them as asynchronous inputs bounded to one shift
+period, with no hold check. The scan shift simulation drives them at random
+throughout the shift and passes.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -487,9 +522,8 @@ SRAMs (see Sizes and margins), or an outline of about 9,300 um2 at 56%
 utilization. The first full-size synthesis with scan flops gave 3,891 um2 of
 cells, so the flow derives a core of 74.304 x 120.960 um (56% with the four
 regfiles) and a slice outline of 76.464 x 123.120 um, rounded to the row and
-track grid. The abstract of the placed slice, with its pin margin, measures
-77.328 x 123.120 um, and the top places that. The outline is fixed at RTL
-freeze.
+track grid. The top places the abstract of the routed slice, which has the
+same 76.464 x 123.120 um. The outline is fixed at RTL freeze.
 
 Arrangement
 ~~~~~~~~~~~
@@ -497,7 +531,7 @@ Arrangement
 * A south band about 3 um high, under the slices, holds the input and scan
   port buffers.
 * The four slices stand in a row on that band, west to east, in R0, each
-  77.328 x 123.120 um, at x = 3.456, 85.968, 168.480 and 250.992 um and
+  76.464 x 123.120 um, at x = 3.456, 85.104, 166.752 and 248.400 um and
   y = 4.32 um. The channels between them are 5.184 um and free of cells
   under hard blockages (at most 10 um by the specification).
 * The strip above the slices, 21.3 um high, holds the root detector under the
@@ -526,8 +560,8 @@ Derivation
 
 Height: the south band (3.24 um), the slice (123.12 um) and the strip
 (21.3 um) make the 150 um with the core margins. Width: 3.5 um at the west
-edge for the top's scan pins, four slices of 77.3 um with three channels of
-5.2 um, and about 72 um for the east end make the 400 um. The east end needs about 57 um (two banks of 16.72 um, the 20 um
+edge for the top's scan pins, four slices of 76.5 um with three channels of
+5.2 um, and about 75 um for the east end make the 400 um. The east end needs about 57 um (two banks of 16.72 um, the 20 um
 column and halos), so a slice can grow to about 78 um wide, or about 9,550
 um2 of outline, before the floorplan changes. At 56% that is about 5,350 um2
 of cells and SRAMs, 3% above the estimate. Each heavy-hitter entry adds about
@@ -548,15 +582,31 @@ Power
 -----
 
 The slice routes on M1 to M6 and has its power pins on M6, which is
-horizontal. The top routes signals on M1 to M7 and builds its grid up to M9.
-M7 straps over the slices reach the slices' M6 pins, M8 straps run
-horizontally across the die, and M9 straps run vertically under each bump
-column. The SRAMs have their power pins on M4 and are reached from M5 to M7
-straps over them. The sign-off sources are the M9 straps under each bump.
+horizontal. Its M5 straps stand at 2.7 um, half the M6 pitch of 5.4 um, so
+that no cell is more than 1.35 um of rail from an M5 strap. The top routes
+signals on M1 to M7 and builds its grid up to M9. M7 straps over the slices
+reach the slices' M6 pins, M8 straps run horizontally across the die, and M9
+straps run vertically under each bump column. The SRAMs have their power
+pins on M4 and are reached from M5 to M7 straps over them.
+
+=====  ========================  =========  ===================================
+Layer  Straps                    Width      Pitch of one rail
+=====  ========================  =========  ===================================
+M7     vertical, whole die       0.544 um   4.32 um
+M8     horizontal, whole die     2.0 um     6.0 um (1.0 um between rails)
+M9     vertical, 15 per column   2.0 um     3.0 um, over the middle 44 um
+=====  ========================  =========  ===================================
+
+The deck allows no M9 shape wider than 2 um, so a bump has no pad of its own.
+It lands on the five M9 straps of its column under its 16 um footprint, and
+each of those straps carries a pin of the rail as long as the pad. The
+sign-off sources are points on the centre lines of the middle three.
 
 Each rail has 12 bumps (4 columns of 3), so each bump feeds about 5,000 um2.
 Current reaches a rail's M9 strap over at most 50 um of M8, and then runs at
-most 25 um along M9 to a bump.
+most 25 um along M9 to a bump. The slices draw about nine tenths of the
+tile's power, and at an M8 pitch of 10 um the top's drop on VSS was 2.15%,
+over its share. At 6 um it is within it (see the run records).
 
 Static IR drop is limited to 3% of the supply at 1.25 times the power of each
 mode's heaviest workload. Drop is linear in current, so at the workload's
@@ -607,9 +657,11 @@ every port (shift mode)                     both   3.0 ns
 Every slice input except ``rst_n`` and ``rec_ready`` is registered at its
 pin, and every output leaves from a register at its pin, so the slice keeps
 at least 400 ps of each boundary path. The top's own scan and shift-mode port
-budgets are a fifth of the clock period of each port (200 ps on ``clk`` for
-the scan ports in the functional mode, 2 ns on the shift clocks), because the
-requirements give none for them. Setup uncertainty is 30 ps on ``clk``
+budgets are a fifth of the clock period of each port in shift mode (2 ns
+on the shift clocks) and a tenth of it for the scan ports in the functional
+mode (100 ps on ``clk``), because the requirements give none for them. The
+tenth leaves the scan inputs of slices 1 to 3 room for the delay that their
+shift-mode hold needs. Setup uncertainty is 30 ps on ``clk``
 and 300 ps on the shift clock, and hold uncertainty 8 ps, with 5% OCV, at
 both levels.
 

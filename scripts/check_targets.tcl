@@ -78,8 +78,9 @@ foreach inst $cells {
   }
   set cell_area [expr {$cell_area + [area $block $master]}]
 
-  # repair_timing -hold names the buffers that it inserts hold1, hold2 and so on
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  # repair_timing -hold names the buffers that it inserts hold1, hold2 and so on, and the
+  # top's shift-mode hold step names its own shift_hold1 and so on
+  if {[regexp {(^|/)(shift_)?hold[0-9]*$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + [area $block $master]}]
   }

@@ -85,12 +85,24 @@ if {[info exists ::env(FLAT_MODE)]} {
     }
     read_parasitics $slices
 
-    # only drivers without a load (unread ports) may be left out
+    # Only drivers without a load may be left out: unread ports and the tree's dummy loads,
+    # whose outputs are not connected. A partly annotated net is always counted.
     report_parasitic_annotation -report_unannotated > $report.annotation
     set missing 0
+    set partial 0
     foreach line [file_lines $report.annotation] {
-      if {[regexp {^\s+\S+/\S+} $line] || [regexp {^Found ([1-9]\d*) partially} $line]} {
+      if {[regexp {^Found ([1-9]\d*) partially} $line]} {
+        set partial 1
         incr missing
+      } elseif {!$partial && [regexp {^ (\S+/\S+)$} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        set loads 0
+        if {[llength $pin]} {
+          set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+        }
+        if {![llength $pin] || $loads} {
+          incr missing
+        }
       }
     }
     puts "RESULT annotation $mode $corner $missing"

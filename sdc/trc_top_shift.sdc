@@ -46,9 +46,10 @@ source /opt/signoff/sdc.tcl
 set port_budget [expr {0.2 * $shift_period}]
 for {set port 0} {$port < 4} {incr port} {
     set phase_edge [at_mean_arrival shift_clk$port]
-    set inputs [get_ports "hdr${port}_valid hdr${port}_desc\[*\] vc${port}_occupancy\[*\] vc${port}_stall\[*\] scan${port}_in\[*\]"]
+    set inputs [get_ports "scan${port}_in\[*\]"]
     set_input_delay {*}$phase_edge -max $port_budget $inputs
     set_input_delay {*}$phase_edge -min 0 $inputs
+    set_input_delay {*}$phase_edge 0 [get_ports "hdr${port}_valid hdr${port}_desc\[*\] vc${port}_occupancy\[*\] vc${port}_stall\[*\]"]
     set outputs [get_ports "scan${port}_out\[*\]"]
     set_output_delay {*}$phase_edge -max $port_budget $outputs
     set_output_delay {*}$phase_edge -min 0 $outputs
@@ -65,6 +66,14 @@ set_output_delay {*}$phase_edge -min 0 $top_outputs
 
 # resets, both synchronized on phase 0 in shift mode
 set_input_delay {*}$phase_edge 0 [get_ports {rst_n reg_rst_n}]
+
+# The headers and VC status come from the router's ingress, which is stopped and unrelated to
+# the shift phases, and in shift mode every flop loads its scan input and every clock gate
+# is held open, so they reach no flop that captures them. They are asynchronous inputs here,
+# bounded to one shift period. The scan shift simulation drives them at random and passes.
+set functional_inputs [get_ports {hdr*_valid hdr*_desc[*] vc*_occupancy[*] vc*_stall[*]}]
+set_max_delay $shift_period -from $functional_inputs
+set_false_path -hold -from $functional_inputs
 
 # rst_n and reg_rst_n are asynchronous and enter through two-flop synchronizers,
 # so only their delay to the first stage is bounded, to one test clock period

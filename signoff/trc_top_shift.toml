@@ -56,23 +56,22 @@ lef = "build/trc_slice/views/trc_slice.lef"
 lib = { slow = "build/trc_slice/views/trc_slice_slow.lib", fast = "build/trc_slice/views/trc_slice_fast.lib", typical = "build/trc_slice/views/trc_slice_typical.lib" }
 gds = "build/trc_slice/final.gds"
 
-# scan ports: a fifth of their clock's period each way, in both modes
+# scan ports: a tenth of the core clock's period each way in the functional mode, and a
+# fifth of the phase's period in shift mode
 [[timing.port]]
 name = "scan*"
-modes = ["func", "shift"]
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = "scan*"
+modes = ["shift"]
 input_pct = [0, 20]
 output_pct = [0, 20]
 
-# functional ports in shift mode, on their slice's phase or phase 0: a fifth of the period
-[[timing.port]]
-name = "hdr*"
-modes = ["shift"]
-input_pct = [0, 20]
+# functional outputs and the export and register ports in shift mode, on phase 0: a fifth of the period
 
-[[timing.port]]
-name = "vc*"
-modes = ["shift"]
-input_pct = [0, 20]
 
 [[timing.port]]
 name = "root*"

@@ -4,14 +4,19 @@ set ::bump_columns {25 VDD 75 VSS 125 VDD 175 VSS 225 VDD 275 VSS 325 VDD 375 VS
 set ::bump_rows {25 75 125}
 set ::pad_size 16.0
 
-# source points on the M9 pad of each bump, for the sign-off drop analysis
+# M9 straps of each bump column, which the pad lands on
+set ::m9_width 2.0
+set ::m9_pitch 3.0
+set ::m9_count 15
+
+# source points on the centre lines of three straps under each bump, for the sign-off drop analysis
 proc bump_sources {net} {
     set quarter [expr {$::pad_size / 4.0}]
     set points {}
     foreach {x rail} $::bump_columns {
         if {$rail ne $net} continue
         foreach y $::bump_rows {
-            foreach dx [list -$quarter 0 $quarter] {
+            foreach dx [list -$::m9_pitch 0 $::m9_pitch] {
                 foreach dy [list -$quarter 0 $quarter] {
                     lappend points [list [expr {$x + $dx}] [expr {$y + $dy}]]
                 }

@@ -51,6 +51,13 @@ export PLACE_DENSITY = 0.60
 # clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SLICE_LATENCY = $(SLICE_VIEWS)/trc_slice_latency_fast.txt
+export SHIFT_HOLD_TCL = $(LEVEL_DIR)/shift_hold.tcl
+export SHIFT_SDC_FILE = $(REPO_DIR)/sdc/trc_top_shift.sdc
+# At the platform's 15 ps of hold margin the top's hold buffers came to 10% of its cell area,
+# over the specification's 8%.
+export HOLD_SLACK_MARGIN = 10
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # routing
@@ -64,4 +71,4 @@ export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 
 # the level's own variables for the stage digest
-export LEVEL_VARIABLES = SLICE_LEF FUNC_SDC_FILE FLOW_SDC_FILE LIB_FLOW_DIR
+export LEVEL_VARIABLES = SLICE_LEF FUNC_SDC_FILE FLOW_SDC_FILE LIB_FLOW_DIR MACRO_CLOCK_BUFFER SLICE_LATENCY SHIFT_HOLD_TCL SHIFT_SDC_FILE

@@ -17,19 +17,17 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M7 over the whole die, slices included, at a quarter of the tracks
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.08 -starts_with POWER
 
-# M8 across, carrying the current between the bump columns
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0 -starts_with POWER
+# M8 across, carrying the current between the bump columns. The straps stand at the deck's
+# least spacing for 2 um wide M8, since at 3 um the slices' current gave 2.15% of drop on VSS.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -starts_with POWER
 
-# M9 up each bump column, one rail a column, 11 straps over the middle 40 um of it
+# M9 up each bump column, one rail a column, 15 straps over the middle 44 um of it
 lassign [core_box] core_left
-set m9_width 2.0
-set m9_pitch 4.0
-set m9_count 11
 # pdngen's offset is to the centre line of the first strap
 foreach {x rail} $::bump_columns {
-    set first [expr {$x - $m9_pitch * ($m9_count - 1) / 2.0}]
-    add_pdn_stripe -grid core -layer M9 -nets $rail -width $m9_width -spacing [expr {$m9_pitch - $m9_width}] -pitch $m9_pitch \
-        -number_of_straps $m9_count -offset [expr {$first - $core_left}]
+    set first [expr {$x - $::m9_pitch * ($::m9_count - 1) / 2.0}]
+    add_pdn_stripe -grid core -layer M9 -nets $rail -width $::m9_width -spacing [expr {$::m9_pitch - $::m9_width}] -pitch $::m9_pitch \
+        -number_of_straps $::m9_count -offset [expr {$first - $core_left}]
 }
 
 # pdngen's own via arrays are too dense for the deck on V6, V7 and V8, so their cuts are spaced out

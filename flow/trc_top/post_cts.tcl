@@ -1,6 +1,3 @@
-source $::env(LIB_FLOW_DIR)/macro_clocks.tcl
-reconnect_macro_clocks
-
 # The tree builder clones a clock gate with several loads, and a clone of a phase gate
 # would carry test_clk itself past the shift_clk generated clock that the shift SDC puts
 # on the gate. Such clones are merged back into their phase gate.
@@ -19,49 +16,81 @@ foreach clone [$block getInsts] {
     odb::dbNet_destroy $clone_net
 }
 
-# An SRAM clock pin loads a leaf as much as six flops do, and on a leaf net its arrival came
-# 130 ps after that leaf's flops. Each SRAM gets a buffer of its own instead, fed from the
-# input of the nearest leaf buffer of the core tree, so that it is clocked with the flops.
-set block [ord::get_db_block]
-set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_*_core_clk* [$inst getName]]} {
-        lappend leaves $inst
-    }
-}
-foreach entry $::macro_clocks {
-    set iterm [lindex $entry 0]
-    lassign [$iterm getAvgXY] found x y
-    set nearest ""
-    set best 1e30
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $leaf
-        }
-    }
-    set source_net [[$nearest findITerm A] getNet]
-    set name [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]_clock
-    set buffer [odb::dbInst_create $block $clock_buffer ${name}_buffer]
-    set buffer_net [odb::dbNet_create $block ${name}_net]
-    $buffer_net setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $buffer_net
-    [$buffer findITerm Y] connect $buffer_net
-    [$buffer findITerm A] connect $source_net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    puts "clock: [[$iterm getInst] getName] beside [$nearest getName] through ${name}_buffer"
-}
-global_connect
+source $::env(LIB_FLOW_DIR)/macro_clocks.tcl
+buffer_macro_clocks $::env(MACRO_CLOCK_BUFFER)
 detailed_placement
 
 # port budgets count from the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# The tree builder delays the register branch and each slice branch alike to allow for the
+# slices' insertion delay, which left the slices' registers up to 100 ps after the top's at SS
+# behind 190 ps of delay buffers. The core clock's delay buffers are removed, and each slice
+# branch is delayed by hand after its mux until the slice's registers, at the mean latency
+# of its view, are clocked with the top's registers at FF, where hold across the boundary is
+# decided. Balanced at SS instead, flat timing found the slices 12 to 45 ps late at FF.
+set delay_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^delaybuf_\d+_clk$} [$inst getName]]} {
+        lappend delay_buffers [$inst getName]
+    }
+}
+if {[llength $delay_buffers]} {
+    remove_buffers {*}$delay_buffers
+}
+puts "clock: [llength $delay_buffers] delay buffers removed from the core clock tree"
+estimate_parasitics -placement
+
+set channel [open $::env(SLICE_LATENCY)]
+set slice_latency [string trim [read $channel]]
+close $channel
+set core_mean [mean_clock_arrival clk fast]
+set delay_buffer BUFx4_ASAP7_75t_L
+set block [ord::get_db_block]
+foreach slice [$block getInsts] {
+    if {[[$slice getMaster] getName] ne "trc_slice"} continue
+    for {set stage 0} {$stage < 20} {incr stage} {
+        set path [find_timing_paths -to [get_pins [$slice getName]/rec_ready] -path_delay min -corner fast]
+        set pin_arrival [expr {[$path target_clk_delay] * 1e12}]
+        if {$pin_arrival + $slice_latency > $core_mean - 7} break
+        set net [[$block findInst [$slice getName]] findITerm clk]
+        insert_buffer -buffer_cell $delay_buffer -net [get_nets [[$net getNet] getName]] \
+            -buffer_name slice_clock_delay -net_name slice_clock_delay_net
+        estimate_parasitics -placement
+    }
+    puts [format "clock: %s delayed by %d buffers, registers at %.1f against %.1f for the top at FF" \
+        [$slice getName] $stage [expr {$pin_arrival + $slice_latency}] $core_mean]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# A register left on an upper net of the tree, far from that net's driver, broke the clock
+# slew limit (193 ps at TT against 60 in trc_top-06). Each clock pin more than 40 um from its
+# driver gets a buffer of its own beside it.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set far_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$clock_pin getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 40 * $units} {
+        lappend far_pins [list [$inst getName] $x $y]
+    }
+}
+foreach entry $far_pins {
+    lassign $entry name x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+        -load_pins [list [get_pins [get_full_name [sta::find_instance $name]]/CLK]] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name far_clock_buffer -net_name far_clock_net
+    puts "clock: $name given a buffer of its own"
+}
+detailed_placement
 estimate_parasitics -placement
 
 # In shift mode shift_clk0 clocks the register port and the core alike, so the register
@@ -83,6 +112,17 @@ source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# After routing, the SRAM clock buffers read up to 65 ps slower at FF than the placement
+# estimate, and 65 SRAM inputs missed hold by up to 15 ps (trc_top-06). The repair here sees
+# 30 ps more hold uncertainty at the SRAM clock pins.
+set sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        lappend sram_clocks [get_pins [get_full_name [sta::find_instance [$inst getName]]]/clk]
+    }
+}
+set_clock_uncertainty -hold 38 $sram_clocks
 
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
