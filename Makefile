@@ -31,6 +31,7 @@ orfs_stages.finish = final
 
 # variables that no ORFS stage lists
 stage_variables.eco = ECO_TCL ECO_BUFFER ECO_CLOCK_BUFFER ECO_MAX_SLEW
+stage_variables.cts.trc_top = MACRO_CLOCK_BUFFER SLICE_LATENCY SHIFT_HOLD_TCL SHIFT_SDC_FILE
 
 digest_variables = $(shell tclsh flow/lib/digest.tcl $1 "$(orfs_stages.$1)" -)
 
@@ -38,7 +39,7 @@ define stamp
 	@mkdir -p build/$*/stamps
 	@$(call orfs,$*,-f $(CURDIR)/flow/lib/digest.mk) digest-variables \
 		DIGEST_OUT=$(CURDIR)/build/$*/stamps/$1.variables \
-		DIGEST_VARIABLES='$(call digest_variables,$1) $(stage_variables.$1)'
+		DIGEST_VARIABLES='$(call digest_variables,$1) $(stage_variables.$1) $(stage_variables.$1.$*)'
 	@tclsh flow/lib/digest.tcl $1 "$(orfs_stages.$1)" build/$*/stamps/$1.variables $@ $2
 endef
 

@@ -71,4 +71,6 @@ export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 
 # the level's own variables for the stage digest
-export LEVEL_VARIABLES = SLICE_LEF FUNC_SDC_FILE FLOW_SDC_FILE LIB_FLOW_DIR MACRO_CLOCK_BUFFER SLICE_LATENCY SHIFT_HOLD_TCL SHIFT_SDC_FILE
+# the level's own variables for every stage's digest; those of the tree stage alone are
+# named in the Makefile (stage_variables.cts.trc_top)
+export LEVEL_VARIABLES = SLICE_LEF FUNC_SDC_FILE FLOW_SDC_FILE LIB_FLOW_DIR

@@ -67,11 +67,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # A register left on an upper net of the tree, far from that net's driver, broke the clock
-# slew limit (193 ps at TT against 60 in trc_top-06). Each clock pin more than 40 um from its
-# driver gets a buffer of its own beside it.
+# slew limit (193 ps at TT against 60 in trc_top-06). Each register clock pin more than 40 um
+# from its driver gets a buffer of its own beside it. Clock gates are left as they are, since
+# a buffer there delays the whole branch behind the gate.
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set far_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     set driver [[$clock_pin getNet] getFirstOutput]
@@ -113,16 +115,16 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# After routing, the SRAM clock buffers read up to 65 ps slower at FF than the placement
-# estimate, and 65 SRAM inputs missed hold by up to 15 ps (trc_top-06). The repair here sees
-# 30 ps more hold uncertainty at the SRAM clock pins.
+# After routing, the SRAM clock buffers read slower at FF than the placement estimate, and
+# 65 SRAM inputs missed hold by up to 15 ps (trc_top-06). The repair here sees 20 ps more
+# hold uncertainty at the SRAM clock pins.
 set sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match fakeram* [[$inst getMaster] getName]]} {
         lappend sram_clocks [get_pins [get_full_name [sta::find_instance [$inst getName]]]/clk]
     }
 }
-set_clock_uncertainty -hold 38 $sram_clocks
+set_clock_uncertainty -hold 28 $sram_clocks
 
 repair_timing_helper -max_buffer_percent 40
 detailed_placement

@@ -68,14 +68,20 @@ set margin $::env(HOLD_SLACK_MARGIN)
 set fixable {^(u_slice_\d/scan_in\[\d+\]|.*/SI|u_shift_clocks\..*/ENA|u_(register_port|port_reset_sync)\..*/D)$}
 set inserted 0
 set left {}
+set endpoints {}
 foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+foreach name [lsort -unique $endpoints] {
     if {![regexp $fixable $name]} {
         lappend left $name
         continue
     }
     for {set round 0} {$round < 60} {incr round} {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "shift hold: no pin $name"
+        }
         set slack [get_property [find_timing_paths -to $pin -path_delay min] slack]
         if {$slack >= $margin} break
         set cell [expr {$margin - $slack > 40 ? "HB4xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
