@@ -68,8 +68,9 @@ are covered by runs of the flow and of ``signoff``.
      - The split at the workload's power is 2.0% for the top and 0.4% for
        the slice. The M8 and M9 straps and the pad are sized for the top's
        share.
-     - first full grid run (``signoff`` IR at both levels, functional and
-       shift workloads)
+     - ``signoff`` ir at both levels on the functional workload
+       (trc_slice-10, trc_top-08) and on the shift workload (shift
+       variants), all within their shares; maps in ``runs/ir``
    * - R6
      - An epoch of 2 cycles brought the same epoch bit back before an
        in-flight flit wrote, so a stale count was kept.
@@ -132,7 +133,7 @@ are covered by runs of the flow and of ``signoff``.
      - Each bump column carries one rail, with M9 straps to match, and the
        tile width and the x offset between copies are multiples of 100 um.
        The die is 400 x 150 um.
-     - CI floorplan check, first full grid run
+     - CI floorplan check, the top's grid and drop runs (trc_top-08)
    * - B
      - Writes at or just after an epoch roll left wrong sketch flags. A
        flow's second flit four cycles behind its first read a stale word as
@@ -166,7 +167,7 @@ are covered by runs of the flow and of ``signoff``.
      - ``rst_n`` rises no earlier than ``reg_rst_n`` when both are asserted.
      - resets (both together, first access after each); the random start
        state comes from the gate-level simulation's random starts, which
-       have not been run yet
+       passed in ``signoff`` gatesim (trc_slice-10, trc_top-08)
    * - E
      - The four shift-clock gates with their test enable on ``scan_en``, like
        every other gate, pass every ``test_clk`` pulse in shift mode, and

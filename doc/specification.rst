@@ -606,7 +606,8 @@ Each rail has 12 bumps (4 columns of 3), so each bump feeds about 5,000 um2.
 Current reaches a rail's M9 strap over at most 50 um of M8, and then runs at
 most 25 um along M9 to a bump. The slices draw about nine tenths of the
 tile's power, and at an M8 pitch of 10 um the top's drop on VSS was 2.15%,
-over its share. At 6 um it is within it (see the run records).
+over its share. At 6 um it is 1.82% on VSS and 1.36% on VDD (run
+trc_top-08).
 
 Static IR drop is limited to 3% of the supply at 1.25 times the power of each
 mode's heaviest workload. Drop is linear in current, so at the workload's
@@ -703,10 +704,11 @@ The first full-size synthesis at the slow corner gave the slice 24,266 cells
 replace the flops. The top's own logic came to 10,243 cells (2,579 flops),
 well under the planned 16,000: its units are registers, counters and
 multiplexers with little random logic, and nothing was added to reach the
-plan's figure. The hold buffers that the regfile inputs need came out far
-above the estimate below (about 3,900 at the slice, 6.45% of its cell area),
-because the regfile clock pins were clocked 40 to 75 ps after the registers
-that feed them.
+plan's figure. The hold buffers came out far above the estimate below (about
+3,900 at the slice, 6.45% of its cell area), because the regfile clock pins
+were clocked 40 to 75 ps after the registers that feed them. With a clock
+buffer of its own for each regfile pin the slice has 3,140 hold buffers,
+5.28% of its cell area (run trc_slice-10).
 
 SRAM timing
 ~~~~~~~~~~~

@@ -17,17 +17,17 @@ trc_slice-05  as trc_slice-04                         GDS              +23.7    
 trc_slice-06  sign-off of trc_slice-05                SIGNOFF FAIL     +23.7     0       +2.7      0         0      4,390.5 um2, 61.8%
 trc_slice-07  routed ECO on trc_slice-05              detailed route   ``-``     ``-``   ``-``     ``-``     ``-``  six buffers added, not written
 trc_slice-08  sign-off of trc_slice-05, recorded       SIGNOFF FAIL     +23.7     0       +2.7      0         0      4,390.5 um2, 61.8%
+trc_slice-09  fd9b216, regfile clock buffers, M5 2.7   GDS              +22.9     0       +6.0      0         0      4,333.0 um2, 61.1%
+trc_slice-10  sign-off of trc_slice-09, recorded       SIGNOFF PASS     +22.9     0       +6.0      0         0      4,333.0 um2, 61.1%
 ============  ======================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The DRC column counts markers that sign-off judges. The 14,195 markers in rules
 that stock ASAP7 blocks also break are not counted. trc_slice-07 stopped with
-DRT-1231 and wrote no database. trc_slice-08 and trc_top-04 repeat the
-sign-off of the same layouts with ``--record``, which wrote
-``runs/signoff.csv``. Their one failure outside ``signoff/pending`` was the
-pending row for ``record`` itself, which the recording made obsolete and
-which is now removed. Every other failing check is listed there (ir, clocks
-and electrical at the slice; routing, drc, lvs, parasitics, slack, clocks and
-electrical at the top). The sign-off has not been run again since.
+DRT-1231 and wrote no database. trc_slice-08 and trc_top-04 repeated the
+sign-off of the same layouts with ``--record``. trc_slice-09 rebuilt the
+slice with the fixes for the three checks that trc_slice-08 had left open,
+and trc_slice-10 signed it off with ``--record``, which rewrote the slice's
+lines of ``runs/signoff.csv``.
 
 trc_top
 -------
@@ -45,4 +45,21 @@ trc_top-01    placement rebuilt, placed slice views     clock tree       -696.0 
 trc_top-02    slice views from its clock tree           global route     +0.1      0       +15.0     0         ``-``  2,126.0 um2, hold buffers 10.05%
 trc_top-03    sign-off of trc_top-02 after routing      SIGNOFF FAIL     +25.6     0       -316.2    0         34     2,126.0 um2, 74.6%
 trc_top-04    sign-off of trc_top-02, crossings listed  SIGNOFF FAIL     +25.6     0       -316.2    0         34     2,126.0 um2, 74.6%
+trc_top-05    trial on views with the slice's tree      GDS              ``-``     ``-``   ``-``     0         ``-``  4,042 hold buffers after the tree
+trc_top-06    on trc_slice-09, 70576ae                  layout checks    -70.9     ``-``   -88.7     0         0      7.89% hold buffers
+trc_top-07    89cf3e2, fixes of trc_top-06              GDS              +77.1     0       +9.2      0         ``-``  2,053.6 um2, 7.68% hold buffers
+trc_top-08    sign-off of trc_top-07, recorded          SIGNOFF OPEN     +59.2     0       -179.1    0         0      2,053.6 um2
 ============  ========================================  ===============  ========  ======  ========  ========  =====  ================================
+
+The WNS and hold of trc_top-06 and trc_top-08 are the worst over both modes
+(shift mode in each case); the figures of trc_top-07 are those of the flow
+after the tree.
+
+RTL freeze
+----------
+
+RTL freeze is declared at commit a2866d4, the last commit that changed
+``rtl/``, on the results of trc_slice-10 and trc_top-08. The slice outline is
+76.464 x 123.120 um (9,414.2 um2), 55.9% utilized at the floorplan. An RTL
+change after freeze needs a reason from a report, a review or a failing test,
+and is recorded here.

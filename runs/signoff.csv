@@ -1,30 +1,30 @@
 name,figure,value
 trc_slice,bench_export_records_per_cycle,0.5
 trc_slice,bench_headers_per_cycle,4
-trc_slice,cell_area_um2,4390.52
+trc_slice,cell_area_um2,4332.97
 trc_slice,core_area_um2,8987.81
 trc_slice,die_area_um2,9414.25
 trc_slice,excepted_endpoints,0
 trc_slice,exceptions,2
-trc_slice,hold_slack_ns,0.002683
+trc_slice,hold_slack_ns,0.005989
 trc_slice,period_ns,1
-trc_slice,power_mw,32.101
-trc_slice,setup_slack_ns,0.0237
+trc_slice,power_mw,32.1298
+trc_slice,setup_slack_ns,0.022871
 trc_slice,synth_cells,24266
 trc_slice,timed_endpoints,22540
-trc_slice,wire_length_um,152335
+trc_slice,wire_length_um,151284
 trc_top,bench_export_records_per_cycle,0.5
 trc_top,bench_headers_per_cycle,4
-trc_top,cell_area_um2,2126
+trc_top,cell_area_um2,2053.64
 trc_top,core_area_um2,58753.7
 trc_top,die_area_um2,60000
-trc_top,excepted_endpoints,538
-trc_top,exceptions,15
-trc_top,hold_slack_ns,-0.316218
-trc_top,max_delays_ns,3.5
+trc_top,excepted_endpoints,1762
+trc_top,exceptions,17
+trc_top,hold_slack_ns,-0.179122
+trc_top,max_delays_ns,13.5
 trc_top,period_ns,1
-trc_top,power_mw,10.9041
-trc_top,setup_slack_ns,0.025551
+trc_top,power_mw,139.099
+trc_top,setup_slack_ns,0.05915
 trc_top,synth_cells,10243
-trc_top,timed_endpoints,13056
-trc_top,wire_length_um,171716
+trc_top,timed_endpoints,13172
+trc_top,wire_length_um,166720

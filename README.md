@@ -13,54 +13,65 @@ staggered scan-shift mode.
 
 ![routed port slice, 76 x 123 um, regfiles on the west and east edges](runs/trc_slice_final.png)
 
-The design is **not signed off**. Both levels are routed and streamed to
-GDS, and each has had a full `signoff` run (trc_slice-08 and trc_top-04,
-recorded in `runs/signoff.csv`) that ended SIGNOFF FAIL; every check that
-still fails stands in `signoff/pending` with its figure and cause. The
-layout figures below come from those runs and from trc_slice-05 and
-trc_top-02 (`runs/`), built from the tree of commit 86cdc1e (RTL unchanged
-since a2866d4); the bench, coverage and mutant figures come from the CI run
-on commit b3b5feb.
+The port slice is **signed off**: `signoff run` gave SIGNOFF PASS on its
+routed layout (run trc_slice-10, recorded in `runs/signoff.csv`), and its own
+scripts pass. The top is **not signed off**. Its recorded run (trc_top-08)
+ended SIGNOFF OPEN, with every failure listed in `signoff/pending`: hold in
+shift mode on one scan path that crosses from the register-port tree to the
+core tree (-179.1 ps at SS), 0.1 ps of functional hold at FF on one scan
+path, and the slew of the unbuffered phase 0 clock net at three clock muxes.
+Flat timing across both levels also fails (see below). Both levels are
+routed, streamed to GDS and pass DRC, LVS and the power-grid and drop
+checks. The figures below come from trc_slice-10 and trc_top-08 (`runs/`),
+built from commit 89cf3e2 of the flow with the RTL of a2866d4.
 
 | target (specification) | trc_slice | trc_top | run |
 | --- | --- | --- | --- |
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | setup +23.7 ps | functional setup +25.6 ps | trc_slice-08, trc_top-04 |
-| hold at FF in both modes, 8 ps uncertainty | +2.7 ps | functional +11.1 ps; **shift -194 ps (FF), -316 ps (SS), open** | trc_slice-08, trc_top-04 |
-| port budgets (headers 450 ps, VC 500 ps, root flags 550 ps, export 400 ps, register port 4 ns) | derived slice budgets, sdc check passes | sdc and constrained checks pass | trc_slice-08, trc_top-04 |
-| slice utilization 56% | 55.7% placed, 61.8% with tree and hold buffers | | trc_slice-02, trc_slice-08 |
-| channels between slices at most 10 um | | 5.18 um | floorplan check, trc_top-04 |
-| layers: slice M1 to M6, top M1 to M7, M8 and M9 power only | met | met | floorplan check |
-| SLVT at most 32% of cells | 10.9% | 11.4% | target check on the final databases |
-| hold buffers under 8% of cell area | 6.63% | **10.05%, open** | target check on the final databases |
-| static IR drop (share: slice 0.4%, top 2.0% at the workload's power) | **0.420%, open** | 0.68% (functional); shift workload not run | trc_slice-08, trc_top-04 |
-| one header per port per cycle | 4.0 headers per cycle | | bench workload |
-| one record per two cycles on export | | 0.5 records per cycle | bench backlog |
-| cells (planned 24,000 and 16,000) | 24,266 | 10,243 of its own | synthesis, trc_slice-08, trc_top-04 |
-| DRC and LVS | pass | **34 M9.W.5 markers and one open net, open** | trc_slice-08, trc_top-04 |
-| scan shift through every chain, stagger active | 8 chains of 673 and 674 flops pass | 40 chains pass with the slices on their own phases | scan shift script on the final netlists of trc_slice-08 and trc_top-04 |
-| no unknown control output after reset (four-state) | | pass on RTL and on the final netlists | four-state script |
-| flat timing across both levels | | **setup -53.6 ps, hold -24.7 ps (SS), shift hold -74 ps; 1,987 drivers without parasitics, incomplete, open** | flat timing script on the final netlists |
-| testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants | 100%, 27 of 30 | CI |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | setup +22.9 ps | setup +59.2 ps | trc_slice-10, trc_top-08 |
+| hold at SS and FF in both modes, 8 ps uncertainty | +6.0 ps (FF) | functional -0.1 ps (FF, one scan path); **shift -179.1 ps (SS), open** | trc_slice-10, trc_top-08 |
+| port budgets (headers 450 ps, VC 500 ps, root flags 550 ps, export 400 ps, register port 4 ns) | derived slice budgets, sdc check passes | sdc and constrained checks pass | trc_slice-10, trc_top-08 |
+| slice utilization 56% | 55.9% at the floorplan, 61.1% with tree and repairs |  | target check, trc_slice-10 |
+| channels between slices at most 10 um |  | 5.184 um | target check on the final top |
+| layers: slice M1 to M6, top M1 to M7, M8 and M9 power only | met | met | routing check, trc_slice-10, trc_top-08 |
+| SLVT at most 32% of cells | 11.2% | 12.0% | target check on the final databases |
+| hold buffers under 8% of cell area | 5.28% | 7.68% | target check on the final databases |
+| static IR drop, functional workload (share: slice 0.4%, top 2.0%) | VDD 0.289%, VSS 0.329% | VDD 1.359%, VSS 1.824% | power and ir runs, `runs/ir/` |
+| static IR drop, shift workload | VDD 0.040%, VSS 0.042% | VDD 0.268%, VSS 0.353% | shift variants, `runs/ir/` |
+| clock slew at TT (ASAP7 60 ps) and port skew | 44.6 ps, 44.0 ps | pass | trc_slice-10, trc_top-08 |
+| slew, capacitance and fanout | pass | **phase 0 clock net 64.7 fF, 1.011 ns at three mux inputs, open** | trc_slice-10, trc_top-08 |
+| one header per port per cycle | 4.0 headers per cycle | 4.0 | bench workload |
+| one record per two cycles on export |  | 0.5 records per cycle | bench backlog |
+| cells (planned 24,000 and 16,000) | 24,266 | 10,243 of its own | synthesis |
+| DRC and LVS | pass | pass | trc_slice-10, trc_top-08 |
+| scan shift through every chain, stagger active, functional inputs random | 8 chains of 673 and 674 flops pass | 40 chains pass, slices on their own phases | scan shift script on the final netlists |
+| no unknown control output after reset (four-state) |  | pass on RTL and on the final netlists | four-state script |
+| flat timing across both levels |  | **functional setup -2.1 ps (SS), hold -13.1 ps (FF); shift hold -179.1 ps, open** | flat timing script on the final netlists |
+| testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants | 100%, mutants pass | trc_slice-10, trc_top-08 |
 
-Other misses at sign-off: the slice's clock port skew (66 ps against 50) and
-clock slew at the regfile leaves, nine scan-enable pins 3 ps over the slew
-limit at FF, and the top's export-register port skew and register-port clock
-mux slew (`signoff/pending`). RTL freeze has not been declared.
+RTL freeze is declared at commit a2866d4, the last commit that changed
+`rtl/`, with the slice outline of 76.464 x 123.120 um (9,414.2 um2, 55.9%
+utilization at the floorplan). From here on an RTL change needs a reason
+from a report, a review or a failing test, recorded in `runs/`.
 
-Known weaknesses, besides the misses above: the slice's hold slack (+2.7 ps)
-is smaller than the few picoseconds that flat timing usually loses against a
-block timed alone; the slice's Liberty views carry ideal clocks inside the
-slice, so the top's tree balances against a latency that the views do not
-show; the top was routed on views of the slice's clock-tree database rather
-than of the routed slice; the slice mutants that survive (a hash bit inverted
-for every key, an early clear of one word's `touched` flag, `cfg_rdata` kept
-through reset, two clock gates held open) are taken as equivalent at the
-ports by reasoning, not by proof; and the testbench treats the order of
-records between ports as free, so the arbiter's round-robin order is not
-checked.
+Known weaknesses, besides the misses above: the slice's own hold slack is
++6.0 ps, while flat timing at FF finds the top-to-slice boundary 13.1 ps short,
+because the slice views model each input by one arc and the top's tree is
+balanced against the slices' mean latency, not each register's; the top's
+shift-mode hold on slice scan inputs rests on a step of its own
+(`flow/trc_top/shift_hold.tcl`), whose HB4 delay cells are outside the
+platform's usual cell list; the SRAM views are typical only, so every SRAM
+figure is an estimate, and the shift runs add the specification's 0.1 mW
+estimates on top of the SRAMs' own Liberty power; the slice mutants that
+survive (a hash bit inverted for every key, an early clear of one word's
+`touched` flag, `cfg_rdata` kept through reset) are taken as equivalent at the
+ports by reasoning, not by proof; the testbench treats the order of records
+between ports as free, so the arbiter's round-robin order is not checked; and
+the SDC limits no clock-path slew of its own, so no clock-slew script of the
+project's own runs (signoff's clock-slew check at TT does).
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
-`design_review.rst`, `integration.rst`), the run records in `runs/`.
+`design_review.rst`, `integration.rst`), the run records, the layout pictures
+and the IR maps in `runs/`.
 
 ## Tools
 
@@ -75,10 +86,11 @@ installed.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks with coverage and mutants at both levels, the slice through placement with its checks, the early constraint runs and the floorplan and scan check (about 25 minutes on four threads) |
+| `make ci` | the test command: function checks with coverage and mutants at both levels, the slice through placement with its checks, the early constraint runs and the floorplan and scan check (about 18 minutes on four threads) |
 | `make place-trc_slice`, `make place-trc_top` | a level through detailed placement; `synth`, `floorplan`, `gpl`, `cts`, `route` and `finish` name the other stages |
-| `make views-trc_slice` | the slice's abstract LEF and Liberty for the top |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own scripts (scan shift, four-state, targets, flat timing); several hours |
+| `make views-trc_slice` | the slice's abstract LEF, Liberty per corner, netlist, SPEF and SDC for the top (`VIEWS_FROM=final` once routed) |
+| `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level, then the project's own scripts (scan shift, four-state, targets, flat timing) and the power and drop runs of both workloads with their maps; several hours |
+| `make ir-maps` | power and static drop of both rails in both modes at both levels, and a map of each (`build/ir/maps/`) |
 | `make script-faults` | shows each of the project's own checks failing on a damaged input |
 
 Each stage saves its database under `build/LEVEL/` and reruns only when the
