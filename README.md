@@ -46,7 +46,7 @@ built from commit 89cf3e2 of the flow with the RTL of a2866d4.
 | scan shift through every chain, stagger active, functional inputs random | 8 chains of 673 and 674 flops pass | 40 chains pass, slices on their own phases | scan shift script on the final netlists |
 | no unknown control output after reset (four-state) |  | pass on RTL and on the final netlists | four-state script |
 | flat timing across both levels |  | **functional setup -2.1 ps (SS), hold -13.1 ps (FF); shift hold -179.1 ps, open** | flat timing script on the final netlists |
-| testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants | 100%, mutants pass | trc_slice-10, trc_top-08 |
+| testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants | 100%, 27 of 30 | trc_slice-10, trc_top-08 |
 
 RTL freeze is declared at commit a2866d4, the last commit that changed
 `rtl/`, with the slice outline of 76.464 x 123.120 um (9,414.2 um2, 55.9%
