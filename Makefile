@@ -284,6 +284,6 @@ signoff:
 	$(MAKE) VIEWS_FROM=final views-trc_top
 	signoff run signoff/trc_slice.toml -j $(NUM_CORES); echo $$? > build/signoff_slice.status
 	signoff run signoff/trc_top.toml -j $(NUM_CORES); echo $$? > build/signoff_top.status
-	$(MAKE) SCRIPTS_FROM=final TARGETS_FROM=final scan-shift-trc_slice scan-shift-trc_top \
+	$(MAKE) -k SCRIPTS_FROM=final TARGETS_FROM=final scan-shift-trc_slice scan-shift-trc_top \
 		four-state four-state-netlist targets-trc_slice targets-trc_top flat-timing ir-maps
 	test "$$(cat build/signoff_slice.status)" = 0 && test "$$(cat build/signoff_top.status)" = 0
