@@ -113,7 +113,8 @@ SHIFT_HOLD.trc_top = 1
 
 build/%/cts.odb: build/%/stamps/cts.sha
 	$(call orfs,$*) do-cts
-	$(if $(SHIFT_HOLD.$*),$(call orfs,$*) run RUN_SCRIPT='$$(SHIFT_HOLD_TCL)' RUN_LOG_NAME_STEM=4_2_shift_hold)
+	$(if $(SHIFT_HOLD.$*),$(call orfs,$*) run RUN_SCRIPT='$$(SHIFT_HOLD_TCL)' RUN_LOG_NAME_STEM=4_2_shift_balance SHIFT_STEP=balance)
+	$(if $(SHIFT_HOLD.$*),$(call orfs,$*) run RUN_SCRIPT='$$(SHIFT_HOLD_TCL)' RUN_LOG_NAME_STEM=4_3_shift_hold SHIFT_STEP=hold)
 	$(call keep,4_cts.sdc,cts.sdc)
 	$(call keep,4_cts.odb,cts.odb)
 
@@ -230,7 +231,7 @@ flow/trc_top/bumps.toml: flow/trc_top/bumps.tcl
 SCRIPTS_FROM ?= placed
 TARGETS_FROM ?= placed
 
-.PHONY: scan-shift-% four-state four-state-netlist targets-% flat-timing script-faults ir-maps
+.PHONY: scan-shift-% four-state four-state-netlist targets-% flat-timing script-faults
 scan-shift-%:
 	LEVEL=$* FROM=$(SCRIPTS_FROM) scripts/scan_shift/run.sh
 
@@ -253,37 +254,83 @@ script-faults:
 	scripts/check_targets_fault.sh
 	scripts/flat_timing_fault.sh
 	scripts/check_floorplan_fault.sh
+	! python3 scripts/power/slice_shift_power.py build/no_such_run/report.json build/no_such_table.toml
+	scripts/handoff/fault.sh
 
-# static drop of both rails in both modes at both levels, with a map of each; the maps are
-# drawn even where a drop check fails
-IR_DIR ?= build/ir
+# static drop of both rails in both modes at both levels, with a map of each, from the
+# sign-off runs of both levels and their shift variants; the maps are drawn even where a
+# drop check fails
+SIGNOFF_RUNS = trc_slice trc_slice_shift trc_top trc_top_shift
+run_dir = build/signoff/$(subst _shift,-shift,$1)
+map_name = $(if $(findstring _shift,$1),$1,$1_func)
 export drop_check = import json, sys; items = [i for i in json.load(open(sys.argv[1]))["checks"]["ir"]["items"] if i["name"].startswith("drop/")]; sys.exit(0 if len(items) == 2 and all(i["status"] == "pass" for i in items) else 1)
 
+.PHONY: ir-maps
 ir-maps:
-	-signoff run signoff/trc_slice.toml --only power,ir --out $(IR_DIR)/trc_slice_func -j $(NUM_CORES)
-	-signoff run signoff/trc_slice_shift.toml --only power,ir --out $(IR_DIR)/trc_slice_shift -j $(NUM_CORES)
-	-signoff run signoff/trc_top.toml --only power,ir --out $(IR_DIR)/trc_top_func -j $(NUM_CORES)
-	-signoff run signoff/trc_top_shift.toml --only power,ir --out $(IR_DIR)/trc_top_shift -j $(NUM_CORES)
-	mkdir -p $(IR_DIR)/maps
+	mkdir -p build/ir/maps
 	status=0; \
-	for run in trc_slice_func trc_slice_shift trc_top_func trc_top_shift; do \
-		python3 -c "$$drop_check" $(IR_DIR)/$$run/report.json || { echo "FAIL drop of $$run"; status=1; }; \
+	$(foreach run,$(SIGNOFF_RUNS), \
+		python3 -c "$$drop_check" $(call run_dir,$(run))/report.json || { echo "FAIL drop of $(run)"; status=1; }; \
 		for net in VDD VSS; do \
-			python3 scripts/ir_map/ir_map.py $(IR_DIR)/$$run $$net $(IR_DIR)/maps/$${run}_$$net.png || status=1; \
-		done; \
-	done; \
+			python3 scripts/ir_map/ir_map.py $(call run_dir,$(run)) $$net build/ir/maps/$(call map_name,$(run))_$$net.png || status=1; \
+		done;) \
 	exit $$status
 
-# every level from a clean checkout to GDS, signoff at each level, then the own scripts;
-# each signoff run is kept going after a failure so that every result is seen
+# the top's shift power table takes each slice at the power of the slice's own shift run
+flow/trc_top/shift_power.toml: FORCE
+	python3 scripts/power/slice_shift_power.py $(call run_dir,trc_slice_shift)/report.json $@
+
+# one sign-off run, kept going after a failure so that every result is seen
+.PHONY: signoff-%
+signoff-%:
+	@mkdir -p build/status
+	signoff run signoff/$*.toml -j $(NUM_CORES); echo $$? > build/status/signoff_$*
+
+# every level from a clean checkout to GDS, its views and the hand-off, sign-off at each level
+# and its shift variant, then the own scripts
 .PHONY: signoff
 signoff:
 	$(MAKE) finish-trc_slice
 	$(MAKE) VIEWS_FROM=final views-trc_slice
 	$(MAKE) finish-trc_top
 	$(MAKE) VIEWS_FROM=final views-trc_top
-	signoff run signoff/trc_slice.toml -j $(NUM_CORES); echo $$? > build/signoff_slice.status
-	signoff run signoff/trc_top.toml -j $(NUM_CORES); echo $$? > build/signoff_top.status
+	$(MAKE) handoff
+	$(MAKE) signoff-trc_slice signoff-trc_slice_shift
+	$(MAKE) flow/trc_top/shift_power.toml
+	$(MAKE) signoff-trc_top signoff-trc_top_shift
 	$(MAKE) -k SCRIPTS_FROM=final TARGETS_FROM=final scan-shift-trc_slice scan-shift-trc_top \
 		four-state four-state-netlist targets-trc_slice targets-trc_top flat-timing ir-maps
-	test "$$(cat build/signoff_slice.status)" = 0 && test "$$(cat build/signoff_top.status)" = 0
+	for run in $(SIGNOFF_RUNS); do test "$$(cat build/status/signoff_$$run)" = 0 || exit 1; done
+
+# hand-off views of each level from its final database in HANDOFF_BUILD, each read back by the
+# tool that consumes it
+HANDOFF_DIR ?= build/handoff
+HANDOFF_BUILD ?= build
+
+# the top's timing models take the slice from the slice's own hand-off views
+HANDOFF_VARIABLES.trc_top = SLICE_VIEWS=$(abspath $(HANDOFF_DIR))/trc_slice
+$(HANDOFF_DIR)/trc_top.done: $(HANDOFF_DIR)/trc_slice.done
+
+.PHONY: handoff handoff-%
+handoff: handoff-trc_slice handoff-trc_top
+
+handoff-%: $(HANDOFF_DIR)/%.done
+	cp sdc/$*_*.sdc $(HANDOFF_DIR)/$*/
+	cp -p $(HANDOFF_BUILD)/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds || rm -f $(HANDOFF_DIR)/$*/$*.gds
+	scripts/handoff/readback.sh $* $(HANDOFF_DIR) $(HANDOFF_BUILD)/$*/final.odb
+
+# Each corner is written in a session of its own, because with several corners loaded the fast
+# model takes the slow clock-to-output. The second WORK_HOME overrides the one in orfs, so that
+# no log lands in the level's build folder.
+$(HANDOFF_DIR)/%.done: $(HANDOFF_BUILD)/%/final.odb sdc/%_func.sdc flow/lib/views.tcl
+	for corner in slow fast typical; do \
+		$(call orfs,$*) run WORK_HOME=$(abspath $(HANDOFF_DIR))/work/$* \
+			RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner \
+			VIEWS_CORNER=$$corner \
+			VIEWS_DATABASE=$(abspath $<) \
+			VIEWS_DIR=$(abspath $(HANDOFF_DIR))/$* \
+			$(HANDOFF_VARIABLES.$*) || exit 1; \
+	done
+	rm -f $(HANDOFF_DIR)/$*/constraints_*.sdc
+	touch $@

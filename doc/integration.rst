@@ -1,128 +1,380 @@
 Nonthra-TRC Integration Notes
 =============================
 
-One ``trc_top`` macro is placed in each of the router's 16 tiles. It takes
-the four ports' flit headers and VC status on its south edge, sends the 32
-root flags north to the crossbar allocator, and serves the telemetry
-collector and the register master on its east edge. Pins, formats and
-registers are defined in the Nonthra-TRC Interface.
+Each of the router's 16 tiles holds one ``trc_top`` macro. It contains the
+four ``trc_slice`` partitions in a row along its south edge, each under the
+header, VC-status and scan pins of its port, and the shared logic with the
+record and log SRAMs at its east end. The root flags leave on the north edge
+toward the crossbar allocator, and the export stream and the register port
+are on the east edge. The macro routes its signals on M1 to M7 and builds its
+power grid up to M9, where the router's bumps land on it. Ports, formats,
+registers and the cycle timing at the pins are defined in the Nonthra-TRC
+Interface.
 
-Clocks
-------
 
-==========  ========  ====================================================
-Clock       Rate      Use
-==========  ========  ====================================================
-clk         1.0 GHz   core, functional mode
-reg_clk     100 MHz   register port, asynchronous to ``clk``
-test_clk    400 MHz   shift mode only, held low in functional mode
-==========  ========  ====================================================
+Outline and placement
+---------------------
 
-``clk``, ``reg_clk`` and ``test_clk`` must all be stopped low whenever
-``test_mode`` or ``scan_en`` changes. The macro switches its internal clock
-multiplexers at that moment, and a clock that is high or running would give
-a slice an extra or a short edge.
+=================  =========================================================
+Item               Value
+=================  =========================================================
+Outline            400 x 150 um, origin at the south-west corner
+Slices             R0, at x = 3.456 + 81.648 P um, y = 4.32 um, each
+                   76.464 x 123.120 um
+Signal routing     M1 to M7, pins on M5 (north, south) and M4 (east, west)
+Power grid         M1, M2 and M5 to M9, bump connections on M9
+Orientations       R0 or MX
+=================  =========================================================
 
-Port timing at the macro's pins, at the slow corner with 3% setup
-uncertainty:
+The router's bumps stand on a 50 um grid, and each bump column carries one
+rail. The tile is placed with its origin 25 um west and 25 um south of a VDD
+bump. Between any two tiles the x offset must be a multiple of 100 um and the
+y offset a multiple of 50 um, so that each bump column keeps its rail. Every
+tile placed this way sees the same supply pattern, and one drop analysis of
+the tile covers all 16.
 
-==================================  ====================================
-Pins                                Budget outside the macro
-==================================  ====================================
-hdrP_valid, hdrP_desc               450 ps input delay
-vcP_occupancy, vcP_stall            500 ps input delay
-root_flag                           550 ps output delay
-exp_valid, exp_data, exp_last       400 ps output delay
-exp_ready                           400 ps input delay
-csr_* (on reg_clk)                  4 ns input and output delay
-==================================  ====================================
+MX keeps the rails, because the bump rows lie symmetrically at y = 25, 75 and
+125 um, but it moves the header and VC-status pins to the north side. MY and
+R180 put the VDD straps on VSS bumps and must not be used.
 
-Every pin is characterized with a ``BUFx4`` driver and a 10 fF load.
+The tile leaves no layer free over its outline. M1 to M7 carry its signals
+and its grid, and M8 and M9 carry only its grid. Chip signals are routed
+around the tile and reach it only at its edge pins.
 
-Resets
-------
 
-==========  ===========================  ====================================
-Reset       Minimum length               Clocks running
-==========  ===========================  ====================================
-rst_n       16 ``clk`` cycles            ``clk``
-reg_rst_n   4 ``reg_clk`` cycles         ``reg_clk`` and ``clk``
-==========  ===========================  ====================================
-
-Both are asynchronous and active low, and each may be asserted alone at any
-time. A core reset clears every core register, the FIFO and the tables, so
-the register master must rewrite its settings after one. When both are
-asserted together, as at power-up and after shift mode, ``rst_n`` must rise
-no earlier than ``reg_rst_n``. The first header is accepted four ``clk``
-edges after ``rst_n`` is sampled high. The cycle-exact start-up timing is
-given in the Nonthra-TRC Interface, section Start-up, time and epochs.
-
-Export collector
-----------------
-
-A record is exactly two 64-bit beats, the second with ``exp_last`` high. A
-core reset can cut a record after its first beat. The collector must treat
-a beat with ``exp_last`` low that follows an accepted beat with ``exp_last``
-low as the start of a new record, and discard the earlier beat. The
-collector may hold ``exp_ready`` low as long as it needs, and the macro
-raises ``exp_valid`` without waiting for it.
-
-Bumps and tile placement
-------------------------
-
-The die is 400 x 150 um, 8 x 3 pitches of the 50 um bump grid. Every bump
-column carries one rail:
-
-=====  ==================================
-Rail   Bump columns (x from the tile origin)
-=====  ==================================
-VDD    25, 125, 225, 325 um
-VSS    75, 175, 275, 375 um
-=====  ==================================
-
-The bump rows are at y = 25, 75 and 125 um. A tile must be placed with its
-origin 25 um west and 25 um south of a VDD bump, at an x offset from the
-other tiles that is a multiple of 100 um and a y offset that is a multiple
-of 50 um. It may be placed in R0 or MX, never MY or R180, because a mirror
-about the y axis moves the VDD columns onto VSS bumps. Note that MX also
-moves the header and VC-status pins to the north side. Placed this way,
-every copy sees the same supply pattern, and one IR analysis of the tile
-covers all 16.
-
-Scan
+Pins
 ----
 
-The macro has 40 scan chains: eight per slice (``scanP_in[k]`` to
-``scanP_out[k]``, on the slice's shift clock) and eight for the top's own
-logic (``scan_top_in[k]`` to ``scan_top_out[k]``, on ``shift_clk0``). The
-chains of a slice have the same length within one flop, and the top's chains
-are no longer. The two flops of the shift-clock counter are not on any
-chain.
+The 881 signal pins are 0.024 um wide and reach 0.084 um into the outline
+from its edge. Positions are pin centres along the edge in the routed layout
+of trc_top-08. Within a bus the bit index rises with the position, west to
+east and south to north. The pins stand on the routing tracks, so the step
+between neighbours alternates between the two values given. The south pins
+of port P lie at the x given for port 0 plus 81.648 P um, the pitch of the
+slices.
 
-To shift, stop all clocks low, raise ``test_mode`` and then ``scan_en``, and
-run ``test_clk`` at up to 400 MHz. Counting the first ``test_clk`` pulse
-after ``test_mode`` rose as pulse 1, ``shift_clkN`` takes pulses 4m + N + 1,
-so slice N's chains shift on every fourth pulse and the top's chains shift
-with slice 0. Each chain input is sampled at the rising edge of its shift
-clock, and its output changes after it. The chain lengths and order come
-from the flow's scan report of the delivered netlist.
+=====  =====  ==============================  ===============================  ============
+Edge   Layer  Pins                            Centre (um)                      Step (um)
+=====  =====  ==============================  ===============================  ============
+south  M5     ``scanP_in[0:7]``               x = 4.668 to 7.740               0.432, 0.480
+south  M5     ``hdrP_valid``                  x = 8.604
+south  M5     ``hdrP_desc[0:95]``             x = 9.036 to 50.652              0.432, 0.480
+south  M5     ``vcP_occupancy[0:47]``         x = 51.084 to 71.676             0.432, 0.480
+south  M5     ``vcP_stall[0:7]``              x = 72.108 to 75.180             0.432, 0.480
+south  M5     ``scanP_out[0:7]``              x = 75.612 to 78.684             0.432, 0.480
+north  M5     ``root_flag[0:15]``             x = 156.78 to 192.78             2.4
+north  M5     ``clk``, ``rst_n``,             x = 195.18, 197.58, 199.98,      2.4
+              ``test_clk``, ``test_mode``,    202.38, 204.78
+              ``scan_en``
+north  M5     ``root_flag[16:31]``            x = 207.18 to 243.18             2.4
+east   M4     ``exp_ready``, ``exp_valid``,   y = 90.300, 90.684, 91.068       0.384
+              ``exp_last``
+east   M4     ``exp_data[0:63]``              y = 91.452 to 115.356            0.336, 0.384
+east   M4     ``reg_clk``, ``reg_rst_n``,     y = 115.740, 116.124, 116.508,   0.384
+              ``csr_req``, ``csr_write``      116.892
+east   M4     ``csr_addr[0:15]``              y = 117.276 to 122.940           0.336, 0.384
+east   M4     ``csr_wdata[0:31]``             y = 123.324 to 135.084           0.336, 0.384
+east   M4     ``csr_ack``                     y = 135.468
+east   M4     ``csr_rdata[0:31]``             y = 135.852 to 147.612           0.336, 0.384
+west   M4     ``scan_top_in[0:7]``            y = 129.420 to 136.428           0.960, 1.008
+west   M4     ``scan_top_out[0:7]``           y = 137.436 to 144.444           0.960, 1.008
+=====  =====  ==============================  ===============================  ============
 
-SRAM power for IR analysis
---------------------------
+South pins lie at y = 0, north pins at y = 150 um, east pins at x = 400 um
+and west pins at x = 0.
 
-The IR analysis takes the SRAM powers from the estimates of the statement of
-work, section Physical requirements.
 
-==================  =========  ============  ==========  ===========
-SRAM                Instances  Functional    Shift       Where
-==================  =========  ============  ==========  ===========
-fakeregfile_128x64  16         1.5 mW each   0.1 mW      slices
-fakeram_256x128     2          2.5 mW each   0.1 mW      top, east
-fakeram_256x64      1          1.2 mW        0.1 mW      top, east
-total               19         30.2 mW       1.9 mW
-==================  =========  ============  ==========  ===========
+Power grid and bumps
+--------------------
 
-The static drop is limited to 3% of the supply at 1.25 times each mode's
-heaviest workload. At the workload's own power the top's grid takes 2.0% to
-the slice pins and each slice 0.4%, and the router's grid must deliver the
-supply at the bumps within its own budget on top of these.
+The tile has 24 bumps, 12 per rail, where its bump columns cross its bump
+rows.
+
+=====  =====================  =================  =================================
+Rail   Bump columns x (um)    Bump rows y (um)   M8 straps, centre y (um)
+=====  =====================  =================  =================================
+VDD    25, 125, 225, 325      25, 75, 125        3.08 + 6k, k = 0 to 24
+VSS    75, 175, 275, 375      25, 75, 125        6.08 + 6k, k = 0 to 23
+=====  =====================  =================  =================================
+
+=====  ==========  =========  ============================================================
+Layer  Direction   Width      Straps
+=====  ==========  =========  ============================================================
+M7     vertical    0.544 um   over the whole die, slices included, 4.32 um pitch per rail
+M8     horizontal  2.0 um     across the whole die, VDD and VSS 1.0 um apart, 6.0 um pitch
+                              per rail
+M9     vertical    2.0 um     15 under each bump column of its rail, centres from x - 21
+                              to x + 21 um at 3.0 um pitch, from y = 2.08 to 148.08 um
+                              (VDD) and 5.08 to 145.08 um (VSS)
+=====  ==========  =========  ============================================================
+
+The deck allows no M9 shape wider than 2 um, so the tile has no bump pad.
+Each bump lands on the five M9 straps of its column under its 16 um
+footprint, with centres at x - 6, x - 3, x, x + 3 and x + 6 um. Each of those
+straps carries a pin of the rail, 2 x 16 um and centred on the bump row, so
+each rail has five pin shapes per bump and 60 in all. The drop
+analysis takes ideal supplies at nine points of each bump, on the centre
+lines of its middle three straps.
+
+
+Clocks and modes
+----------------
+
+==========  ========  ======  ==================================================
+Clock       Rate      Modes   Use
+==========  ========  ======  ==================================================
+clk         1.0 GHz   func    core, held low in shift mode
+reg_clk     100 MHz   func    register port, asynchronous to ``clk``, held low
+                              in shift mode
+test_clk    400 MHz   shift   source of the four shift phases, held low in
+                              functional mode
+==========  ========  ======  ==================================================
+
+The tile makes the four shift phases itself from ``test_clk`` (Nonthra-TRC
+Specification, section Shift clocks). Each runs at 100 MHz and is high for
+the high time of one ``test_clk`` pulse. The rise times below count from
+the rise of ``shift_clk0``, and pulse 1 is the first ``test_clk`` pulse
+after ``test_mode`` rises.
+
+============  =======  ====================  =======================================
+Phase         Rises    ``test_clk`` pulses   Clocks in shift mode
+============  =======  ====================  =======================================
+shift_clk0    0        1, 5, 9, ...          slice 0, the top's core and register
+                                             port, the top's eight chains
+shift_clk1    2.5 ns   2, 6, 10, ...         slice 1
+shift_clk2    5.0 ns   3, 7, 11, ...         slice 2
+shift_clk3    7.5 ns   4, 8, 12, ...         slice 3
+============  =======  ====================  =======================================
+
+The six clock multiplexers switch only while both their inputs are low
+(Nonthra-TRC Specification, section Clock multiplexers), and ``scan_en``
+changes only while the clocks are stopped, so the modes are changed in this
+order:
+
+1. Stop ``clk``, ``reg_clk`` and ``test_clk`` low.
+2. Raise ``test_mode``, then ``scan_en``.
+3. Run ``test_clk`` at up to 400 MHz, with ``clk`` and ``reg_clk`` held low.
+4. To leave shift mode, stop ``test_clk`` low, and lower ``scan_en`` and
+   ``test_mode`` while every clock is still stopped.
+5. Start ``clk`` and ``reg_clk`` and apply both resets as below.
+
+Resets
+~~~~~~
+
+==============  ========================  ==================================
+Reset           Minimum length            Clocks running during the reset
+==============  ========================  ==================================
+``rst_n``       16 ``clk`` cycles         ``clk``
+``reg_rst_n``   4 ``reg_clk`` cycles      ``reg_clk`` and ``clk``
+==============  ========================  ==================================
+
+Both resets are asynchronous and active low and are synchronized inside the
+tile, and each may be asserted alone at any time. When both are asserted
+together, at power-up and after every return from shift mode, ``rst_n`` must
+rise no earlier than ``reg_rst_n``. The lengths are derived in the
+Nonthra-TRC Specification, section Resets, and the behaviour at the pins
+after each reset is given in the Nonthra-TRC Interface, sections Start-up,
+time and epochs and Resets at the register port.
+
+
+Port timing
+-----------
+
+The budgets are the delays outside the tile, counted from the mean clock
+arrival at the registers of the tile on that clock. Every port has a minimum
+delay of 0 ps and is timed with a ``BUFx4`` driver and a 10 fF load, with 5%
+OCV, setup uncertainty of 3% of each period and 8 ps of hold uncertainty.
+The functional budgets are the targets of the specification. The targets give no
+budget for the scan ports or for shift mode, so the tile takes a tenth of the
+``clk`` period for the scan ports in functional mode and a fifth of the phase
+period for every port in shift mode.
+
+=====  ================  ===================================================  ======  ======
+Mode   Clock             Ports                                                Input   Output
+=====  ================  ===================================================  ======  ======
+func   ``clk``           ``hdrP_valid``, ``hdrP_desc``                        450 ps
+func   ``clk``           ``vcP_occupancy``, ``vcP_stall``                     500 ps
+func   ``clk``           ``root_flag``                                                550 ps
+func   ``clk``           ``exp_valid``, ``exp_data``, ``exp_last``                    400 ps
+func   ``clk``           ``exp_ready``                                        400 ps
+func   ``reg_clk``       ``csr_req``, ``csr_write``, ``csr_addr``,            4 ns
+                         ``csr_wdata``
+func   ``reg_clk``       ``csr_ack``, ``csr_rdata``                                   4 ns
+func   ``clk``           ``scanP_in``, ``scanP_out``, ``scan_top_in``,        100 ps  100 ps
+                         ``scan_top_out``
+shift  ``shift_clkP``    ``scanP_in``, ``scanP_out``                          2 ns    2 ns
+shift  ``shift_clk0``    ``scan_top_in``, ``scan_top_out``                    2 ns    2 ns
+shift  ``shift_clk0``    ``exp_ready``, ``csr_req``, ``csr_write``,           2 ns
+                         ``csr_addr``, ``csr_wdata``
+shift  ``shift_clk0``    ``root_flag``, ``exp_valid``, ``exp_data``,                  2 ns
+                         ``exp_last``, ``csr_ack``, ``csr_rdata``
+=====  ================  ===================================================  ======  ======
+
+``rst_n`` and ``reg_rst_n`` are asynchronous. Only their delay into the first
+synchronizer stage is bounded, to 1 ns in functional mode and 2.5 ns in shift
+mode, and they have no hold check. In shift mode the header and VC-status
+inputs reach no capturing flop, so they are asynchronous there, bounded to
+10 ns and without a hold check.
+
+Slice views and SRAM models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top times each slice through a Liberty timing model written from the
+routed slice with propagated clocks, so every arc carries the clock latency
+inside the slice. There is one model per corner (slow, fast and typical), and
+one timing session loads one corner. The top's tree balances each slice
+against the mean latency of the registers in the slice (179.4 ps at SS and
+104.3 ps at FF in the views of trc_slice-10), and not against each register.
+Flat timing on the final netlists of trc_top-08 found the boundary of
+slice 3 short by 2.1 ps of setup at SS and 13.1 ps of hold at FF.
+
+The Liberty views of the tile are written in the same way, from its
+functional constraints alone. A chip-level analysis therefore sees one
+latency per clock and corner, and does not see shift mode.
+
+The SRAMs have typical views only. Every constraint set gives them twice the
+OCV derate, 10% each way, at every corner, so their timing at SS and FF is an
+estimate.
+
+
+Scan chains
+-----------
+
+The tile has 40 chains, eight per slice on the slice's phase and eight for
+the top's own flops on ``shift_clk0``, and all of them shift together. Every
+flop except the two flops of the shift-clock counter is on a chain. The
+ASAP7 scan flop (``SDFH``) has only an inverted output, which drives the
+next flop's scan input, so a chain inverts at each flop. A bit applied at a
+scan input is held inverted k - 1 times in the k-th flop of its chain, and
+leaves at the scan output inverted once per flop, so a chain of odd length
+returns the complement of the bits shifted in.
+
+The n flops of a level are spread over its eight chains so that chains 0 to
+(n mod 8) - 1 hold floor(n / 8) + 1 flops and the others floor(n / 8). Each
+slice has 5,386 flops (trc_slice-10), and the top has 2,577 of its own, 2,492
+on the core tree and 85 on the register-port tree (counted in the layout of
+trc_top-08).
+
+=============================================  ==============  ===============================  ==================================
+Chains                                         Clock           Flops per chain                  Lockup latch
+=============================================  ==============  ===============================  ==================================
+``scanP_in[0:1]`` to ``scanP_out[0:1]``        ``shift_clkP``  674, slice flops by placement    ``scan_lockup_P_k`` at the input
+``scanP_in[2:7]`` to ``scanP_out[2:7]``        ``shift_clkP``  673, slice flops by placement    ``scan_lockup_P_k`` at the input
+``scan_top_in[0]`` to ``scan_top_out[0]``      ``shift_clk0``  323 of the core tree             none
+``scan_top_in[1:6]`` to ``scan_top_out[1:6]``  ``shift_clk0``  322 of the core tree             none
+``scan_top_in[7]`` to ``scan_top_out[7]``      ``shift_clk0``  322, first 237 of the core tree  ``scan_lockup_top`` after the last
+                                                               and then the 85 of the register  core flop
+                                                               port
+=============================================  ==============  ===============================  ==================================
+
+The top's chains take the flops of the core tree first and those of the
+register-port tree last, in clock net and name order, so only chain 7 passes from
+one tree to the other. Each lockup latch is a ``DLLx1``, open while its clock
+is low, and none adds a shift cycle.
+
+* ``scan_lockup_top`` is clocked with the last core flop. It holds
+  that flop's bit through the high time of ``shift_clk0``, so the first
+  register-port flop takes it even if its tree clocks it later.
+* ``scan_lockup_P_k`` stands at the top on the clock net of slice P, between
+  ``scanP_in[k]`` and the slice. It holds the bit through the high time of
+  ``shift_clkP``, so the first flop of the slice, clocked about 300 ps after the
+  phase edge, takes the bit that was at the pin before that edge.
+
+The layout of trc_top-08 predates the lockup latches and the ordering by
+tree. Each scan input is sampled at the rising edge of its phase and each
+scan output changes after it (Nonthra-TRC Interface, section Shift mode).
+At 100 MHz per phase a full load of the 674-flop chains takes 674 periods of
+each phase, or 6.74 us, and ends with ``test_clk`` pulse 2,696.
+
+
+Power and static drop
+---------------------
+
+Power is taken at TT over the testbench's heaviest workload of each mode
+(Nonthra-TRC Specification, section Power). The analysis of the top counts
+each slice with the power of its own run.
+
+=====  ===========  ================  ==================  ==============================
+Mode   Tile         Tile at 1.25 x    16 tiles at 1.25 x  Run
+=====  ===========  ================  ==================  ==============================
+func   139.1 mW     173.9 mW          2.78 W              trc_top-08, slices
+                                                          4 x 32.13 mW of trc_slice-10
+shift  28.1 mW      35.1 mW           0.56 W              trc_top-08 shift variant,
+                                                          slices 4 x 6.21 mW of
+                                                          trc_slice-10 shift variant
+=====  ===========  ================  ==================  ==============================
+
+A shift variant is the shift-mode power and drop run of sign-off on the
+layout of the named run.
+
+The specification allows 3% of static drop per rail at 1.25 times each
+mode's power, or 2.4% at the workload's own power. The tile shares it as
+0.4% inside the slice and 2.0% in the top's grid down to the slice pins. Drop
+is given in percent of the 0.7 V supply at TT. The sums add the worst points
+of both levels, which need not coincide. Every figure assumes ideal supplies
+at the bumps, so the drop in the bumps, package and grid of the chip comes on
+top of the 3% of the tile.
+
+==================  =====  ========  ========  ======  ===========================
+Level               Mode   VDD       VSS       Share   Run
+==================  =====  ========  ========  ======  ===========================
+slice               func   0.289%    0.329%    0.4%    trc_slice-10
+slice               shift  0.040%    0.042%    0.4%    trc_slice-10 shift variant
+top grid            func   1.359%    1.824%    2.0%    trc_top-08
+top grid            shift  0.268%    0.353%    2.0%    trc_top-08 shift variant
+sum at 1.25 x       func   2.06%     2.69%     3%      from the rows above
+sum at 1.25 x       shift  0.39%     0.49%     3%      from the rows above
+==================  =====  ========  ========  ======  ===========================
+
+The worst top point on VSS is at slice 0 (12.8 mV in function) and on VDD at
+slice 3. The maps of both rails in both modes are in ``runs/ir/``, named
+``LEVEL_MODE_RAIL.png`` (for example ``trc_top_shift_VDD.png``). The maps
+of the top show each slice as one load at its centre.
+
+.. figure:: ../runs/ir/trc_top_func_VSS.png
+
+   Static drop of the top's grid on VSS, functional workload (trc_top-08).
+
+.. figure:: ../runs/ir/trc_top_shift_VSS.png
+
+   Static drop of the top's grid on VSS, shift workload (trc_top-08 shift
+   variant).
+
+
+Estimates
+---------
+
+Every SRAM has a typical view only, so its timing at SS and FF (see Slice
+views and SRAM models) and its power are estimates, and the power and drop
+figures above rest on them. In function the analysis takes each SRAM's
+Liberty power at TT, which is above the estimate of the specification for
+every type. In shift it adds the estimated 0.1 mW to the Liberty power of each SRAM (clock-pin energy
+and leakage). Figures are per SRAM except in the last row, and come from
+trc_slice-10, trc_top-08 and their shift variants.
+
+==================  =====  ======================  ==============  ===================  ================
+SRAM                Count  Specification,          Used in func    Used in shift        Where
+                           func / shift
+==================  =====  ======================  ==============  ===================  ================
+fakeregfile_128x64  16     1.5 / 0.1 mW            5.51 mW         0.67 + 0.1 mW        slices
+fakeram_256x128     2      2.5 / 0.1 mW            2.82 mW         0.40 + 0.1 mW        top, east end
+fakeram_256x64      1      1.2 / 0.1 mW            2.82 mW         0.40 + 0.1 mW        top, east end
+tile                19     30.2 / 1.9 mW           96.6 mW         13.8 mW
+==================  =====  ======================  ==============  ===================  ================
+
+The SRAMs take 96.6 mW of the 139.1 mW of the tile in function, so the power
+and drop of the tile follow their views more than any other input.
+
+
+Sign-off status
+---------------
+
+=========  ============  ==============  ================================================================
+Level      Run           Verdict         Open items
+=========  ============  ==============  ================================================================
+trc_slice  trc_slice-10  SIGNOFF PASS    none
+trc_top    trc_top-08    SIGNOFF OPEN    shift-mode hold -179.1 ps at SS on the chain from the
+                                         register-port tree to the core tree, functional hold -0.1 ps at
+                                         FF on one scan path, slew of the phase 0 clock net (1.011 ns at
+                                         SS), flat timing at the boundary of slice 3
+=========  ============  ==============  ================================================================

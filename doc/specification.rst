@@ -377,23 +377,34 @@ nearest register, so that the regfile is clocked at that register's depth
 and its 25 fF pins stay off the register leaves.
 
 The top's tree treats each slice's clock pin as a sink whose registers lie
-behind it by the slice's own latency, which the slice's views report (their
-mean is 179 ps at SS in trc_slice-09). The tree builder's own delay buffers
-on the core clock are removed after the tree is built. Each slice's branch is
-then delayed after its multiplexer, one buffer at a time, until the slice's
-registers are clocked within about 12 ps of the mean of the top's registers
-at SS. The register-port tree is delayed to the same mean, because in shift
-mode ``shift_clk0`` clocks both. The top's SRAMs hang on buffers of their own
-beside the register leaves, as the regfiles do in the slice.
+behind it by the slice's own latency, which the slice's views report. The
+tree builder's own delay buffers on the core clock are removed after the tree
+is built. Each slice's branch is then delayed after its multiplexer, one
+buffer at a time, until the slice's registers are clocked within about 7 ps
+of the mean of the top's registers at FF, where hold across the boundary is
+decided. The register-port tree is not delayed in the functional mode,
+because ``reg_clk`` is asynchronous to ``clk``. The top's SRAMs hang on
+buffers of their own beside the register leaves, as the regfiles do in the
+slice.
 
-In shift mode, the scan inputs of a slice count from its own phase, while
-its registers lie behind the phase gate, the slice's multiplexer and the
-slice's tree, about 300 ps later. The flow's constraints see only the
-functional mode, so a step of its own after the tree times the shift
-constraints and delays each slice scan input until its shift-mode hold is
-met with the flow's margin. The same step balances the register-port tree
-against the core tree in shift mode and delays the shift-mode hold paths
-that end on scan inputs, phase-gate enables and register-port flops.
+The shift phases reach the multiplexers over a distribution of their own,
+built before the tree. The gate of each of phases 1 to 3 stands beside its
+slice's multiplexer, its only load. The phase 0 gate has three loads: the
+slice 0 multiplexer at the west end, and the core and register-port
+multiplexers in the middle of the north edge. It stands halfway between them.
+Each of its multiplexers has a buffer beside its shift input, fed from one of
+two buffers beside the gate, west and east, over wires of about equal length.
+The tree builder then builds the ``test_clk`` tree up to the gates and clones
+none of them.
+
+In shift mode the core, the register port and slice 0 share ``shift_clk0``,
+each behind its own multiplexer. A step after the tree times the shift
+constraints and delays the shift input of the earliest of the three, one
+buffer at a time, until their mean register arrivals at SS lie within 10 ps
+of each other. The functional clocks enter the multiplexers elsewhere and are
+not affected. The same step delays the shift-mode hold paths that still miss
+and end on scan inputs, lockup latches, phase-gate enables and register-port
+flops.
 
 The header and VC-status inputs reach only flop data pins and clock-gate
 enables. In shift mode every flop loads its scan input and every gate is
@@ -492,9 +503,36 @@ Each slice has eight chains of equal length within one flop, from
 own flops, including the register port's, form eight chains on
 ``shift_clk0`` from ``scan_top_in[k]`` to ``scan_top_out[k]``, each no longer
 than a slice chain. No chain leaves its level, so no chain spans two shift
-phases. Chains are ordered by placement within each clock-gate group, to
-keep scan hold paths short. In shift mode ``scan_en`` holds every clock gate
-open.
+phases. Chains are ordered by placement within each clock-gate group in the
+slice, and by clock net and name in the top, to keep scan hold paths short.
+In shift mode ``scan_en`` holds every clock gate open. ``SDFHx1`` has only
+an inverted output, so every chain inverts at each flop.
+
+A chain passes from one clock tree to another only through a lockup latch
+(``DLLx1``, open while its clock is low). The latch is clocked by the
+launching side, so it holds each bit through the high phase of the shift
+clock, and a capturing register clocked up to half a ``test_clk`` period
+later still takes the previous bit. A lockup latch adds no shift cycle.
+
+=============================  =====  =====================  =========================
+Chains                         Count  Clock                  Lockup latches
+=============================  =====  =====================  =========================
+slice P, ``scanP_in[k]`` to    4 x 8  ``shift_clkP``         one at each slice scan
+``scanP_out[k]``                                             input in the top, on the
+                                                             slice's clock net
+                                                             (``scan_lockup_P_k``)
+top, ``scan_top_in[k]`` to     8      ``shift_clk0``, core   chain 7 only: core flops
+``scan_top_out[k]``                   and register-port      first, then the 85
+                                      trees                  register-port flops behind
+                                                             ``scan_lockup_top`` on the
+                                                             last core flop's clock
+=============================  =====  =====================  =========================
+
+The slice's scan inputs count from the phase's edge in shift mode, while the
+slice's registers lie about 300 ps later, behind the phase gate, the slice's
+multiplexer and the slice's tree. The latches at the top hold each bit until
+the phase clock falls, so no scan input needs a delay chain, and the
+functional scan paths keep their budget.
 
 About 5,200 flops per slice (see Sizes and margins) give chains of about
 650 flops, so a full load takes about 6.5 us at 100 MHz. The top's own flops
@@ -615,17 +653,21 @@ own power the two levels share 2.4%: 2.0% for the top's grid down to the
 slice pins and 0.4% inside the slice. The M8 and M9 straps and the bump pad
 are sized for the top's share. The functional workload is every port
 carrying a flit each cycle with random flow keys, and the shift workload is
-continuous random shift with the stagger active. The SRAM powers used for
-the analysis are the estimates of the statement of work (section Physical
-requirements), listed in the Nonthra-TRC Integration Notes.
+continuous random shift with the stagger active. The requirements give SRAM
+power estimates for the analysis (1.5 mW per 128x64, 2.5 mW per 256x128 and
+1.2 mW per 256x64 in function, 0.1 mW each in shift). In the functional mode
+the analysis takes the SRAMs' own Liberty power instead, which is higher for
+every SRAM, so the drop is overstated. In shift mode the 0.1 mW estimate is
+added to the Liberty power. The Nonthra-TRC Integration Notes list the
+figures used.
 
 
 Slice port budgets
 ------------------
 
 The slice is timed alone with budgets at its pins. The delays count from the
-mean clock arrival at the slice's own registers, and every minimum delay is
-0 ps, because hold across the boundary is checked again in flat timing.
+mean clock arrival at the slice's own registers. Every minimum delay in the
+functional mode is -25 ps, which is the boundary hold margin derived below.
 
 Header and VC-status inputs come from the top's south pins through one port
 buffer and a few microns of wire in the south band. At the slow corner with
@@ -660,11 +702,28 @@ pin, and every output leaves from a register at its pin, so the slice keeps
 at least 400 ps of each boundary path. The top's own scan and shift-mode port
 budgets are a fifth of the clock period of each port in shift mode (2 ns
 on the shift clocks) and a tenth of it for the scan ports in the functional
-mode (100 ps on ``clk``), because the requirements give none for them. The
-tenth leaves the scan inputs of slices 1 to 3 room for the delay that their
-shift-mode hold needs. Setup uncertainty is 30 ps on ``clk``
+mode (100 ps on ``clk``), because the requirements give none for them.
+Setup uncertainty is 30 ps on ``clk``
 and 300 ps on the shift clock, and hold uncertainty 8 ps, with 5% OCV, at
 both levels.
+
+
+Boundary hold margin
+~~~~~~~~~~~~~~~~~~~~
+
+The top times the slices through their timing views, in which the slice's
+clock insertion delay and the data paths behind its pins are fixed figures.
+Flat timing derates them as it derates the top's own cells. A top register
+that launches into a slice is clocked early, and the slice register that
+captures is clocked late, so flat timing sees the hold of a boundary path
+shrink by the early and late derate on the slice's insertion delay, 5% each
+of about 130 ps at FF, or 13 ps. The top balances each slice's mean register
+arrival to within 7 ps of its own registers' mean, and about 5 ps of slew at
+the slice's clock pin differs between the view and the routed top. The sum is
+25 ps, which the slice keeps at every data port as a minimum budget of
+-25 ps on its inputs and outputs. Run trc_top-08, built before this margin,
+lost 13.1 ps of hold at FF in flat timing on ``time_now`` into slice 3, where
+the top alone had met hold.
 
 
 Sizes and margins

@@ -69,8 +69,8 @@ if {[llength $cells] == 0} {
 # SLVT share of cells
 set slvt 0
 set cell_area 0.0
-set hold_count 0
-set hold_area 0.0
+set hold_count {func 0 shift 0}
+set hold_area {func 0.0 shift 0.0}
 foreach inst $cells {
   set master [$inst getMaster]
   if {[string match *_SL [$master getName]]} {
@@ -78,21 +78,33 @@ foreach inst $cells {
   }
   set cell_area [expr {$cell_area + [area $block $master]}]
 
-  # repair_timing -hold names the buffers that it inserts hold1, hold2 and so on, and the
-  # top's shift-mode hold step names its own shift_hold1 and so on
-  if {[regexp {(^|/)(shift_)?hold[0-9]*$} [$inst getName]]} {
-    incr hold_count
-    set hold_area [expr {$hold_area + [area $block $master]}]
+  # repair_timing -hold names the buffers that it inserts hold1, hold2 and so on, against the
+  # functional constraints; the top's shift-mode step names its own shift_hold1 and so on, and
+  # the delays before the phase 0 muxes' shift inputs shift_balance1 and so on
+  if {[regexp {(^|/)hold[0-9]*$} [$inst getName]]} {
+    set mode func
+  } elseif {[regexp {(^|/)shift_(hold|balance)[0-9]*$} [$inst getName]]} {
+    set mode shift
+  } else {
+    continue
   }
+  dict incr hold_count $mode
+  dict set hold_area $mode [expr {[dict get $hold_area $mode] + [area $block $master]}]
 }
 set share [expr {100.0 * $slvt / [llength $cells]}]
 result slvt [expr {$share <= 32.0}] [format "%.1f%% of %d cells are SLVT, at most 32%%" $share [llength $cells]]
 
-# hold buffers against cell area
-set share [expr {100.0 * $hold_area / $cell_area}]
+# hold buffers against cell area, by the mode whose repair placed them
+foreach mode {func shift} {
+  puts [format "hold buffers for the %s mode: %d, %.1f um2 (%.2f%% of %.1f um2)" $mode [dict get $hold_count $mode] \
+    [dict get $hold_area $mode] [expr {100.0 * [dict get $hold_area $mode] / $cell_area}] $cell_area]
+}
+set count [expr {[dict get $hold_count func] + [dict get $hold_count shift]}]
+set total [expr {[dict get $hold_area func] + [dict get $hold_area shift]}]
+set share [expr {100.0 * $total / $cell_area}]
 result hold_buffers [expr {$share < 8.0}] \
-  [format "%d hold buffers, %.1f of %.1f um2 (%.2f%%), under 8%%" $hold_count $hold_area $cell_area $share]
-if {$hold_count == 0} {
+  [format "%d hold buffers, %.1f of %.1f um2 (%.2f%%), under 8%%" $count $total $cell_area $share]
+if {$count == 0} {
   puts "note: no hold buffers, hold repair has not run on this database"
 }
 

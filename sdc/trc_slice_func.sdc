@@ -25,29 +25,35 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Hold margin at every data port (specification, section Boundary hold margin): the top's
+# and the slice's views see the slice's insertion delay as fixed figures, while flat timing
+# derates it by 5% each way, and the top balances each slice within 7 ps of its own
+# registers. Every port's minimum budget is therefore 25 ps short of the mean clock arrival.
+set boundary_hold -25
+
 # headers, south edge
 set header_inputs [get_ports {hdr_valid hdr_desc[*]}]
 set_input_delay {*}$outside -max 520 $header_inputs
-set_input_delay {*}$outside -min 0 $header_inputs
+set_input_delay {*}$outside -min $boundary_hold $header_inputs
 
 # vc status, south edge
 set vc_inputs [get_ports {vc_occupancy[*] vc_stall[*]}]
 set_input_delay {*}$outside -max 570 $vc_inputs
-set_input_delay {*}$outside -min 0 $vc_inputs
+set_input_delay {*}$outside -min $boundary_hold $vc_inputs
 
 # scan ports, south edge
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 500 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min $boundary_hold $scan_inputs
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $boundary_hold [get_ports {scan_out[*]}]
 
 # time base, record link and register bus from the top, north edge
 set north_inputs [get_ports {rst_n time_now[*] epoch_now epoch_roll rec_ready cfg_req cfg_write cfg_addr[*] cfg_wdata[*] slice_id[*]}]
 set_input_delay {*}$outside -max 300 $north_inputs
-set_input_delay {*}$outside -min 0 $north_inputs
+set_input_delay {*}$outside -min $boundary_hold $north_inputs
 
 # congestion status, record link and read data to the top, north edge
 set north_outputs [get_ports {cong_backed_up[*] cong_stalled[*] rec_valid rec_data[*] rec_last cfg_rdata[*]}]
 set_output_delay {*}$outside -max 300 $north_outputs
-set_output_delay {*}$outside -min 0 $north_outputs
+set_output_delay {*}$outside -min $boundary_hold $north_outputs

@@ -66,9 +66,7 @@ set register_outputs [get_ports {csr_ack csr_rdata[*]}]
 set_output_delay {*}$port_edge -max 4000 $register_outputs
 set_output_delay {*}$port_edge -min 0 $register_outputs
 
-# Scan ports, on the core clock that their registers use in this mode. A tenth of the period
-# each way leaves the scan inputs of slices 1 to 3 room for the delay that their shift-mode
-# hold needs.
+# scan ports, a tenth of the period each way on the core clock
 set scan_budget [expr {0.1 * $clk_period}]
 set scan_inputs [get_ports {scan*_in[*]}]
 set_input_delay {*}$core_edge -max $scan_budget $scan_inputs

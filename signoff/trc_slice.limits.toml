@@ -28,3 +28,8 @@ name = "shift_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline set at RTL freeze: 76.464 x 123.120 um, 56% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 9415

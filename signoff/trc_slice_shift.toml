@@ -16,28 +16,29 @@ sdc = ["sdc/trc_slice_func.sdc"]
 name = "shift"
 sdc = ["sdc/trc_slice_shift.sdc"]
 
-# port budgets of the slice, derived in the specification from the top's
+# port budgets of the slice, derived in the specification from the top's; every functional
+# minimum is 25 ps short of the mean clock arrival, the boundary hold margin
 [[timing.port]]
 name = "hdr*"
 modes = ["func"]
-input_ns = [0.0, 0.52]
+input_ns = [-0.025, 0.52]
 
 [[timing.port]]
 name = "vc*"
 modes = ["func"]
-input_ns = [0.0, 0.57]
+input_ns = [-0.025, 0.57]
 
 [[timing.port]]
 name = "scan*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [-0.025, 0.5]
+output_ns = [-0.025, 0.5]
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
+input_ns = [-0.025, 0.3]
+output_ns = [-0.025, 0.3]
 
 [[timing.port]]
 name = "*"

@@ -90,3 +90,9 @@ min = 4.0
 [[goal]]
 figure = "bench_export_records_per_cycle"
 min = 0.5
+
+# outline set at RTL freeze: 400 x 150 um, the four slices in a row on the south edge
+# and the record and log SRAMs at the east end, on the 50 um bump grid
+[[goal]]
+figure = "die_area_um2"
+max = 60000

@@ -80,6 +80,11 @@ output_pct = [0, 20]
 
 # the byte lanes of the register address
 [[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches of the scan chains: one where the last top chain passes from the core tree to the register-port tree, and one at each slice scan input on that slice's clock net (specification, section Scan)"
+
+[[allow]]
 what = "unread_input"
 names = ["csr_addr[0]", "csr_addr[1]"]
 reason = "registers are 32 bits wide and addressed by word, so the byte offset is ignored"

@@ -1,4 +1,4 @@
-include = ["signoff/trc_top.limits.toml", "flow/trc_top/bumps.toml"]
+include = ["signoff/trc_top.limits.toml", "flow/trc_top/bumps.toml", "flow/trc_top/shift_power.toml"]
 design = "designs/trc_top.json"
 name = "trc_top-shift"
 patience = 4
@@ -35,20 +35,6 @@ ports = ["scan0_in*", "scan0_out*", "scan1_in*", "scan1_out*", "scan2_in*", "sca
 stage = "layout"
 reason = "scan flops replace the flops and are stitched into chains after synthesis"
 
-# Shift mode, over the window of the shift_load run that holds its test_clk pulses. The
-# SRAMs' Liberty power is still counted and the 0.1 mW estimates are added on top of it.
-# Each slice counts with power_mw of the slice's own shift run (trc_slice-shift), which
-# must be renewed with every slice layout. Without it the top would take the slice's
-# functional run from build/signoff/trc_slice, or no power at all where that run is
-# missing, because the slice's Liberty view carries none.
-[power]
-mode = "shift"
-workload = "test=shift_load"
-from_ns = 1000
-to_ns = 16000
-macro_mw.fakeram_256x128 = 0.1
-macro_mw.fakeram_256x64 = 0.1
-macro_mw.trc_slice = 6.209
 
 [[macro]]
 name = "trc_slice"
@@ -91,6 +77,11 @@ input_pct = [0, 20]
 output_pct = [0, 20]
 
 # the byte lanes of the register address
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches of the scan chains: one where the last top chain passes from the core tree to the register-port tree, and one at each slice scan input on that slice's clock net (specification, section Scan)"
+
 [[allow]]
 what = "unread_input"
 names = ["csr_addr[0]", "csr_addr[1]"]

@@ -226,3 +226,46 @@ proc restitch_scan_chains {flops input_ports output_ports} {
     }
     puts "scan: chains of $lengths flops restitched by placement, $removed unloaded buffers removed"
 }
+
+# The clock mux or port at the root of a register's clock, through clock gates and buffers
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL"} {
+            error "scan: [$inst getName] has an unconnected clock"
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$source findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$source findITerm A] getNet]
+        } else {
+            return [$source getName]
+        }
+    }
+    error "scan: no clock root found for [$inst getName]"
+}
+
+# A lockup latch, open while its clock is low, between a chain's last flop on one clock tree
+# and its first on the next. It holds the shifted bit through the launching clock's high
+# phase, so that a later capture clock on the other tree cannot take the next bit.
+proc insert_lockup_latch {name clock_net data_net load_iterm} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+    if {$master eq "NULL"} {
+        error "scan: no DLLx1_ASAP7_75t_R for the lockup latch"
+    }
+    set latch [odb::dbInst_create $block $master $name]
+    [$latch findITerm D] connect $data_net
+    [$latch findITerm CLK] connect $clock_net
+    set output [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $output
+    $load_iterm disconnect
+    $load_iterm connect $output
+    return $latch
+}

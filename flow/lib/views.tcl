@@ -1,8 +1,10 @@
 set corner $::env(VIEWS_CORNER)
+
+# ADDITIONAL_LIBS holds a child level's slow view, so the typical corner takes the child's typical one
 set libraries [dict create \
     slow $::env(SLOW_LIB_FILES) \
     fast $::env(FAST_LIB_FILES) \
-    typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]]
+    typical [concat $::env(TC_NLDM_LIB_FILES) [string map {_slow.lib _typical.lib} $::env(ADDITIONAL_LIBS)]]]
 foreach file [dict get $libraries $corner] {
     read_liberty $file
 }

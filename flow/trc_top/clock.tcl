@@ -14,6 +14,19 @@ foreach entry $::macro_clocks {
 }
 set ::macro_clocks $sram_clocks
 
+# The lockup latches at each slice's scan inputs stand at the slice's south edge, far from
+# its clock pin. On the tree they would make the slice's clock net a register tree of its
+# own and delay the slice's pin, so they wait off the tree and join the slice's clock net
+# through a buffer of their own once the slice branches are balanced.
+set ::lockup_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^scan_lockup_\d+_\d+$} [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    lappend ::lockup_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+}
+puts "clock: [llength $::lockup_clocks] lockup latch clock pins taken off the tree"
+
 # Each slice's clock mux stands at the slice's clock pin, and every mux's select inverter
 # beside its AO22, so that the mux output and the select net stay short. The select is held
 # by case analysis in both modes, so no repair buffers it later.
@@ -32,6 +45,68 @@ foreach mux [$block getInsts] {
     lassign [$mux getLocation] x y
     $inverter setLocation $x $y
 }
+detailed_placement
+
+# The shift-phase distribution. The gate of phases 1 to 3 stands beside its slice's mux, which
+# is its only load. The phase 0 gate has three loads, the slice 0 mux at the west end and the
+# core and register-port muxes in the middle of the north edge, so it stands halfway between
+# them, and each of its muxes gets a buffer beside its shift input, fed from one of two
+# buffers beside the gate, west and east, over nets of about equal length. The tree is built
+# afterwards on test_clk up to the gates, and no gate needs a clone.
+proc find_instance {name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string map {\\ {}} [$inst getName]] eq $name} {
+            return $inst
+        }
+    }
+    error "clock: no instance $name"
+}
+
+proc move_to {inst x y} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc sta_pin {inst pin} {
+    return [get_pins [get_full_name [sta::find_instance [$inst getName]]]/$pin]
+}
+
+proc buffer_beside {loads at name} {
+    lassign [$at getLocation] x y
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name ${name}_net]
+    return [[ord::get_db_block] findInst [get_full_name $buffer]]
+}
+
+set core_mux [find_instance u_core_clock_mux.u_clock_select]
+set port_mux [find_instance u_port_clock_mux.u_clock_select]
+for {set phase 0} {$phase < 4} {incr phase} {
+    set gate [find_instance "u_shift_clocks.g_phase\[$phase\].u_gate.u_icg"]
+    set slice_mux [find_instance "g_slice_clock\[$phase\].u_slice_clock_mux.u_clock_select"]
+    lassign [$slice_mux getLocation] x y
+    if {$phase == 0} {
+        lassign [$core_mux getLocation] core_x core_y
+        set x [expr {($x + $core_x) / 2}]
+        set y [expr {($y + $core_y) / 2}]
+    }
+    move_to $gate $x $y
+    # the tie cell of the gate's test enable goes with it
+    set tie [[[$gate findITerm SE] getNet] getFirstOutput]
+    if {$tie ne "NULL"} {
+        move_to [$tie getInst] $x $y
+    }
+    puts "clock: [$gate getName] moved to [format {%.1f %.1f} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]"
+    if {$phase == 0} {
+        set gate_zero $gate
+        set slice_zero_mux $slice_mux
+    }
+}
+set west [buffer_beside [list [sta_pin $slice_zero_mux B1]] $slice_zero_mux shift_clock_slice_0]
+set core [buffer_beside [list [sta_pin $core_mux B1]] $core_mux shift_clock_core]
+set port [buffer_beside [list [sta_pin $port_mux B1]] $port_mux shift_clock_port]
+buffer_beside [list [sta_pin $west A]] $gate_zero shift_clock_west
+buffer_beside [list [sta_pin $core A] [sta_pin $port A]] $gate_zero shift_clock_east
 detailed_placement
 
 # test_mode reaches the six muxes across the die, and case analysis keeps every repair off it,

@@ -1,6 +1,7 @@
-# The tree builder clones a clock gate with several loads, and a clone of a phase gate
-# would carry test_clk itself past the shift_clk generated clock that the shift SDC puts
-# on the gate. Such clones are merged back into their phase gate.
+# The shift-phase distribution gives no phase gate loads far apart, so the tree builder
+# should clone none. A clone of a phase gate would carry test_clk itself past the shift_clk
+# generated clock that the shift SDC puts on the gate, so any clone is merged back into its
+# gate, and the log says so.
 set block [ord::get_db_block]
 foreach clone [$block getInsts] {
     if {![regexp {^clone_[0-9]+_(u_shift_clocks\.g_phase.*)$} [$clone getName] -> original_name]} continue
@@ -66,6 +67,38 @@ foreach slice [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 
+# lockup latches of each slice's scan inputs on one buffer fed from the slice's clock pin net
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set groups [dict create]
+foreach entry $::lockup_clocks {
+    set iterm [lindex $entry 0]
+    regexp {^scan_lockup_(\d+)_} [[$iterm getInst] getName] -> slice
+    dict lappend groups $slice $iterm
+}
+dict for {slice iterms} $groups {
+    set source_net [[[$block findInst u_slice_$slice] findITerm clk] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master lockup_clock_buffer_$slice]
+    set buffer_net [odb::dbNet_create $block lockup_clock_net_$slice]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $buffer_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        $iterm connect $buffer_net
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    puts "clock: [llength $iterms] lockup latches on [$source_net getName] through lockup_clock_buffer_$slice"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # A register left on an upper net of the tree, far from that net's driver, broke the clock
 # slew limit (193 ps at TT against 60 in trc_top-06). Each register clock pin more than 40 um
 # from its driver gets a buffer of its own beside it. Clock gates are left as they are, since
@@ -95,19 +128,9 @@ foreach entry $far_pins {
 detailed_placement
 estimate_parasitics -placement
 
-# In shift mode shift_clk0 clocks the register port and the core alike, so the register
-# port tree is delayed to the core tree's mean arrival at SS. In functional mode reg_clk
-# is asynchronous and only its own port budgets see the delay.
-set core_mean [mean_clock_arrival clk slow]
-set delay_buffer BUFx4_ASAP7_75t_L
-set port_root [[[[ord::get_db_block] findInst u_port_clock_mux.u_clock_select] findITerm Y] getNet]
-set port_root [$port_root getName]
-for {set stage 0} {[mean_clock_arrival reg_clk slow] < $core_mean - 12 && $stage < 40} {incr stage} {
-    set buffer [insert_buffer -buffer_cell $delay_buffer -net [get_nets $port_root] -buffer_name port_clock_delay -net_name port_clock_delay_net]
-    set port_root [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet]
-    set port_root [$port_root getName]
-}
-puts "clock: reg_clk tree delayed by $stage buffers, mean [mean_clock_arrival reg_clk slow] against [format %.1f $core_mean] for clk"
+# The register-port tree is not delayed to the core's here: reg_clk is asynchronous in the
+# functional mode, and in shift mode the step after this one balances the two trees by
+# delaying the shift input of the earlier tree's mux, and a lockup latch joins their chains.
 
 detailed_placement
 source $::env(FLOW_SDC_FILE)

@@ -1,8 +1,8 @@
-# In shift mode the scan inputs of slices 1 to 3 count from their phase's own edge, and the
-# register port and the core share shift_clk0, while the flow's constraints see only the
-# functional mode. This step times the tree-built database with the shift constraints,
-# balances the register-port tree against the core tree, and delays each shift-mode hold
-# path that ends on a scan input, a phase gate's enable or a register-port flop.
+# In shift mode the core, the register port and slice 0 share shift_clk0, and the scan inputs
+# of each slice count from their phase's own edge, while the flow's constraints see only the
+# functional mode. Two sessions after the tree time the shift constraints: the first balances
+# the three phase 0 trees at their muxes' shift inputs, and the second, whose constraints then
+# count from the balanced trees, delays every shift-mode hold path that still misses.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
@@ -12,11 +12,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set step $::env(SHIFT_STEP)
 
 # buffers of an earlier run of this step go first, so that it can be repeated
 set earlier {}
 foreach inst [$block getInsts] {
-    if {[string match shift_hold* [$inst getName]]} {
+    if {[string match shift_$step* [$inst getName]]} {
         lappend earlier [$inst getName]
     }
 }
@@ -25,78 +26,111 @@ if {[llength $earlier]} {
 }
 estimate_parasitics -placement
 
-# register-port and core registers on shift_clk0 at SS, in ps
-proc domain_means {} {
-    set sums {port 0.0 core 0.0}
-    set counts {port 0 core 0}
+proc find_instance {name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string map {\\ {}} [$inst getName]] eq $name} {
+            return $inst
+        }
+    }
+    error "shift hold: no instance $name"
+}
+
+# the slice's mean register latency at FF, from its view
+set channel [open $::env(SLICE_LATENCY)]
+set ::slice_latency [string trim [read $channel]]
+close $channel
+
+# Mean shift_clk0 arrival at FF, in ps, of the core tree's registers, the register-port tree's
+# and slice 0's, whose registers lie behind its clock pin by the latency of its view.
+proc shift_means {} {
+    set sums {core 0.0 port 0.0}
+    set counts {core 0 port 0}
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
     dict for {pin corners} [dict get $latencies shift_clk0] {
+        if {[string match DLL* [[[$pin instance] cell] name]]} continue
         set domain [expr {[regexp {^u_(register_port|port_reset_sync)\.} [get_full_name $pin]] ? "port" : "core"}]
-        dict set sums $domain [expr {[dict get $sums $domain] + [dict get $corners slow]}]
+        dict set sums $domain [expr {[dict get $sums $domain] + [dict get $corners fast]}]
         dict incr counts $domain
     }
-    return [list [expr {[dict get $sums port] / [dict get $counts port] * 1e12}] \
-        [expr {[dict get $sums core] / [dict get $counts core] * 1e12}]]
+    set path [find_timing_paths -to [get_pins u_slice_0/rec_ready] -path_delay min -corner fast]
+    return [dict create \
+        core [expr {[dict get $sums core] / [dict get $counts core] * 1e12}] \
+        port [expr {[dict get $sums port] / [dict get $counts port] * 1e12}] \
+        slice_0 [expr {[$path target_clk_delay] * 1e12 + $::slice_latency}]]
 }
 
-# The flow delays the register-port tree to the core's mean at SS from reg_clk, but in shift
-# mode both trees start at the phase 0 gate, where the core tree's root buffers are not in
-# front of the core mux. Delay buffers come off the port tree until the two means meet.
-set removed 0
-for {set round 0} {$round < 12} {incr round} {
-    lassign [domain_means] port_mean core_mean
-    if {$port_mean < $core_mean + 11} break
-    set chain {}
-    foreach inst [$block getInsts] {
-        if {[string match port_clock_delay* [$inst getName]]} {
-            lappend chain [$inst getName]
+# In shift mode the phase 0 gate clocks the core, the register port and slice 0, each behind
+# its own mux. The earliest of the three gets a delay buffer before its mux's shift input, one
+# at a time, until all three means lie within 10 ps of each other at FF, where hold is
+# decided. The functional clocks enter the muxes elsewhere and are not touched.
+if {$step eq "balance"} {
+    set muxes [dict create \
+        core [find_instance u_core_clock_mux.u_clock_select] \
+        port [find_instance u_port_clock_mux.u_clock_select] \
+        slice_0 [find_instance "g_slice_clock\[0\].u_slice_clock_mux.u_clock_select"]]
+    set added {core 0 port 0 slice_0 0}
+    for {set round 0} {$round < 30} {incr round} {
+        set means [shift_means]
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        set earliest ""
+        dict for {group mean} $means {
+            if {$earliest eq "" || $mean < [dict get $means $earliest]} {
+                set earliest $group
+            }
         }
-    }
-    if {![llength $chain]} break
-    remove_buffers [lindex [lsort -dictionary $chain] end]
-    estimate_parasitics -placement
-    incr removed
-}
-puts [format "shift hold: %d port delay buffers removed, port tree %.1f ps against %.1f ps for the core" \
-    $removed $port_mean $core_mean]
-
-# Hold paths ending on scan inputs, phase gate enables and register-port flops are delayed
-# beside their endpoint, with HB4 delay cells while more than 40 ps is missing and BUFx2
-# after. The data pins of other flops are left to the flow, which times them in the
-# functional mode.
-set margin $::env(HOLD_SLACK_MARGIN)
-set fixable {^(u_slice_\d/scan_in\[\d+\]|.*/SI|u_shift_clocks\..*/ENA|u_(register_port|port_reset_sync)\..*/D)$}
-set inserted 0
-set left {}
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
-}
-foreach name [lsort -unique $endpoints] {
-    if {![regexp $fixable $name]} {
-        lappend left $name
-        continue
-    }
-    for {set round 0} {$round < 60} {incr round} {
-        set pin [sta::find_pin $name]
-        if {$pin eq "NULL" || $pin eq ""} {
-            error "shift hold: no pin $name"
-        }
-        set slack [get_property [find_timing_paths -to $pin -path_delay min] slack]
-        if {$slack >= $margin} break
-        set cell [expr {$margin - $slack > 40 ? "HB4xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        if {[dict get $means $earliest] > $latest - 10} break
+        set mux [dict get $muxes $earliest]
+        lassign [$mux getLocation] x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+            -load_pins [list [get_pins [get_full_name [sta::find_instance [$mux getName]]]/B1]] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name shift_hold -net_name shift_hold_net
-        incr inserted
+            -buffer_name shift_balance -net_name shift_balance_net
+        dict incr added $earliest
         estimate_parasitics -placement
     }
-    puts [format "shift hold: %s %.1f ps" $name $slack]
-}
-puts "shift hold: $inserted cells inserted"
-foreach name $left {
-    puts "shift hold: left to the flow $name"
+    dict for {group mean} [shift_means] {
+        puts [format "shift balance: %s registers at %.1f ps in shift mode at FF, %d buffers before its mux" \
+            $group $mean [dict get $added $group]]
+    }
+} else {
+    # Every shift-mode hold path that still misses is delayed beside its endpoint, with HB4 delay
+    # cells while more than 40 ps is missing and BUFx2 after.
+    set margin $::env(HOLD_SLACK_MARGIN)
+    set inserted 0
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    foreach name [lsort -unique $endpoints] {
+        for {set round 0} {$round < 60} {incr round} {
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "shift hold: no pin $name"
+            }
+            set slack [get_property [find_timing_paths -to $pin -path_delay min] slack]
+            if {$slack >= $margin} break
+            set cell [expr {$margin - $slack > 40 ? "HB4xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$db_pin ne "NULL"} {
+                lassign [$db_pin getAvgXY] found x y
+                insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name shift_hold -net_name shift_hold_net
+            } else {
+                # an output port: the whole net in front of it is delayed, beside the port
+                set bterm [$block findBTerm $name]
+                set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+                insert_buffer -buffer_cell $cell -net [get_nets [[$bterm getNet] getName]] \
+                    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+                    -buffer_name shift_hold -net_name shift_hold_net
+            }
+            incr inserted
+            estimate_parasitics -placement
+        }
+        puts [format "shift hold: %s %.1f ps" $name $slack]
+    }
+    puts "shift hold: $inserted cells inserted"
 }
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # the scan shift simulation must fail on a slice with one flop left off its chain,
-# on a top whose slice 1 shifts on phase 0, and at either level on a flop whose
-# scan enable follows a functional input
+# on a top whose slice 1 shifts on phase 0, at either level on a flop whose scan
+# enable follows a functional input, and on a top without the lockup latch of chain 7
 # env: FROM (placed or another stage, or final for the sign-off databases), WORK, THREADS
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -148,4 +148,32 @@ for level in trc_slice trc_top; do
     failed=1
   fi
 done
+
+# a top whose chain 7 passes to the register-port tree without its lockup latch
+cat >"$work/lockup.tcl" <<'TCL'
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set latch [$block findInst scan_lockup_top]
+set data [[$latch findITerm D] getNet]
+set output [[$latch findITerm Q] getNet]
+foreach load [$output getITerms] {
+  if {[$load getInst] eq $latch} continue
+  $load disconnect
+  $load connect $data
+}
+odb::dbInst_destroy $latch
+odb::dbNet_destroy $output
+puts "scan_lockup_top is bypassed"
+write_db $::env(OUT)
+TCL
+env ODB="$(database_of trc_top)" OUT="$work/lockup.odb" \
+  openroad -no_init -exit "$work/lockup.tcl" >"$work/lockup.log" 2>&1 || { echo "could not write the bad top"; exit 1; }
+env LEVEL=trc_top FROM="$from" TOP_NETLIST="$work/lockup.odb" WORK="$work/lockup" scripts/scan_shift/run.sh >"$work/lockup_run.log" 2>&1
+status=$?
+if [ "$status" -ne 0 ] && grep -qE "^FAIL scan_shift the top netlist has 32 lockup latches" "$work/lockup_run.log"; then
+  echo "the simulation failed on the top without its chain 7 lockup latch, as it must"
+else
+  echo "the simulation did not fail on the top without its chain 7 lockup latch (exit $status)"
+  failed=1
+fi
 exit $failed
