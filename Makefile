@@ -280,11 +280,11 @@ ir-maps:
 flow/trc_top/shift_power.toml: FORCE
 	python3 scripts/power/slice_shift_power.py $(call run_dir,trc_slice_shift)/report.json $@
 
-# one sign-off run, kept going after a failure so that every result is seen
+# one sign-off run, kept going after a failure so that every result is seen; RECORD=1 records it
 .PHONY: signoff-%
 signoff-%:
 	@mkdir -p build/status
-	signoff run signoff/$*.toml -j $(NUM_CORES); echo $$? > build/status/signoff_$*
+	signoff run signoff/$*.toml -j $(NUM_CORES) $(if $(RECORD),--record); echo $$? > build/status/signoff_$*
 
 # every level from a clean checkout to GDS, its views and the hand-off, sign-off at each level
 # and its shift variant, then the own scripts

@@ -514,25 +514,31 @@ launching side, so it holds each bit through the high phase of the shift
 clock, and a capturing register clocked up to half a ``test_clk`` period
 later still takes the previous bit. A lockup latch adds no shift cycle.
 
-=============================  =====  =====================  =========================
+=============================  =====  =====================  ==========================
 Chains                         Count  Clock                  Lockup latches
-=============================  =====  =====================  =========================
+=============================  =====  =====================  ==========================
 slice P, ``scanP_in[k]`` to    4 x 8  ``shift_clkP``         one at each slice scan
 ``scanP_out[k]``                                             input in the top, on the
-                                                             slice's clock net
+                                                             phase gate's output
                                                              (``scan_lockup_P_k``)
-top, ``scan_top_in[k]`` to     8      ``shift_clk0``, core   chain 7 only: core flops
-``scan_top_out[k]``                   and register-port      first, then the 85
-                                      trees                  register-port flops behind
-                                                             ``scan_lockup_top`` on the
-                                                             last core flop's clock
-=============================  =====  =====================  =========================
+top, ``scan_top_in[k]`` to     8      ``shift_clk0``, core   chain 7 only: the 85
+``scan_top_out[k]``                   and register-port      register-port flops first,
+                                      trees                  then ``scan_lockup_top`` on
+                                                             the last one's clock, then
+                                                             237 core flops
+=============================  =====  =====================  ==========================
+
+The register port's flops open chain 7 rather than close it, because
+``scan_top_out[7]`` is timed on ``clk`` in the functional mode and must leave
+from a core flop.
 
 The slice's scan inputs count from the phase's edge in shift mode, while the
 slice's registers lie about 300 ps later, behind the phase gate, the slice's
-multiplexer and the slice's tree. The latches at the top hold each bit until
-the phase clock falls, so no scan input needs a delay chain, and the
-functional scan paths keep their budget.
+multiplexer and the slice's tree. The latches at the top are clocked at the
+phase gate's output and hold each bit until the phase clock falls, so no scan
+input needs a delay chain. In the functional mode the phase gates stay closed,
+the latches are transparent, and the scan inputs reach the slices as in the
+RTL.
 
 About 5,200 flops per slice (see Sizes and margins) give chains of about
 650 flops, so a full load takes about 6.5 us at 100 MHz. The top's own flops

@@ -82,7 +82,7 @@ output_pct = [0, 20]
 [[allow]]
 what = "latch"
 names = ["scan_lockup*"]
-reason = "lockup latches of the scan chains: one where the last top chain passes from the core tree to the register-port tree, and one at each slice scan input on that slice's clock net (specification, section Scan)"
+reason = "lockup latches of the scan chains: one where the last top chain passes from the register-port tree to the core tree, and one at each slice scan input on that slice's shift phase (specification, section Scan)"
 
 [[allow]]
 what = "unread_input"

@@ -2,9 +2,50 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set list_file $::env(ECO_LIST)
+set spef [file rootname $list_file].spef
+set margin $::env(HOLD_SLACK_MARGIN)
 
-proc exact {name} {
-    return [string map {[ \\[ ] \\]} $name]
+# The flow's two-corner session reads slews about 7% below sign-off's, so the
+# repairs aim at a tighter limit than the libraries' 320 ps.
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+
+# pins over their slew or capacitance limit, at every corner or at one
+proc violators {args} {
+    set report [file rootname $::env(ECO_LIST)]_violators.rpt
+    report_check_types {*}$args -max_slew -max_capacitance -violators -max_count 100000 -digits 4 > $report
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins [sta::find_pin $name]
+        }
+    }
+    return $pins
+}
+
+# worst slacks and violations of each corner, with its worst paths written
+# beside the net list
+proc report_corners {stage margin} {
+    foreach corner $::env(CORNERS) {
+        set held 0
+        set pins [violators -scenes $corner]
+        foreach pin $pins {
+            if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+                incr held
+            }
+        }
+        set misses [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+            -group_path_count 100000 -endpoint_path_count 1]
+        puts [format "eco: %s, %s corner: setup %.1f ps, hold %.1f ps, %d hold endpoints under %s ps, %d slew and capacitance violations (%d held constant)" \
+            $stage $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] \
+            [llength $misses] $margin [llength $pins] $held]
+        set report [file rootname $::env(ECO_LIST)]_${stage}_$corner.rpt
+        report_checks -scenes $corner -path_delay min -group_path_count 3 -digits 1 > $report
+        report_checks -scenes $corner -path_delay max -group_path_count 3 -digits 1 >> $report
+        report_check_types -scenes $corner -max_slew -max_capacitance -violators -max_count 100000 >> $report
+    }
 }
 
 # Extraction drops the router's patches from the database in memory, so the
@@ -12,23 +53,18 @@ proc exact {name} {
 if {$::env(ECO_STEP) eq "find"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file rootname $list_file].spef
     write_spef $spef
-    read_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    report_corners before $margin
 
-    # The flow's two-corner session reads slews about 7% below sign-off's, so
-    # the search uses a tighter limit than the libraries' 320 ps.
-    set_max_transition $::env(ECO_MAX_SLEW) [current_design]
-    set report [file rootname $list_file].rpt
-    report_check_types -max_slew -violators -digits 4 > $report
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
+    # Nets held at a constant by case analysis, such as the test clock's in
+    # the functional mode, are left alone: their slew is not timed here.
     set nets {}
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
-            lappend nets [[sta::sta_to_db_net [get_nets -of_objects [get_pins [exact $pin]]]] getName]
-        }
+    foreach pin [violators] {
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+        lappend nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
     }
     set nets [lsort -unique $nets]
     set channel [open $list_file w]
@@ -42,14 +78,42 @@ set channel [open $list_file]
 set nets [lsearch -all -inline -not [split [read $channel] \n] ""]
 close $channel
 
+# The resizer estimates the nets that it changes from placement, and every
+# other net keeps its extracted parasitics.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+report_corners before $margin
+
 set block [ord::get_db_block]
-set touched {}
-set inserted {}
+set units [$block getDbUnitsPerMicron]
 remove_fillers
 global_route -start_incremental
 
+# state before the edits
+set masters [dict create]
+set locations [dict create]
+set statuses [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set masters $name [[$inst getMaster] getName]
+    dict set locations $name [$inst getLocation]
+    dict set statuses $name [$inst getPlacementStatus]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set connections [$net getName] [lsort $pins]
+}
+set added [dict create]
+
 # A macro clock pin on a register leaf loads it with tens of fF, which breaks the
-# clock slew limit and delays the registers. Each macro's clock pins get their own buffer.
+# clock slew limit and delays the registers. Each macro's clock pins get their own
+# buffer, unless they are the only loads of their net already.
 set index 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -62,6 +126,13 @@ foreach inst [$block getInsts] {
         dict lappend groups [$net getName] $iterm
     }
     dict for {name iterms} $groups {
+        set others 0
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm getInst] ne $inst && ![$iterm isOutputSignal]} {
+                incr others
+            }
+        }
+        if {!$others} continue
         set pins {}
         set sum_x 0
         set sum_y 0
@@ -71,19 +142,42 @@ foreach inst [$block getInsts] {
             incr sum_x $x
             incr sum_y $y
         }
-        set units [$block getDbUnitsPerMicron]
         set location [list [expr {$sum_x / [llength $iterms] / double($units)}] [expr {$sum_y / [llength $iterms] / double($units)}]]
         insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location $location \
-            -buffer_name eco_macro_clock_$index -net_name eco_macro_clock_net_$index
-        lappend inserted eco_macro_clock_$index
-        puts "eco: [$inst getName] clock pins on eco_macro_clock_$index at $location"
+            -buffer_name eco_macro_clock -net_name eco_macro_clock_net
+        puts "eco: [$inst getName] clock pins on their own buffer at $location"
         incr index
     }
 }
+dict set added "macro clock buffers" $index
 
-# nets over the slew limit: the half of the loads farthest from the driver moves to a new buffer
+# Slew and capacitance go to repair_design. Its 5% margin covers the placement
+# estimate of the nets that the repairs change: without it, three pins brought
+# under 280 ps came out of extraction at 281 to 282 ps on top07. Nets that case
+# analysis holds constant are kept as they are.
+set_dont_use $::env(DONT_USE_CELLS)
+set held {}
+foreach pin [violators] {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        lappend held [get_nets -of_objects $pin]
+    }
+}
+if {[llength $held]} {
+    set_dont_touch $held
+}
+set count [llength [$block getInsts]]
+repair_design -slew_margin 5
+dict set added "repair_design buffers" [expr {[llength [$block getInsts]] - $count}]
+
+# A listed net still over the limit: the half of the loads farthest from the
+# driver moves to a new buffer.
+set remaining {}
+foreach pin [violators] {
+    lappend remaining [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+}
 set index 0
 foreach name $nets {
+    if {$name ni $remaining} continue
     set net [$block findNet $name]
     set loads {}
     foreach iterm [$net getITerms] {
@@ -93,6 +187,7 @@ foreach name $nets {
             lappend loads $iterm
         }
     }
+    if {[llength $loads] < 2} continue
     set ranked {}
     foreach iterm $loads {
         lassign [$iterm getAvgXY] found x y
@@ -108,46 +203,174 @@ foreach name $nets {
         incr sum_x $x
         incr sum_y $y
     }
-    set units [$block getDbUnitsPerMicron]
     set location [list [expr {$sum_x / [llength $far] / double($units)}] [expr {$sum_y / [llength $far] / double($units)}]]
     insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $pins -location $location \
-        -buffer_name eco_slew_$index -net_name eco_slew_net_$index
-    lappend inserted eco_slew_$index
-    puts "eco: $name split, [llength $far] loads on eco_slew_$index at $location"
+        -buffer_name eco_slew -net_name eco_slew_net
+    puts "eco: $name split, [llength $far] loads on a buffer at $location"
     incr index
 }
+dict set added "slew splits" $index
 
-# legalize, then reroute every net of a cell that moved
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+# hold
+set count [llength [$block getInsts]]
+repair_timing -hold -hold_margin $margin -verbose
+dict set added "hold buffers" [expr {[llength [$block getInsts]] - $count}]
+
+# Endpoints that repair_timing leaves under the margin (RSZ-0064) get delay
+# cells before their pin, one at a time. A delay cell costs up to 60 ps of
+# setup at the slow corner, so none goes where less than 100 ps are left.
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
 }
-detailed_placement
-check_placement
+set index 0
+foreach name [lsort -unique $endpoints] {
+    set pin [sta::find_pin $name]
+    for {set round 0} {$round < 8} {incr round} {
+        set slack [get_property [find_timing_paths -to $pin -path_delay min] slack]
+        if {$slack >= $margin || [get_property [find_timing_paths -to $pin -path_delay max] slack] < 100} break
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [list $pin] \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name eco_hold -net_name eco_hold_net
+        incr index
+    }
+    puts [format "eco: %s at %.1f ps of hold slack after %d delay cells" $name \
+        [get_property [find_timing_paths -to $pin -path_delay min] slack] $round]
+}
+dict set added "delay cells" $index
+if {[llength $held]} {
+    unset_dont_touch $held
+}
+
+set resized 0
+dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+        incr resized
+    }
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized, so
+# that no pin of an untouched net moves.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {$name in $inserted || [dict get $before $name] ne [$inst getLocation]} {
-        foreach iterm [$inst getITerms] {
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $statuses $name]} {
+        $inst setPlacementStatus [dict get $statuses $name]
+    }
+}
+check_placement
+
+# Every net whose pins changed or moved is rerouted, and so are the nets of the
+# cells within half a micron of a changed cell in its row, so that no old via
+# of theirs stays against a new pin.
+set changed {}
+set rows [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+        || [dict get $locations $name] ne [$inst getLocation]} {
+        lappend changed $inst
+    }
+    dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reach [expr {round(0.5 * $units)}]
+set rerouted [dict create]
+foreach inst $changed {
+    set box [$inst getBBox]
+    foreach neighbour [dict get $rows [$box yMin]] {
+        set neighbour_box [$neighbour getBBox]
+        if {[$neighbour_box xMax] < [$box xMin] - $reach || [$neighbour_box xMin] > [$box xMax] + $reach} continue
+        foreach iterm [$neighbour getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                lappend touched [$net getName]
+                dict set rerouted [$net getName] 1
             }
         }
     }
 }
-set touched [lsort -unique $touched]
-puts "eco: [llength $touched] nets to reroute"
-
-foreach name $touched {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]} {
+        dict set rerouted $name 1
     }
 }
+foreach name [dict keys $rerouted] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $changed] cells new, resized or moved, [dict size $rerouted] nets to reroute"
+
+# Kept clock wires carry the tree's double-spacing rule, and the router then
+# marks their vias at clock buffer and clock gate pins against the rails, which
+# the first route had passed. On top07 that left 466 spacing markers that no
+# iteration cleared. Untouched nets lose their rule while routing and get it
+# back after.
+set rules [dict create]
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![dict exists $rerouted [$net getName]]} {
+        dict set rules [$net getName] $rule
+        $net setNonDefaultRule NULL
+    }
+}
+
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
+dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+}
+
+# the stage fails on any violation that the router leaves
+set channel [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "eco: $violations routing violations after detailed_route"
+if {$violations} {
+    error "eco: detailed_route left $violations violations, see $drc_report"
+}
+if {![design_is_routed]} {
+    error "eco: nets are left unrouted"
+}
+puts "eco: [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log] nets over the antenna ratio"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(ECO_OUTPUT)
+
+dict for {kind count} $added {
+    puts "eco: $count $kind"
+}
+puts "eco: $resized cells resized"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file rootname $::env(ECO_OUTPUT)].spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $::env(ECO_OUTPUT)].spef
+}
+report_corners after $margin

@@ -14,18 +14,6 @@ foreach entry $::macro_clocks {
 }
 set ::macro_clocks $sram_clocks
 
-# The lockup latches at each slice's scan inputs stand at the slice's south edge, far from
-# its clock pin. On the tree they would make the slice's clock net a register tree of its
-# own and delay the slice's pin, so they wait off the tree and join the slice's clock net
-# through a buffer of their own once the slice branches are balanced.
-set ::lockup_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^scan_lockup_\d+_\d+$} [$inst getName]]} continue
-    set iterm [$inst findITerm CLK]
-    lappend ::lockup_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
-}
-puts "clock: [llength $::lockup_clocks] lockup latch clock pins taken off the tree"
 
 # Each slice's clock mux stands at the slice's clock pin, and every mux's select inverter
 # beside its AO22, so that the mux output and the select net stay short. The select is held
@@ -51,8 +39,9 @@ detailed_placement
 # is its only load. The phase 0 gate has three loads, the slice 0 mux at the west end and the
 # core and register-port muxes in the middle of the north edge, so it stands halfway between
 # them, and each of its muxes gets a buffer beside its shift input, fed from one of two
-# buffers beside the gate, west and east, over nets of about equal length. The tree is built
-# afterwards on test_clk up to the gates, and no gate needs a clone.
+# buffers beside the gate, west and east, over nets of about equal length. Each gate also
+# clocks its slice's lockup latches through a buffer of theirs. The tree is built afterwards
+# on test_clk up to the gates, and no gate needs a clone.
 proc find_instance {name} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string map {\\ {}} [$inst getName]] eq $name} {
@@ -102,6 +91,31 @@ for {set phase 0} {$phase < 4} {incr phase} {
         set slice_zero_mux $slice_mux
     }
 }
+
+# The lockup latches of each slice's scan inputs stand at its south edge, over 120 um from
+# their phase gate. They hang on a buffer beside them, fed from a buffer beside the gate, so
+# that the gate's loads stay together.
+for {set slice 0} {$slice < 4} {incr slice} {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach inst [$block getInsts] {
+        if {![string match scan_lockup_${slice}_* [$inst getName]]} continue
+        lappend pins [sta_pin $inst CLK]
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $pins]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+        -buffer_name lockup_clock_buffer_$slice -net_name lockup_clock_net_$slice]
+    set buffer [$block findInst [get_full_name $buffer]]
+    set gate [find_instance "u_shift_clocks.g_phase\[$slice\].u_gate.u_icg"]
+    buffer_beside [list [sta_pin $buffer A]] $gate lockup_clock_feed_$slice
+    puts "clock: $count lockup latches of u_slice_$slice on their phase gate through lockup_clock_buffer_$slice"
+}
+
 set west [buffer_beside [list [sta_pin $slice_zero_mux B1]] $slice_zero_mux shift_clock_slice_0]
 set core [buffer_beside [list [sta_pin $core_mux B1]] $core_mux shift_clock_core]
 set port [buffer_beside [list [sta_pin $port_mux B1]] $port_mux shift_clock_port]

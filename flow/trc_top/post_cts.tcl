@@ -17,6 +17,28 @@ foreach clone [$block getInsts] {
     odb::dbNet_destroy $clone_net
 }
 
+# The tree builder can move a clock mux to the middle of its tree's sinks, as it did with the
+# register-port mux, which left its select inverter 190 um away (0.66 ns of slew at SS). The
+# select inverter, the test_mode buffer and the shift input's buffer follow their mux.
+set block [ord::get_db_block]
+foreach mux [$block getInsts] {
+    if {![string match *clock_mux.u_clock_select [$mux getName]]} continue
+    lassign [$mux getLocation] x y
+    set inverter [$block findInst [regsub {u_clock_select$} [$mux getName] u_select_inverter]]
+    set followers [list $inverter]
+    foreach driven [list [$inverter findITerm A] [$mux findITerm B2] [$mux findITerm B1]] {
+        set driver [[$driven getNet] getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^(test_mode_buffer|shift_clock_(core|port|slice))} [[$driver getInst] getName]]} {
+            lappend followers [$driver getInst]
+        }
+    }
+    foreach follower [lsort -unique $followers] {
+        $follower setLocation $x $y
+        $follower setPlacementStatus PLACED
+    }
+}
+detailed_placement
+
 source $::env(LIB_FLOW_DIR)/macro_clocks.tcl
 buffer_macro_clocks $::env(MACRO_CLOCK_BUFFER)
 detailed_placement
@@ -64,38 +86,6 @@ foreach slice [$block getInsts] {
     puts [format "clock: %s delayed by %d buffers, registers at %.1f against %.1f for the top at FF" \
         [$slice getName] $stage [expr {$pin_arrival + $slice_latency}] $core_mean]
 }
-detailed_placement
-estimate_parasitics -placement
-
-# lockup latches of each slice's scan inputs on one buffer fed from the slice's clock pin net
-set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set groups [dict create]
-foreach entry $::lockup_clocks {
-    set iterm [lindex $entry 0]
-    regexp {^scan_lockup_(\d+)_} [[$iterm getInst] getName] -> slice
-    dict lappend groups $slice $iterm
-}
-dict for {slice iterms} $groups {
-    set source_net [[[$block findInst u_slice_$slice] findITerm clk] getNet]
-    set buffer [odb::dbInst_create $block $buffer_master lockup_clock_buffer_$slice]
-    set buffer_net [odb::dbNet_create $block lockup_clock_net_$slice]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect $source_net
-    [$buffer findITerm Y] connect $buffer_net
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-        $iterm connect $buffer_net
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-    $buffer setPlacementStatus PLACED
-    puts "clock: [llength $iterms] lockup latches on [$source_net getName] through lockup_clock_buffer_$slice"
-}
-global_connect
 detailed_placement
 estimate_parasitics -placement
 

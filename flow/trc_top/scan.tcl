@@ -5,8 +5,10 @@ replace_scan_flops scan_en
 
 # The top's flops lie on two trees that both carry shift_clk0 in shift mode: the core tree
 # behind u_core_clock_mux and the register-port tree behind u_port_clock_mux. Each tree's
-# flops are kept together, in clock net and name order, the core's first, so that only the
-# last chain passes from one tree to the other, once, through a lockup latch.
+# flops are kept together, in clock net and name order, so that only the last chain passes
+# from one tree to the other, once, through a lockup latch. The register port's flops come
+# first in that chain, because its scan output is timed on clk in the functional mode and
+# must leave from a core flop.
 set block [ord::get_db_block]
 set domains {core {} port {}}
 foreach inst [$block getInsts] {
@@ -21,19 +23,33 @@ foreach inst [$block getInsts] {
     }
     dict lappend domains $domain [list [[[$inst findITerm CLK] getNet] getName] [$inst getName] $inst]
 }
-set ordered {}
-foreach domain {core port} {
-    foreach entry [lsort -index 1 [lsort -index 0 [dict get $domains $domain]]] {
-        lappend ordered [lindex $entry 2]
-    }
-}
 set core_count [llength [dict get $domains core]]
 set port_count [llength [dict get $domains port]]
+set chain_count 8
+set flop_count [expr {$core_count + $port_count}]
+set last_length [expr {$flop_count / $chain_count}]
+if {$port_count >= $last_length} {
+    error "scan: $port_count register-port flops do not fit in the last chain"
+}
+set core_flops {}
+foreach entry [lsort -index 1 [lsort -index 0 [dict get $domains core]]] {
+    lappend core_flops [lindex $entry 2]
+}
+set port_flops {}
+foreach entry [lsort -index 1 [lsort -index 0 [dict get $domains port]]] {
+    lappend port_flops [lindex $entry 2]
+}
+
+# A synchronizer's first stage must not drive the lockup latch, so such a flop does not end
+# the register port's run.
+if {[string match *meta_q* [[lindex $port_flops end] getName]]} {
+    set port_flops [linsert [lrange $port_flops 0 end-1] end-1 [lindex $port_flops end]]
+}
+set split [expr {$flop_count - $last_length}]
+set ordered [concat [lrange $core_flops 0 [expr {$split - 1}]] $port_flops [lrange $core_flops $split end]]
 
 # A chain that ends on the first stage of a synchronizer makes that stage drive a port,
 # which the crossing check rejects, so such a flop is moved one place up its chain.
-set chain_count 8
-set flop_count [llength $ordered]
 set last -1
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr last [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
@@ -42,10 +58,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set ordered [lreplace $ordered $previous $last [lindex $ordered $last] [lindex $ordered $previous]]
     }
 }
-if {$port_count >= [expr {$flop_count / $chain_count}]} {
-    error "scan: $port_count register-port flops do not fit in the last chain"
-}
-
 set scan_inputs {}
 set scan_outputs {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -54,21 +66,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 stitch_scan_chains $ordered $scan_inputs $scan_outputs
 
-# the lockup latch between the last core flop and the first register-port flop, on the core flop's clock
-set last_core [lindex $ordered [expr {$core_count - 1}]]
-set first_port [lindex $ordered $core_count]
-insert_lockup_latch scan_lockup_top [[$last_core findITerm CLK] getNet] [[$last_core findITerm QN] getNet] \
-    [$first_port findITerm SI]
-puts "scan: $core_count core flops, then $port_count register-port flops behind scan_lockup_top in chain 7"
+# the lockup latch between the last register-port flop and the next core flop, on the port flop's clock
+set last_port [lindex $ordered [expr {$split + $port_count - 1}]]
+set next_core [lindex $ordered [expr {$split + $port_count}]]
+insert_lockup_latch scan_lockup_top [[$last_port findITerm CLK] getNet] [[$last_port findITerm QN] getNet] \
+    [$next_core findITerm SI]
+puts "scan: chain 7 holds $port_count register-port flops, then scan_lockup_top and [expr {$last_length - $port_count}] core flops"
 
-# Each slice scan input passes a lockup latch on the slice's own clock net at the top, so that
-# a scan input bit launched at the phase's edge is held until the phase's clock falls, after
-# the slice's registers, about 300 ps behind the edge, have taken the previous bit.
+# Each slice scan input passes a lockup latch on its slice's shift phase, taken at the phase
+# gate ahead of the slice's mux. A scan bit launched at the phase's edge is held until the
+# phase clock falls, after the slice's registers, about 300 ps behind the gate, have taken the
+# previous bit. In the functional mode the gates stay closed, so the latches are transparent.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_shift_clocks\.g_phase\\?\[(\d)\\?\]\.u_gate\.u_icg$} [$inst getName] -> phase]} {
+        dict set gates $phase $inst
+    }
+}
 set latches 0
 foreach slice [$block getInsts] {
     if {[[$slice getMaster] getName] ne "trc_slice"} continue
     regexp {(\d+)$} [$slice getName] -> index
-    set clock_net [[$slice findITerm clk] getNet]
+    set clock_net [[[dict get $gates $index] findITerm GCLK] getNet]
     for {set bit 0} {$bit < 8} {incr bit} {
         set pin [$slice findITerm "scan_in\[$bit\]"]
         insert_lockup_latch "scan_lockup_${index}_$bit" $clock_net [$pin getNet] $pin

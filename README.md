@@ -90,8 +90,51 @@ installed.
 | `make place-trc_slice`, `make place-trc_top` | a level through detailed placement; `synth`, `floorplan`, `gpl`, `cts`, `route` and `finish` name the other stages |
 | `make views-trc_slice` | the slice's abstract LEF, Liberty per corner, netlist, SPEF and SDC for the top (`VIEWS_FROM=final` once routed) |
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level, then the project's own scripts (scan shift, four-state, targets, flat timing) and the power and drop runs of both workloads with their maps; several hours |
-| `make ir-maps` | power and static drop of both rails in both modes at both levels, and a map of each (`build/ir/maps/`) |
+| `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/handoff/`, each read back by the tool that consumes it |
+| `make ir-maps` | a map of the static drop of both rails from each sign-off run of both levels and both workloads (`build/ir/maps/`) |
 | `make script-faults` | shows each of the project's own checks failing on a damaged input |
 
 Each stage saves its database under `build/LEVEL/` and reruns only when the
 content of its inputs changes. `flow/README.rst` describes the flow.
+
+## Hand-off views
+
+`make handoff` writes the views that chip integration takes for both levels
+and reads each one back. They are written from each level's final database
+(`build/LEVEL/final.odb`) into `build/handoff/LEVEL/`, and
+`make handoff-trc_slice` or `make handoff-trc_top` does one level. The top's
+timing models are written against the slice's hand-off models, so the
+slice's views are made first. `HANDOFF_DIR` and `HANDOFF_BUILD` (default
+`build/handoff` and `build`) move the output and the folder of final
+databases. The views are build output, and none of them is committed.
+
+| file | content |
+| --- | --- |
+| `LEVEL.gds` | layout of the level, the top's with the slice's layout merged in (the SRAM models are empty) |
+| `LEVEL.lef` | abstract with the outline, the pins and the obstructions |
+| `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | timing models at SS, TT and FF in functional mode, with the clock tree propagated |
+| `LEVEL.v` | final netlist with the scan chains and lockup latches, without fill, tap and decap cells |
+| `LEVEL.spef` | parasitics extracted from the routed layout |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of the functional and the scan shift mode |
+| `LEVEL_latency_CORNER.txt` | mean clock latency of the level's registers from its clock pin, in ps |
+
+Each timing model is written in a session that has loaded only its own
+corner, because with several corners loaded the fast model takes the slow
+clock-to-output and would hide hold misses at the top. The models are made
+from the functional constraints without their `set_driving_cell`, which the
+model would otherwise count into every arc. They describe the functional mode
+only, so shift-mode timing across the boundary is taken from the netlist, the
+SPEF and `LEVEL_shift.sdc`. ASAP7 has one set of extraction rules, so each
+level has one extraction corner and one SPEF, `LEVEL.spef`, which serves SS,
+TT and FF alike.
+
+Every view is read back by the tool that consumes it: the GDS by KLayout, the
+LEF by OpenROAD, each timing model by OpenSTA, and the netlist by OpenSTA
+linked against the kit's SS Liberty and the macros' models, with the SPEF and
+each mode's SDC read onto it. The readback prints one PASS or FAIL line per
+view and ends with `HANDOFF PASS LEVEL` or `HANDOFF FAIL LEVEL`, and a
+missing, empty, unreadable or incomplete view fails the target. Only drivers
+without wire may stay unannotated (inputs that no cell reads, and the outputs
+of the clock tree's dummy loads), and they are listed in
+`build/handoff/work/LEVEL/readback/unannotated.txt`.
+`scripts/handoff/fault.sh` shows the readback failing on damaged views.
