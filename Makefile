@@ -30,7 +30,8 @@ orfs_stages.eco = route
 orfs_stages.finish = final
 
 # variables that no ORFS stage lists
-stage_variables.eco = ECO_TCL ECO_BUFFER ECO_CLOCK_BUFFER ECO_MAX_SLEW
+stage_variables.eco = ECO_TCL ECO_BUFFER ECO_CLOCK_BUFFER ECO_MAX_SLEW ECO_DELAY_CELL HOLD_SLACK_MARGIN
+stage_variables.eco.trc_top = SHIFT_SDC_FILE
 stage_variables.cts.trc_top = MACRO_CLOCK_BUFFER SLICE_LATENCY SHIFT_HOLD_TCL SHIFT_SDC_FILE
 
 digest_variables = $(shell tclsh flow/lib/digest.tcl $1 "$(orfs_stages.$1)" -)
@@ -130,15 +131,21 @@ build/%/route.odb: build/%/stamps/route.sha
 	$(call keep,5_route.sdc,route.sdc)
 	$(call keep,5_route.odb,route.odb)
 
-# repairs on the routed database, not yet part of finish: its detailed route stops with DRT-1231
+# repairs on the routed database: slew, capacitance and hold at both corners, and hold in
+# shift mode where the level has a shift step
 .PHONY: eco-%
 eco-%: build/%/eco.odb ;
 
 build/%/stamps/eco.sha: build/%/route.odb FORCE
 	$(call stamp,eco,build/$*/stamps/route.sha)
 
+# finish leaves its input in the results, so the routed database goes back first
 build/%/eco.odb: build/%/stamps/eco.sha
-	for step in find fix; do \
+	@mkdir -p build/$*/reports
+	cp build/$*/route.odb $(call results,$*)/5_route.odb
+	cp build/$*/route.sdc $(call results,$*)/5_route.sdc
+	rm -f build/$*/reports/eco_nets_shift.txt
+	for step in find $(if $(SHIFT_HOLD.$*),find_shift) fix; do \
 		$(call orfs,$*) run RUN_SCRIPT='$$(ECO_TCL)' \
 			RUN_LOG_NAME_STEM=5_4_eco_$$step \
 			ECO_STEP=$$step \
@@ -146,14 +153,18 @@ build/%/eco.odb: build/%/stamps/eco.sha
 			ECO_OUTPUT=$(CURDIR)/$@ || exit 1; \
 	done
 
-# final report and GDS
+# final report and GDS, from the ECO's database at the levels that need one
+ECO.trc_top = 1
+finish_from = $(if $(ECO.$1),eco,route)
+
 .PHONY: finish-%
 finish-%: build/%/final.gds ;
 
-build/%/stamps/finish.sha: build/%/route.odb FORCE
-	$(call stamp,finish,build/$*/stamps/route.sha)
+build/%/stamps/finish.sha: build/%/$$(call finish_from,$$*).odb FORCE
+	$(call stamp,finish,build/$*/stamps/$(call finish_from,$*).sha)
 
 build/%/final.gds: build/%/stamps/finish.sha
+	$(if $(ECO.$*),cp build/$*/eco.odb $(call results,$*)/5_route.odb)
 	$(call orfs,$*) do-finish do-gds
 	$(call keep,6_final.sdc,final.sdc)
 	$(call keep,6_final.odb,final.odb)

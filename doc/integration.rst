@@ -251,9 +251,8 @@ returns the complement of the bits shifted in.
 
 The n flops of a level are spread over its eight chains so that chains 0 to
 (n mod 8) - 1 hold floor(n / 8) + 1 flops and the others floor(n / 8). Each
-slice has 5,386 flops (trc_slice-10), and the top has 2,577 of its own, 2,492
-on the core tree and 85 on the register-port tree (counted in the layout of
-trc_top-08).
+slice has 5,386 flops (trc_slice-11), and the top has 2,577 of its own, 2,492
+on the core tree and 85 on the register-port tree (trc_top-11).
 
 =============================================  ==============  ===============================  ==================================
 Chains                                         Clock           Flops per chain                  Lockup latch
@@ -262,26 +261,28 @@ Chains                                         Clock           Flops per chain  
 ``scanP_in[2:7]`` to ``scanP_out[2:7]``        ``shift_clkP``  673, slice flops by placement    ``scan_lockup_P_k`` at the input
 ``scan_top_in[0]`` to ``scan_top_out[0]``      ``shift_clk0``  323 of the core tree             none
 ``scan_top_in[1:6]`` to ``scan_top_out[1:6]``  ``shift_clk0``  322 of the core tree             none
-``scan_top_in[7]`` to ``scan_top_out[7]``      ``shift_clk0``  322, first 237 of the core tree  ``scan_lockup_top`` after the last
-                                                               and then the 85 of the register  core flop
-                                                               port
+``scan_top_in[7]`` to ``scan_top_out[7]``      ``shift_clk0``  322, the 85 of the register      ``scan_lockup_top`` after the last
+                                                               port and then 237 of the core    register-port flop
+                                                               tree
 =============================================  ==============  ===============================  ==================================
 
-The top's chains take the flops of the core tree first and those of the
-register-port tree last, in clock net and name order, so only chain 7 passes from
-one tree to the other. Each lockup latch is a ``DLLx1``, open while its clock
-is low, and none adds a shift cycle.
+The top's chains take the flops of each tree together, in clock net and name
+order, so only chain 7 passes from one tree to the other. The register
+port's flops open that chain, because ``scan_top_out[7]`` is timed on ``clk``
+in the functional mode and leaves from a core flop. Each lockup latch is a
+``DLLx1``, open while its clock is low, and none adds a shift cycle.
 
-* ``scan_lockup_top`` is clocked with the last core flop. It holds
-  that flop's bit through the high time of ``shift_clk0``, so the first
-  register-port flop takes it even if its tree clocks it later.
-* ``scan_lockup_P_k`` stands at the top on the clock net of slice P, between
-  ``scanP_in[k]`` and the slice. It holds the bit through the high time of
-  ``shift_clkP``, so the first flop of the slice, clocked about 300 ps after the
-  phase edge, takes the bit that was at the pin before that edge.
+* ``scan_lockup_top`` is clocked with the last register-port flop. It holds
+  that flop's bit through the high time of ``shift_clk0``, so the next core
+  flop takes it even if its tree clocks it later.
+* ``scan_lockup_P_k`` stands at the top between ``scanP_in[k]`` and the
+  slice, clocked by the output of the phase P gate ahead of the slice's clock
+  multiplexer. It holds the bit through the high time of ``shift_clkP``, so
+  the first flop of the slice, clocked about 300 ps after the gate, takes the
+  bit that was at the pin before the phase edge. In the functional mode the
+  gate stays closed and the latch is transparent.
 
-The layout of trc_top-08 predates the lockup latches and the ordering by
-tree. Each scan input is sampled at the rising edge of its phase and each
+Each scan input is sampled at the rising edge of its phase and each
 scan output changes after it (Nonthra-TRC Interface, section Shift mode).
 At 100 MHz per phase a full load of the 674-flop chains takes 674 periods of
 each phase, or 6.74 us, and ends with ``test_clk`` pulse 2,696.

@@ -80,10 +80,11 @@ foreach inst $cells {
 
   # repair_timing -hold names the buffers that it inserts hold1, hold2 and so on, against the
   # functional constraints; the top's shift-mode step names its own shift_hold1 and so on, and
-  # the delays before the phase 0 muxes' shift inputs shift_balance1 and so on
-  if {[regexp {(^|/)hold[0-9]*$} [$inst getName]]} {
+  # the delays before the phase 0 muxes' shift inputs shift_balance1 and so on; the routed ECO
+  # puts eco_ before the names of its own
+  if {[regexp {(^|/)(eco_)?hold[0-9]*$} [$inst getName]]} {
     set mode func
-  } elseif {[regexp {(^|/)shift_(hold|balance)[0-9]*$} [$inst getName]]} {
+  } elseif {[regexp {(^|/)(eco_)?shift_(hold|balance)[0-9]*$} [$inst getName]]} {
     set mode shift
   } else {
     continue

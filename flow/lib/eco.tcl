@@ -1,9 +1,36 @@
+set list_file $::env(ECO_LIST)
+set spef [file rootname $list_file].spef
+set shift_file [file rootname $list_file]_shift.txt
+set margin $::env(HOLD_SLACK_MARGIN)
+
+# Shift-mode hold, where a level has a shift SDC of its own: the misses are listed from the
+# extracted database in a session of that mode, and the repair session delays them with
+# delay cells, since it times the functional mode only.
+if {$::env(ECO_STEP) eq "find_shift"} {
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_db $::env(RESULTS_DIR)/5_route.odb
+    set ::clock_tree_built 1
+    read_sdc $::env(SHIFT_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    set channel [open $shift_file w]
+    foreach miss $misses {
+        puts $channel $miss
+    }
+    close $channel
+    puts "eco: [llength $misses] shift-mode hold endpoints under $margin ps: $misses"
+    exit
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-set list_file $::env(ECO_LIST)
-set spef [file rootname $list_file].spef
-set margin $::env(HOLD_SLACK_MARGIN)
 
 # The flow's two-corner session reads slews about 7% below sign-off's, so the
 # repairs aim at a tighter limit than the libraries' 320 ps.
@@ -211,7 +238,21 @@ foreach name $nets {
 }
 dict set added "slew splits" $index
 
-# hold
+# The tree step adds 20 ps of hold uncertainty at the SRAM clock pins, against the placement
+# estimate. The extracted database is repaired at the constraints' own 8 ps.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        lappend sram_clocks [get_pins [get_full_name [sta::find_instance [$inst getName]]]/clk]
+    }
+}
+if {[llength $sram_clocks]} {
+    set_clock_uncertainty -hold 8 $sram_clocks
+}
+
+# hold, with the delay cell freed for the repair: it gives about twice a BUFx2's delay for
+# less area
+unset_dont_use $::env(ECO_DELAY_CELL)
 set count [llength [$block getInsts]]
 repair_timing -hold -hold_margin $margin -verbose
 dict set added "hold buffers" [expr {[llength [$block getInsts]] - $count}]
@@ -239,6 +280,49 @@ foreach name [lsort -unique $endpoints] {
         [get_property [find_timing_paths -to $pin -path_delay min] slack] $round]
 }
 dict set added "delay cells" $index
+
+# shift-mode hold misses from the shift session, about 15 ps a delay cell at FF, where the
+# functional mode leaves at least 100 ps of setup
+set index 0
+if {[file exists $shift_file]} {
+    set channel [open $shift_file]
+    set misses [lsearch -all -inline -not [split [read $channel] \n] ""]
+    close $channel
+    foreach miss $misses {
+        lassign $miss name slack
+        set cells [expr {int(ceil(($margin - $slack) / 15.0))}]
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "eco: no pin $name"
+            }
+            set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+            for {set round 0} {$round < $cells} {incr round} {
+                insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -net [get_nets [[$bterm getNet] getName]] \
+                    -location $location -buffer_name eco_shift_hold -net_name eco_shift_hold_net
+                incr index
+            }
+            puts [format "eco: %s %.1f ps in shift mode, %d delay cells" $name $slack $cells]
+            continue
+        }
+        set setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
+        if {$setup < 100} {
+            puts [format "eco: %s %.1f ps in shift mode, left: %.1f ps of functional setup" $name $slack $setup]
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        for {set round 0} {$round < $cells} {incr round} {
+            insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [list $pin] \
+                -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                -buffer_name eco_shift_hold -net_name eco_shift_hold_net
+            incr index
+        }
+        puts [format "eco: %s %.1f ps in shift mode, %d delay cells" $name $slack $cells]
+    }
+}
+dict set added "shift-mode delay cells" $index
 if {[llength $held]} {
     unset_dont_touch $held
 }
@@ -306,6 +390,18 @@ foreach net [$block getNets] {
     if {![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]} {
         dict set rerouted $name 1
     }
+}
+# nets in the markers that the flow's own detailed route left are routed again too
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $route_report]} {
+    set channel [open $route_report]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+        if {[$block findNet $name] ne "NULL"} {
+            dict set rerouted $name 1
+            puts "eco: $name rerouted for a marker of the flow's detailed route"
+        }
+    }
+    close $channel
 }
 foreach name [dict keys $rerouted] {
     set wire [[$block findNet $name] getWire]

@@ -63,6 +63,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 
+export ECO_TCL = $(LIB_FLOW_DIR)/eco.tcl
+export ECO_BUFFER = BUFx4_ASAP7_75t_L
+export ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export ECO_MAX_SLEW = 280
+export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
+
 # M8 and M9 carry only the grid and have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 # The final report's drop analysis stopped with signal 11 in the power activity, so it is
