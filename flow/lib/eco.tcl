@@ -7,6 +7,7 @@ set margin $::env(HOLD_SLACK_MARGIN)
 # extracted database in a session of that mode, and the repair session delays them with
 # delay cells, since it times the functional mode only.
 if {$::env(ECO_STEP) eq "find_shift"} {
+    source $::env(SCRIPTS_DIR)/util.tcl
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     read_db $::env(RESULTS_DIR)/5_route.odb
     set ::clock_tree_built 1
@@ -200,12 +201,19 @@ dict set added "repair_design buffers" [expr {[llength [$block getInsts]] - $cou
 # driver moves to a new buffer.
 set remaining {}
 foreach pin [violators] {
-    lappend remaining [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL"} {
+        lappend remaining [$net getName]
+    }
 }
 set index 0
 foreach name $nets {
     if {$name ni $remaining} continue
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        puts "eco: $name is over its slew limit but not found in the database, left as it is"
+        continue
+    }
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
