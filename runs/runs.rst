@@ -19,6 +19,7 @@ trc_slice-07  routed ECO on trc_slice-05              detailed route   ``-``    
 trc_slice-08  sign-off of trc_slice-05, recorded       SIGNOFF FAIL     +23.7     0       +2.7      0         0      4,390.5 um2, 61.8%
 trc_slice-09  fd9b216, regfile clock buffers, M5 2.7   GDS              +22.9     0       +6.0      0         0      4,333.0 um2, 61.1%
 trc_slice-10  sign-off of trc_slice-09, recorded       SIGNOFF PASS     +22.9     0       +6.0      0         0      4,333.0 um2, 61.1%
+trc_slice-11  1b127c6, boundary hold margin -25 ps     SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
 ============  ======================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The DRC column counts markers that sign-off judges. The 14,195 markers in rules
@@ -27,7 +28,9 @@ DRT-1231 and wrote no database. trc_slice-08 and trc_top-04 repeated the
 sign-off of the same layouts with ``--record``. trc_slice-09 rebuilt the
 slice with the fixes for the three checks that trc_slice-08 had left open,
 and trc_slice-10 signed it off with ``--record``, which rewrote the slice's
-lines of ``runs/signoff.csv``.
+lines of ``runs/signoff.csv``. trc_slice-11 rebuilt the slice with the
+boundary hold margin and was signed off with ``--record`` in both
+configurations, the functional one and the shift variant.
 
 trc_top
 -------

@@ -300,10 +300,16 @@ if {[file exists $shift_file]} {
         lassign $miss name slack
         set cells [expr {int(ceil(($margin - $slack) / 15.0))}]
         set pin [sta::find_pin $name]
-        if {$pin eq "NULL" || $pin eq ""} {
+        set db_pin [expr {$pin eq "NULL" || $pin eq "" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+        if {$db_pin eq "NULL"} {
             set bterm [$block findBTerm $name]
             if {$bterm eq "NULL"} {
                 error "eco: no pin $name"
+            }
+            set setup [get_property [find_timing_paths -to [get_ports $name] -path_delay max] slack]
+            if {$setup < 100} {
+                puts [format "eco: %s %.1f ps in shift mode, left: %.1f ps of functional setup" $name $slack $setup]
+                continue
             }
             set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
             set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
@@ -320,7 +326,7 @@ if {[file exists $shift_file]} {
             puts [format "eco: %s %.1f ps in shift mode, left: %.1f ps of functional setup" $name $slack $setup]
             continue
         }
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lassign [$db_pin getAvgXY] found x y
         for {set round 0} {$round < $cells} {incr round} {
             insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [list $pin] \
                 -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
