@@ -298,11 +298,11 @@ each slice with the power of its own run.
 =====  ===========  ================  ==================  ==============================
 Mode   Tile         Tile at 1.25 x    16 tiles at 1.25 x  Run
 =====  ===========  ================  ==================  ==============================
-func   139.1 mW     173.9 mW          2.78 W              trc_top-08, slices
-                                                          4 x 32.13 mW of trc_slice-10
-shift  28.1 mW      35.1 mW           0.56 W              trc_top-08 shift variant,
+func   139.3 mW     174.2 mW          2.79 W              trc_top-11, slices
+                                                          4 x 32.22 mW of trc_slice-11
+shift  28.1 mW      35.1 mW           0.56 W              trc_top-11 shift variant,
                                                           slices 4 x 6.21 mW of
-                                                          trc_slice-10 shift variant
+                                                          trc_slice-11 shift variant
 =====  ===========  ================  ==================  ==============================
 
 A shift variant is the shift-mode power and drop run of sign-off on the
@@ -319,11 +319,11 @@ top of the 3% of the tile.
 ==================  =====  ========  ========  ======  ===========================
 Level               Mode   VDD       VSS       Share   Run
 ==================  =====  ========  ========  ======  ===========================
-slice               func   0.289%    0.329%    0.4%    trc_slice-10
-slice               shift  0.040%    0.042%    0.4%    trc_slice-10 shift variant
-top grid            func   1.359%    1.824%    2.0%    trc_top-08
-top grid            shift  0.268%    0.353%    2.0%    trc_top-08 shift variant
-sum at 1.25 x       func   2.06%     2.69%     3%      from the rows above
+slice               func   0.289%    0.329%    0.4%    trc_slice-11
+slice               shift  0.040%    0.042%    0.4%    trc_slice-11 shift variant
+top grid            func   1.362%    1.829%    2.0%    trc_top-11
+top grid            shift  0.268%    0.353%    2.0%    trc_top-11 shift variant
+sum at 1.25 x       func   2.06%     2.70%     3%      from the rows above
 sum at 1.25 x       shift  0.39%     0.49%     3%      from the rows above
 ==================  =====  ========  ========  ======  ===========================
 
@@ -334,11 +334,11 @@ of the top show each slice as one load at its centre.
 
 .. figure:: ../runs/ir/trc_top_func_VSS.png
 
-   Static drop of the top's grid on VSS, functional workload (trc_top-08).
+   Static drop of the top's grid on VSS, functional workload (trc_top-11).
 
 .. figure:: ../runs/ir/trc_top_shift_VSS.png
 
-   Static drop of the top's grid on VSS, shift workload (trc_top-08 shift
+   Static drop of the top's grid on VSS, shift workload (trc_top-11 shift
    variant).
 
 
@@ -349,9 +349,9 @@ Every SRAM has a typical view only, so its timing at SS and FF (see Slice
 views and SRAM models) and its power are estimates, and the power and drop
 figures above rest on them. In function the analysis takes each SRAM's
 Liberty power at TT, which is above the estimate of the specification for
-every type. In shift it adds the estimated 0.1 mW to the Liberty power of each SRAM (clock-pin energy
-and leakage). Figures are per SRAM except in the last row, and come from
-trc_slice-10, trc_top-08 and their shift variants.
+every type. In shift it adds the estimated 0.1 mW to the Liberty power of
+each SRAM (clock-pin energy and leakage). Figures are per SRAM except in the
+last row, and come from trc_slice-10, trc_top-08 and their shift variants.
 
 ==================  =====  ======================  ==============  ===================  ================
 SRAM                Count  Specification,          Used in func    Used in shift        Where
@@ -373,9 +373,10 @@ Sign-off status
 =========  ============  ==============  ================================================================
 Level      Run           Verdict         Open items
 =========  ============  ==============  ================================================================
-trc_slice  trc_slice-10  SIGNOFF PASS    none
-trc_top    trc_top-08    SIGNOFF OPEN    shift-mode hold -179.1 ps at SS on the chain from the
-                                         register-port tree to the core tree, functional hold -0.1 ps at
-                                         FF on one scan path, slew of the phase 0 clock net (1.011 ns at
-                                         SS), flat timing at the boundary of slice 3
+trc_slice  trc_slice-11  SIGNOFF PASS    none, in the functional configuration and the shift variant
+trc_top    trc_top-11    SIGNOFF FAIL    shift-mode hold (-16.4 ps at SS, -24.5 ps at FF), one open net
+                                         between the record SRAMs, one M6 short at slice 3's edge, port
+                                         skew 52.5 ps against 50, slew of the test_mode net, and the
+                                         slice scan inputs behind their lockup latches in the
+                                         equivalence checks (run record trc_top-11)
 =========  ============  ==============  ================================================================

@@ -52,11 +52,16 @@ trc_top-05    trial on views with the slice's tree      GDS              ``-``  
 trc_top-06    on trc_slice-09, 70576ae                  layout checks    -70.9     ``-``   -88.7     0         0      7.89% hold buffers
 trc_top-07    89cf3e2, fixes of trc_top-06              GDS              +77.1     0       +9.2      0         ``-``  2,053.6 um2, 7.68% hold buffers
 trc_top-08    sign-off of trc_top-07, recorded          SIGNOFF OPEN     +59.2     0       -179.1    0         0      2,053.6 um2
+trc_top-09    1b127c6, lockup latches, phase network    SIGNOFF FAIL     +85.5     0       -15.4     0         1      8.00% hold buffers
+trc_top-11    e66d0fa, routed ECO, recorded             SIGNOFF FAIL     +102.6    0       -24.5     0         1      2,043.0 um2, 6.85% hold buf.
 ============  ========================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The WNS and hold of trc_top-06 and trc_top-08 are the worst over both modes
 (shift mode in each case); the figures of trc_top-07 are those of the flow
-after the tree.
+after the tree. trc_top-09's sign-off was stopped after 25 groups; its WNS is
+the flow's after the tree. The WNS of trc_top-11 is the functional one, since
+the slice lockup latches borrow time in shift mode, and its hold is that of
+shift mode; it was recorded with its shift variant.
 
 RTL freeze
 ----------

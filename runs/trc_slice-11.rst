@@ -3,8 +3,9 @@ trc_slice-11: boundary hold margin at every port
 
 State: commit 1b127c6 of the flow, the slice rebuilt from synthesis with a
 minimum budget of -25 ps at every functional data port, and judged by
-``signoff run signoff/trc_slice.toml -j 3`` and by the shift variant
-``signoff/trc_slice_shift.toml`` with ``--record``. The build started from an
+``signoff run signoff/trc_slice.toml -j 3``, then recorded with ``--record``
+in that configuration and in the shift variant ``signoff/trc_slice_shift.toml``
+(both SIGNOFF PASS). The build started from an
 SDC whose comment named the specification's section by an older title, and
 the line was corrected while the build ran. No command changed, so the
 stages were stamped with the corrected file instead of being rebuilt.

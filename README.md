@@ -11,63 +11,66 @@ telemetry collector, and holds the time base and the register port. The tile
 has about 112,000 cells and 19 SRAMs, and runs in a functional and a
 staggered scan-shift mode.
 
-![routed port slice, 76 x 123 um, regfiles on the west and east edges](runs/trc_slice_final.png)
+![routed top, 400 x 150 um, four port slices in a row on the south edge and the record and log SRAMs at the east end](runs/trc_top_final.png)
 
 The port slice is **signed off**: `signoff run` gave SIGNOFF PASS on its
-routed layout (run trc_slice-10, recorded in `runs/signoff.csv`), and its own
-scripts pass. The top is **not signed off**. Its recorded run (trc_top-08)
-ended SIGNOFF OPEN, with every failure listed in `signoff/pending`: hold in
-shift mode on one scan path that crosses from the register-port tree to the
-core tree (-179.1 ps at SS), 0.1 ps of functional hold at FF on one scan
-path, and the slew of the unbuffered phase 0 clock net at three clock muxes.
-Flat timing across both levels also fails (see below). Both levels are
-routed, streamed to GDS and pass DRC, LVS and the power-grid and drop
-checks. The figures below come from trc_slice-10 and trc_top-08 (`runs/`),
-built from commit 89cf3e2 of the flow with the RTL of a2866d4.
+routed layout in both configurations, the functional one and the shift
+variant (run trc_slice-11, recorded in `runs/signoff.csv`), and its own
+scripts pass. The top is **not signed off**: its recorded run (trc_top-11)
+ended SIGNOFF FAIL. It meets setup and functional hold at every corner, and its phase 0 distribution, its
+hold-buffer share and flat timing's functional figures now pass, but sign-off
+still finds shift-mode hold misses of up to 24.5 ps, one open net between the
+record SRAMs, one short on M6 at slice 3's edge, 2.5 ps of port skew over the
+limit, the slew of the unbuffered `test_mode` net, and the slice scan inputs
+behind their lockup latches in the equivalence checks (see `signoff/pending`
+and `runs/trc_top-11.rst`). The slice figures come from trc_slice-11 (commit
+1b127c6), the top's from trc_top-11 (commits c2e3d1d and e66d0fa), both with
+the RTL of a2866d4.
 
 | target (specification) | trc_slice | trc_top | run |
 | --- | --- | --- | --- |
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | setup +22.9 ps | setup +59.2 ps | trc_slice-10, trc_top-08 |
-| hold at SS and FF in both modes, 8 ps uncertainty | +6.0 ps (FF) | functional -0.1 ps (FF, one scan path); **shift -179.1 ps (SS), open** | trc_slice-10, trc_top-08 |
-| port budgets (headers 450 ps, VC 500 ps, root flags 550 ps, export 400 ps, register port 4 ns) | derived slice budgets, sdc check passes | sdc and constrained checks pass | trc_slice-10, trc_top-08 |
-| slice utilization 56% | 55.9% at the floorplan, 61.1% with tree and repairs |  | target check, trc_slice-10 |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | setup +5.3 ps | functional setup +102.6 ps; in shift mode the slice lockup latches borrow time, so sign-off's worst setup over both modes reads 0.0 ps | trc_slice-11, trc_top-11 |
+| hold at SS and FF in both modes, 8 ps uncertainty | +3.9 ps (FF), shift +10.9 ps | functional +9.8 ps (FF); **shift -16.4 ps (SS), -24.5 ps (FF), open** | trc_slice-11, trc_top-11 |
+| port budgets (headers 450 ps, VC 500 ps, root flags 550 ps, export 400 ps, register port 4 ns) | derived slice budgets with a -25 ps minimum, sdc check passes | sdc and constrained checks pass; **port skew 52.5 ps against 50 at SS, open** | trc_slice-11, trc_top-11 |
+| slice utilization 56% | 55.9% at the floorplan, 61.5% with tree and repairs |  | target check, trc_slice-11 |
 | channels between slices at most 10 um |  | 5.184 um | target check on the final top |
-| layers: slice M1 to M6, top M1 to M7, M8 and M9 power only | met | met | routing check, trc_slice-10, trc_top-08 |
-| SLVT at most 32% of cells | 11.2% | 12.0% | target check on the final databases |
-| hold buffers under 8% of cell area | 5.28% | 7.68% | target check on the final databases |
-| static IR drop, functional workload (share: slice 0.4%, top 2.0%) | VDD 0.289%, VSS 0.329% | VDD 1.359%, VSS 1.824% | power and ir runs, `runs/ir/` |
-| static IR drop, shift workload | VDD 0.040%, VSS 0.042% | VDD 0.268%, VSS 0.353% | shift variants, `runs/ir/` |
-| clock slew at TT (ASAP7 60 ps) and port skew | 44.6 ps, 44.0 ps | pass | trc_slice-10, trc_top-08 |
-| slew, capacitance and fanout | pass | **phase 0 clock net 64.7 fF, 1.011 ns at three mux inputs, open** | trc_slice-10, trc_top-08 |
+| layers: slice M1 to M6, top M1 to M7, M8 and M9 power only | met | met | routing check, trc_slice-11, trc_top-11 |
+| SLVT at most 32% of cells | 11.1% | 12.1% | target check on the final databases |
+| hold buffers under 8% of cell area | 5.93% | 6.85% (6.45% functional, 0.41% shift mode) | target check on the final databases |
+| static IR drop, functional workload (share: slice 0.4%, top 2.0%) | VDD 0.289%, VSS 0.329% | VDD 1.362%, VSS 1.829% | trc_slice-11, trc_top-11 |
+| static IR drop, shift workload | VDD 0.040%, VSS 0.042% | VDD 0.268%, VSS 0.353% | shift variants of trc_slice-11 and trc_top-11 |
+| clock slew at TT (ASAP7 60 ps) and port skew | 46.3 ps, 44.2 ps | 40.8 ps; port skew see above | trc_slice-11, trc_top-11 |
+| slew, capacitance and fanout | pass | **`test_mode` net 0.437 ns at SS at the slice 0 mux buffer, open**; phase 0 distribution passes | trc_slice-11, trc_top-11 |
 | one header per port per cycle | 4.0 headers per cycle | 4.0 | bench workload |
 | one record per two cycles on export |  | 0.5 records per cycle | bench backlog |
 | cells (planned 24,000 and 16,000) | 24,266 | 10,243 of its own | synthesis |
-| DRC and LVS | pass | pass | trc_slice-10, trc_top-08 |
-| scan shift through every chain, stagger active, functional inputs random | 8 chains of 673 and 674 flops pass | 40 chains pass, slices on their own phases | scan shift script on the final netlists |
+| DRC and LVS | pass | **one open net (record SRAM write data bit 111) and one M6 short at slice 3's edge, open** | trc_slice-11, trc_top-11 |
+| scan shift through every chain, stagger active, functional inputs random | 8 chains of 673 and 674 flops pass | 40 chains pass, 33 lockup latches, slices on their own phases | scan shift script on the final netlists |
 | no unknown control output after reset (four-state) |  | pass on RTL and on the final netlists | four-state script |
-| flat timing across both levels |  | **functional setup -2.1 ps (SS), hold -13.1 ps (FF); shift hold -179.1 ps, open** | flat timing script on the final netlists |
-| testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants | 100%, 27 of 30 | trc_slice-10, trc_top-08 |
+| flat timing across both levels |  | functional setup +31.3 ps (SS), hold +0.3 ps (FF); **shift hold -36.2 ps (SS), one net without parasitics, open** | flat timing script on the final netlists |
+| testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants | 100%, 27 of 30 | trc_slice-11, trc_top-11 |
 
 RTL freeze is declared at commit a2866d4, the last commit that changed
 `rtl/`, with the slice outline of 76.464 x 123.120 um (9,414.2 um2, 55.9%
 utilization at the floorplan). From here on an RTL change needs a reason
 from a report, a review or a failing test, recorded in `runs/`.
 
-Known weaknesses, besides the misses above: the slice's own hold slack is
-+6.0 ps, while flat timing at FF finds the top-to-slice boundary 13.1 ps short,
-because the slice views model each input by one arc and the top's tree is
-balanced against the slices' mean latency, not each register's; the top's
-shift-mode hold on slice scan inputs rests on a step of its own
-(`flow/trc_top/shift_hold.tcl`), whose HB4 delay cells are outside the
-platform's usual cell list; the SRAM views are typical only, so every SRAM
+Known weaknesses, besides the misses above: the slice's setup slack fell
+from +22.9 to +5.3 ps with the boundary hold margin, on a reset input that
+took hold buffers; flat timing's functional hold at the boundary is +0.3 ps,
+so the 25 ps margin is nearly all used; the tree builder leaves some clock
+gates of the top far from their leaf, behind long-wire repair buffers, which
+costs hold buffers and port skew; the shift-mode step and the ECO use HB
+delay cells, which the platform's usual cell list excludes; the ECO times
+shift mode only in a separate session and delays the misses by estimate
+(about 15 ps a cell at FF); the SRAM views are typical only, so every SRAM
 figure is an estimate, and the shift runs add the specification's 0.1 mW
 estimates on top of the SRAMs' own Liberty power; the slice mutants that
 survive (a hash bit inverted for every key, an early clear of one word's
-`touched` flag, `cfg_rdata` kept through reset) are taken as equivalent at the
-ports by reasoning, not by proof; the testbench treats the order of records
-between ports as free, so the arbiter's round-robin order is not checked; and
-the SDC limits no clock-path slew of its own, so no clock-slew script of the
-project's own runs (signoff's clock-slew check at TT does).
+`touched` flag, `cfg_rdata` kept through reset) are taken as equivalent at
+the ports by reasoning, not by proof; and the testbench treats the order of
+records between ports as free, so the arbiter's round-robin order is not
+checked.
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `design_review.rst`, `integration.rst`), the run records, the layout pictures
@@ -87,9 +90,9 @@ installed.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: function checks with coverage and mutants at both levels, the slice through placement with its checks, the early constraint runs and the floorplan and scan check (about 18 minutes on four threads) |
-| `make place-trc_slice`, `make place-trc_top` | a level through detailed placement; `synth`, `floorplan`, `gpl`, `cts`, `route` and `finish` name the other stages |
+| `make place-trc_slice`, `make place-trc_top` | a level through detailed placement; `synth`, `floorplan`, `gpl`, `cts`, `route`, `eco` (the top's repairs on the routed database) and `finish` name the other stages |
 | `make views-trc_slice` | the slice's abstract LEF, Liberty per corner, netlist, SPEF and SDC for the top (`VIEWS_FROM=final` once routed) |
-| `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level, then the project's own scripts (scan shift, four-state, targets, flat timing) and the power and drop runs of both workloads with their maps; several hours |
+| `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level and its shift variant (`RECORD=1` records them), then the project's own scripts (scan shift, four-state, targets, flat timing) and the drop maps of both workloads; several hours |
 | `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/handoff/`, each read back by the tool that consumes it |
 | `make ir-maps` | a map of the static drop of both rails from each sign-off run of both levels and both workloads (`build/ir/maps/`) |
 | `make script-faults` | shows each of the project's own checks failing on a damaged input |
