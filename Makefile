@@ -114,8 +114,9 @@ SHIFT_HOLD.trc_top = 1
 
 build/%/cts.odb: build/%/stamps/cts.sha
 	$(call orfs,$*) do-cts
-	$(if $(SHIFT_HOLD.$*),$(call orfs,$*) run RUN_SCRIPT='$$(SHIFT_HOLD_TCL)' RUN_LOG_NAME_STEM=4_2_shift_balance SHIFT_STEP=balance)
-	$(if $(SHIFT_HOLD.$*),$(call orfs,$*) run RUN_SCRIPT='$$(SHIFT_HOLD_TCL)' RUN_LOG_NAME_STEM=4_3_shift_hold SHIFT_STEP=hold)
+	$(if $(SHIFT_HOLD.$*),$(call orfs,$*) run RUN_SCRIPT='$$(SHIFT_HOLD_TCL)' RUN_LOG_NAME_STEM=4_2_shift_balance SHIFT_STEP=balance SHIFT_CORNER=fast)
+	$(if $(SHIFT_HOLD.$*),$(call orfs,$*) run RUN_SCRIPT='$$(SHIFT_HOLD_TCL)' RUN_LOG_NAME_STEM=4_3_shift_hold_slow SHIFT_STEP=hold SHIFT_CORNER=slow)
+	$(if $(SHIFT_HOLD.$*),$(call orfs,$*) run RUN_SCRIPT='$$(SHIFT_HOLD_TCL)' RUN_LOG_NAME_STEM=4_3_shift_hold_fast SHIFT_STEP=hold SHIFT_CORNER=fast)
 	$(call keep,4_cts.sdc,cts.sdc)
 	$(call keep,4_cts.odb,cts.odb)
 
@@ -144,11 +145,11 @@ build/%/eco.odb: build/%/stamps/eco.sha
 	@mkdir -p build/$*/reports
 	cp build/$*/route.odb $(call results,$*)/5_route.odb
 	cp build/$*/route.sdc $(call results,$*)/5_route.sdc
-	rm -f build/$*/reports/eco_nets_shift.txt
-	for step in find $(if $(SHIFT_HOLD.$*),find_shift) fix; do \
+	rm -f build/$*/reports/eco_nets_shift*.txt
+	for step in find $(if $(SHIFT_HOLD.$*),find_shift:slow find_shift:fast) fix; do \
 		$(call orfs,$*) run RUN_SCRIPT='$$(ECO_TCL)' \
-			RUN_LOG_NAME_STEM=5_4_eco_$$step \
-			ECO_STEP=$$step \
+			RUN_LOG_NAME_STEM=5_4_eco_$$(echo $$step | tr : _) \
+			ECO_STEP=$${step%:*} ECO_SHIFT_CORNER=$${step#*:} \
 			ECO_LIST=$(CURDIR)/build/$*/reports/eco_nets.txt \
 			ECO_OUTPUT=$(CURDIR)/$@ || exit 1; \
 	done

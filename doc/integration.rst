@@ -279,8 +279,9 @@ in the functional mode and leaves from a core flop. Each lockup latch is a
   slice, clocked by the output of the phase P gate ahead of the slice's clock
   multiplexer. It holds the bit through the high time of ``shift_clkP``, so
   the first flop of the slice, clocked about 300 ps after the gate, takes the
-  bit that was at the pin before the phase edge. In the functional mode the
-  gate stays closed and the latch is transparent.
+  bit that was at the pin before the phase edge. An ``AO22`` beside it,
+  selected by ``test_mode``, passes the port straight to the slice in the
+  functional mode and the latch's output in the test modes.
 
 Each scan input is sampled at the rising edge of its phase and each
 scan output changes after it (Nonthra-TRC Interface, section Shift mode).

@@ -400,11 +400,19 @@ none of them.
 In shift mode the core, the register port and slice 0 share ``shift_clk0``,
 each behind its own multiplexer. A step after the tree times the shift
 constraints and delays the shift input of the earliest of the three, one
-buffer at a time, until their mean register arrivals at SS lie within 10 ps
+buffer at a time, until their mean register arrivals at FF lie within 10 ps
 of each other. The functional clocks enter the multiplexers elsewhere and are
-not affected. The same step delays the shift-mode hold paths that still miss
-and end on scan inputs, lockup latches, phase-gate enables and register-port
-flops.
+not affected. The same step then delays the shift-mode hold paths that still
+miss, at SS and then at FF, each corner timed alone, since with both loaded
+the latency of a generated clock mixes them. The routed ECO lists the misses
+left after extraction in the same way, one corner a session.
+
+``test_mode`` is a static select, held by case analysis in both modes, so no
+repair buffers it. Its loads (the six multiplexers' buffers, the 32 lockup
+bypasses with their four select inverters, the Johnson counter) are gathered
+into columns of 100 um, each behind a buffer at its loads' centre; the west
+and the east columns each hang on one buffer, and both on a buffer at the
+port.
 
 The header and VC-status inputs reach only flop data pins and clock-gate
 enables. In shift mode every flop loads its scan input and every gate is
@@ -536,9 +544,13 @@ The slice's scan inputs count from the phase's edge in shift mode, while the
 slice's registers lie about 300 ps later, behind the phase gate, the slice's
 multiplexer and the slice's tree. The latches at the top are clocked at the
 phase gate's output and hold each bit until the phase clock falls, so no scan
-input needs a delay chain. In the functional mode the phase gates stay closed,
-the latches are transparent, and the scan inputs reach the slices as in the
-RTL.
+input needs a delay chain. Each latch has a bypass: an ``AO22`` passes the
+scan input straight from the port while ``test_mode`` is low and from the
+latch while it is high (one inverter of ``test_mode`` per slice serves its
+eight bypasses). In the functional mode the scan inputs thus reach the slices
+as in the RTL through combinational cells only, which the equivalence checks
+prove; the latch, transparent then behind its closed gate, is not on that
+path.
 
 About 5,200 flops per slice (see Sizes and margins) give chains of about
 650 flops, so a full load takes about 6.5 us at 100 MHz. The top's own flops

@@ -1,6 +1,8 @@
 # sta -no_init -exit scripts/flat_timing.tcl, from the project root
 # env: FROM (placed or final), TOP_NETLIST and SLICE_NETLIST (.v, or .odb to write one from),
-# TOP_SPEF and SLICE_SPEF (CORNER in the name stands for SS or FF), ESTIMATE (1 times without parasitics),
+# TOP_RUN (the top's sign-off run, whose effective constraints give the port budgets' reference
+# pins), TOP_SPEF and SLICE_SPEF (CORNER in the name stands for SS or FF), ESTIMATE (1 times
+# without parasitics),
 # MODES (default func shift), WORK
 # Each mode and corner is timed in a session of its own, which this script starts by running itself.
 
@@ -63,7 +65,58 @@ if {[info exists ::env(FLAT_MODE)]} {
     read_parasitics $slices
     set ::clock_tree_built 1
   }
-  read_sdc sdc/trc_top_$mode.sdc
+
+  # Read flat, the constraints' mean clock arrival would count the slices' registers too, and
+  # the top's port budgets would count from another register than at sign-off (in trc_top-11,
+  # 120 ps earlier at SS in shift mode). With parasitics, the budgets take the reference pin
+  # that sign-off chose for each clock at this mode and corner, read from its effective
+  # constraints.
+  set sdc sdc/trc_top_$mode.sdc
+  if {!$estimate} {
+    set effective [file join $::env(FLAT_TOP_RUN) timing $mode $corner effective.sdc]
+    if {![file exists $effective]} {
+      give_up "$mode $corner: $effective is missing"
+    }
+    set references [dict create]
+    foreach line [file_lines $effective] {
+      if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> kind clock pin]} {
+        if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+          give_up "$mode $corner: $clock has two reference pins in $effective"
+        }
+        dict set references $clock $pin
+      }
+    }
+    if {![dict size $references]} {
+      give_up "$mode $corner: no reference pin in $effective"
+    }
+    set lines {}
+    set sourced 0
+    foreach line [file_lines $sdc] {
+      lappend lines $line
+      if {[string trim $line] eq "source /opt/signoff/sdc.tcl"} {
+        set sourced 1
+        lappend lines "proc at_mean_arrival {clock} \{"
+        lappend lines "  set references [list $references]"
+        lappend lines "  if {!\[dict exists \$references \$clock\]} { error \"flat timing: no reference pin for \$clock\" }"
+        lappend lines "  return \[list -clock \$clock -reference_pin \[get_pins -quiet \[dict get \$references \$clock\]\]\]"
+        lappend lines "\}"
+      }
+    }
+    if {!$sourced} {
+      give_up "$mode $corner: $sdc does not source the sign-off helpers"
+    }
+    set sdc [file join $work ${mode}_$corner.sdc]
+    set channel [open $sdc w]
+    puts $channel [join $lines \n]
+    close $channel
+    foreach {clock pin} $references {
+      if {![llength [get_pins -quiet $pin]]} {
+        give_up "$mode $corner: reference pin $pin of $clock is not in the flat netlist"
+      }
+      puts "note: $mode $corner: port budgets of $clock count from $pin"
+    }
+  }
+  read_sdc $sdc
 
   # The slice constraints give the regfiles twice the derate for their typical-only view,
   # and the top's constraints see the slices as macros, so it is added here.
@@ -147,7 +200,8 @@ if {$from eq "final"} {
   set slice_netlist [setting SLICE_NETLIST build/trc_slice/$from.odb]
   set estimate [setting ESTIMATE 1]
 }
-set top_spef [setting TOP_SPEF build/signoff/trc_top/parasitics/CORNER.spef]
+set top_run [setting TOP_RUN build/signoff/trc_top]
+set top_spef [setting TOP_SPEF $top_run/parasitics/CORNER.spef]
 set slice_spef [setting SLICE_SPEF build/signoff/trc_slice/parasitics/CORNER.spef]
 set modes [setting MODES {func shift}]
 file delete -force $work
@@ -205,6 +259,7 @@ set ::env(FLAT_TOP_NETLIST) $work/trc_top.v
 set ::env(FLAT_SLICE_NETLIST) $work/trc_slice.v
 set ::env(FLAT_ESTIMATE) $estimate
 set ::env(WORK) $work
+set ::env(FLAT_TOP_RUN) $top_run
 set sessions {}
 foreach mode $modes {
   foreach corner $corners {

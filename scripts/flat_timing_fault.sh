@@ -36,7 +36,20 @@ status=$?
 grep -E "^(PASS|FAIL) setup" "$work/check.log"
 if [ "$status" -ne 0 ] && grep -qE "^FAIL setup func SS worst slack -.* at u_slice_" "$work/check.log"; then
   echo "flat timing failed on the delayed slice register, as it must"
+else
+  echo "flat timing did not fail on the delayed slice register (exit $status)"
+  exit 1
+fi
+
+# With parasitics, the port budgets count from the reference pins of the top's sign-off run:
+# a run folder without its effective constraints must fail the sessions.
+mkdir -p "$work/no_run"
+env FROM=final MODES=func TOP_RUN="$work/no_run" TOP_SPEF=build/signoff/trc_top/parasitics/CORNER.spef \
+  WORK="$work/run_reference" sta -no_init -exit scripts/flat_timing.tcl >"$work/reference.log" 2>&1
+status=$?
+if [ "$status" -ne 0 ] && grep -q "effective.sdc is missing" "$work/run_reference/func_SS.log"; then
+  echo "flat timing failed without the top's effective constraints, as it must"
   exit 0
 fi
-echo "flat timing did not fail on the delayed slice register (exit $status)"
+echo "flat timing did not fail without the top's effective constraints (exit $status)"
 exit 1

@@ -1,31 +1,35 @@
 set list_file $::env(ECO_LIST)
 set spef [file rootname $list_file].spef
-set shift_file [file rootname $list_file]_shift.txt
+proc shift_file {corner} {
+    return [file rootname $::env(ECO_LIST)]_shift_$corner.txt
+}
 set margin $::env(HOLD_SLACK_MARGIN)
 
 # Shift-mode hold, where a level has a shift SDC of its own: the misses are listed from the
 # extracted database in a session of that mode, and the repair session delays them with
-# delay cells, since it times the functional mode only.
+# delay cells, since it times the functional mode only. Each corner is timed in a session of
+# its own (ECO_SHIFT_CORNER): with both loaded, a generated clock's latency mixes them, and
+# the ECO of trc_top-11 listed slice 0's scan outputs 30 ps better than sign-off found them.
 if {$::env(ECO_STEP) eq "find_shift"} {
+    set shift_corner $::env(ECO_SHIFT_CORNER)
+    set ::env(CORNERS) $shift_corner
     source $::env(SCRIPTS_DIR)/util.tcl
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     read_db $::env(RESULTS_DIR)/5_route.odb
     set ::clock_tree_built 1
     read_sdc $::env(SHIFT_SDC_FILE)
     set_propagated_clock [all_clocks]
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
+    read_spef -corner $shift_corner $spef
     set misses {}
     foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
         lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     }
-    set channel [open $shift_file w]
+    set channel [open [shift_file $shift_corner] w]
     foreach miss $misses {
         puts $channel $miss
     }
     close $channel
-    puts "eco: [llength $misses] shift-mode hold endpoints under $margin ps: $misses"
+    puts "eco: [llength $misses] shift-mode hold endpoints under $margin ps at $shift_corner: $misses"
     exit
 }
 
@@ -292,12 +296,20 @@ dict set added "delay cells" $index
 # shift-mode hold misses from the shift session, about 15 ps a delay cell at FF, where the
 # functional mode leaves at least 100 ps of setup
 set index 0
-if {[file exists $shift_file]} {
-    set channel [open $shift_file]
-    set misses [lsearch -all -inline -not [split [read $channel] \n] ""]
-    close $channel
-    foreach miss $misses {
+set worst [dict create]
+foreach corner $::env(CORNERS) {
+    if {![file exists [shift_file $corner]]} continue
+    set channel [open [shift_file $corner]]
+    foreach miss [lsearch -all -inline -not [split [read $channel] \n] ""] {
         lassign $miss name slack
+        if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+            dict set worst $name $slack
+        }
+    }
+    close $channel
+}
+if {[dict size $worst]} {
+    dict for {name slack} $worst {
         set cells [expr {int(ceil(($margin - $slack) / 15.0))}]
         set pin [sta::find_pin $name]
         set db_pin [expr {$pin eq "NULL" || $pin eq "" ? "NULL" : [sta::sta_to_db_pin $pin]}]
@@ -454,6 +466,69 @@ append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
+
+# An open that the router does not report shows in the extraction as a net with loads left
+# without parasitics, as net3607 did after the ECO of trc_top-11. Such nets are routed once
+# more from scratch, and the stage fails if one is still open.
+proc partial_nets {} {
+    set block [ord::get_db_block]
+    if {![info exists ::extraction_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner X
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file rootname $::env(ECO_OUTPUT)].spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    set report $::env(REPORTS_DIR)/5_4_eco_annotation.rpt
+    report_parasitic_annotation -report_unannotated > $report
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    set partial 0
+    foreach line [split $text \n] {
+        if {[regexp {^Found \d+ partially} $line]} {
+            set partial 1
+        } elseif {[regexp {^Found} $line]} {
+            set partial 0
+        } elseif {$partial && [regexp {^ (\S+)$} $line -> driver]} {
+            set pin [get_pins -quiet $driver]
+            if {![llength $pin]} {
+                set pin [get_ports -quiet $driver]
+            }
+            if {![llength $pin]} {
+                error "eco: no pin $driver in the annotation report"
+            }
+            lappend nets [get_full_name [get_nets -of_objects $pin]]
+        }
+    }
+    return [lsort -unique $nets]
+}
+set open_nets [partial_nets]
+if {[llength $open_nets]} {
+    puts "eco: [llength $open_nets] nets open after routing, routed again: $open_nets"
+    global_route -start_incremental
+    foreach name $open_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: no database net $name"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
+    set open_nets [partial_nets]
+    if {[llength $open_nets]} {
+        error "eco: [llength $open_nets] nets still open after a second route: $open_nets"
+    }
+}
+puts "eco: no net open after routing"
 dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule
 }
@@ -490,7 +565,7 @@ dict for {kind count} $added {
     puts "eco: $count $kind"
 }
 puts "eco: $resized cells resized"
-define_process_corner -ext_model_index 0 X
+# the extraction corner is defined by partial_nets
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [file rootname $::env(ECO_OUTPUT)].spef
 foreach corner $::env(CORNERS) {

@@ -39,6 +39,72 @@ foreach mux [$block getInsts] {
 }
 detailed_placement
 
+# test_mode is held by case analysis in both modes, so no repair buffers it, and its loads
+# lie across the whole die: the six mux buffers, the slices' lockup bypasses and their pins,
+# the shift-clock counter. They are gathered into four columns of 100 um, each behind a
+# buffer at its loads' centre; the two west columns hang on one buffer between them, the two
+# east ones on another, and both on a buffer at the port.
+proc test_mode_buffer {loads x y name} {
+    set pins {}
+    foreach iterm $loads {
+        set inst [sta::find_instance [[$iterm getInst] getName]]
+        lappend pins [get_pins [get_full_name $inst]/[[$iterm getMTerm] getName]]
+    }
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name ${name}_net]
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+set block [ord::get_db_block]
+set test_mode [[$block findBTerm test_mode] getNet]
+set columns [dict create]
+foreach iterm [$test_mode getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend columns [expr {min(3, int([ord::dbu_to_microns $x] / 100))}] [list $iterm $x $y]
+}
+set sides [dict create]
+foreach column [lsort -integer [dict keys $columns]] {
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry [dict get $columns $column] {
+        lassign $entry iterm x y
+        lappend loads $iterm
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $loads]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set buffer [test_mode_buffer $loads $x $y test_mode_column_$column]
+    dict lappend sides [expr {$column < 2 ? "west" : "east"}] [list [$buffer findITerm A] $x $y]
+    puts "clock: test_mode_column_$column drives $count test_mode pins"
+}
+set side_buffers {}
+dict for {side entries} $sides {
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+        lassign $entry iterm x y
+        lappend loads $iterm
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $loads]
+    lappend side_buffers [test_mode_buffer $loads [expr {$sum_x / $count}] [expr {$sum_y / $count}] test_mode_$side]
+}
+set port_box [lindex [[lindex [[$block findBTerm test_mode] getBPins] 0] getBoxes] 0]
+set loads {}
+foreach buffer $side_buffers {
+    lappend loads [$buffer findITerm A]
+}
+test_mode_buffer $loads [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+    [expr {min([$port_box yMin], [[$block getCoreArea] yMax] - [ord::microns_to_dbu 2.0])}] test_mode_port
+detailed_placement
+
 source $::env(LIB_FLOW_DIR)/macro_clocks.tcl
 buffer_macro_clocks $::env(MACRO_CLOCK_BUFFER)
 detailed_placement

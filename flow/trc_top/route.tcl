@@ -13,13 +13,18 @@ foreach inst [$block getInsts] {
     }
     set core_left [expr {[$outline xMin] + [$obstructions xMin]}]
     set core_right [expr {[$outline xMin] + [$obstructions xMax]}]
+    # On M5 and M6 the strips reach 0.2 um past the outline: a via stack at x = 324.880 um
+    # beside slice 3's east edge put its M6 landing over the slice's obstruction, a short
+    # that neither the flow's route nor the ECO's cleared (run trc_top-11).
+    set margin [ord::microns_to_dbu 0.2]
     foreach layer {M1 M2 M3 M4 M5 M6} {
         set tech_layer [$tech findLayer $layer]
+        set outside [expr {$layer in {M5 M6} ? $margin : 0}]
         if {$core_left > [$outline xMin]} {
-            odb::dbObstruction_create $block $tech_layer [$outline xMin] [$outline yMin] $core_left [$outline yMax]
+            odb::dbObstruction_create $block $tech_layer [expr {[$outline xMin] - $outside}] [$outline yMin] $core_left [$outline yMax]
         }
         if {$core_right < [$outline xMax]} {
-            odb::dbObstruction_create $block $tech_layer $core_right [$outline yMin] [$outline xMax] [$outline yMax]
+            odb::dbObstruction_create $block $tech_layer $core_right [$outline yMin] [expr {[$outline xMax] + $outside}] [$outline yMax]
         }
     }
 }

@@ -76,25 +76,51 @@ puts "scan: chain 7 holds $port_count register-port flops, then scan_lockup_top 
 # Each slice scan input passes a lockup latch on its slice's shift phase, taken at the phase
 # gate ahead of the slice's mux. A scan bit launched at the phase's edge is held until the
 # phase clock falls, after the slice's registers, about 300 ps behind the gate, have taken the
-# previous bit. In the functional mode the gates stay closed, so the latches are transparent.
+# previous bit.
 set gates {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_shift_clocks\.g_phase\\?\[(\d)\\?\]\.u_gate\.u_icg$} [$inst getName] -> phase]} {
         dict set gates $phase $inst
     }
 }
+
+# In the functional mode the latch is passed by: an AO22 gives the slice its scan input
+# straight from the port while test_mode is low and from the latch while it is high, so that
+# the slice sees the same input in both netlists of the functional mode. Each slice has one
+# inverter of test_mode for its eight bypass gates.
+set db [ord::get_db]
+set and_or [$db findMaster AO22x1_ASAP7_75t_R]
+set inverter_master [$db findMaster INVx1_ASAP7_75t_R]
+if {$and_or eq "NULL" || $inverter_master eq "NULL"} {
+    error "scan: no AO22x1_ASAP7_75t_R or INVx1_ASAP7_75t_R for the lockup bypass"
+}
+set test_mode [[$block findBTerm test_mode] getNet]
 set latches 0
 foreach slice [$block getInsts] {
     if {[[$slice getMaster] getName] ne "trc_slice"} continue
     regexp {(\d+)$} [$slice getName] -> index
     set clock_net [[[dict get $gates $index] findITerm GCLK] getNet]
+    set inverter [odb::dbInst_create $block $inverter_master scan_bypass_select_$index]
+    [$inverter findITerm A] connect $test_mode
+    set select_n [odb::dbNet_create $block scan_bypass_select_${index}_n]
+    [$inverter findITerm Y] connect $select_n
     for {set bit 0} {$bit < 8} {incr bit} {
         set pin [$slice findITerm "scan_in\[$bit\]"]
-        insert_lockup_latch "scan_lockup_${index}_$bit" $clock_net [$pin getNet] $pin
+        set port_net [$pin getNet]
+        set latch [insert_lockup_latch "scan_lockup_${index}_$bit" $clock_net $port_net $pin]
+        set gate [odb::dbInst_create $block $and_or scan_bypass_${index}_$bit]
+        [$gate findITerm A1] connect $test_mode
+        [$gate findITerm A2] connect [[$latch findITerm Q] getNet]
+        [$gate findITerm B1] connect $select_n
+        [$gate findITerm B2] connect $port_net
+        set output [odb::dbNet_create $block scan_bypass_${index}_${bit}_y]
+        [$gate findITerm Y] connect $output
+        $pin disconnect
+        $pin connect $output
         incr latches
     }
 }
 if {$latches != 32} {
     error "scan: $latches lockup latches at the slice scan inputs, expected 32"
 }
-puts "scan: $latches lockup latches at the slice scan inputs"
+puts "scan: $latches lockup latches at the slice scan inputs, each with its test_mode bypass"

@@ -3,6 +3,11 @@
 # functional mode. Two sessions after the tree time the shift constraints: the first balances
 # the three phase 0 trees at their muxes' shift inputs, and the second, whose constraints then
 # count from the balanced trees, delays every shift-mode hold path that still misses.
+# Each session loads one corner (SHIFT_CORNER): with both loaded, the latency of a generated
+# clock mixes them, and the hold session of trc_top-11 saw the register-port to core paths
+# 30 ps better than sign-off did at SS. The hold step runs at SS, then at FF.
+set shift_corner $::env(SHIFT_CORNER)
+set ::env(CORNERS) $shift_corner
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
@@ -13,11 +18,12 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set step $::env(SHIFT_STEP)
+set prefix [expr {$step eq "hold" ? "shift_hold_$shift_corner" : "shift_$step"}]
 
 # buffers of an earlier run of this step go first, so that it can be repeated
 set earlier {}
 foreach inst [$block getInsts] {
-    if {[string match shift_$step* [$inst getName]]} {
+    if {[string match $prefix* [$inst getName]]} {
         lappend earlier [$inst getName]
     }
 }
@@ -115,7 +121,7 @@ if {$step eq "balance"} {
                 lassign [$db_pin getAvgXY] found x y
                 insert_buffer -buffer_cell $cell -load_pins [list $pin] \
                     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                    -buffer_name shift_hold -net_name shift_hold_net
+                    -buffer_name $prefix -net_name ${prefix}_net
             } else {
                 # an output port: the whole net in front of it is delayed, beside the port
                 set bterm [$block findBTerm $name]
@@ -123,14 +129,14 @@ if {$step eq "balance"} {
                 insert_buffer -buffer_cell $cell -net [get_nets [[$bterm getNet] getName]] \
                     -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
-                    -buffer_name shift_hold -net_name shift_hold_net
+                    -buffer_name $prefix -net_name ${prefix}_net
             }
             incr inserted
             estimate_parasitics -placement
         }
-        puts [format "shift hold: %s %.1f ps" $name $slack]
+        puts [format "shift hold: %s %.1f ps at %s" $name $slack $shift_corner]
     }
-    puts "shift hold: $inserted cells inserted"
+    puts "shift hold: $inserted cells inserted at $shift_corner"
 }
 detailed_placement
 check_placement -verbose
