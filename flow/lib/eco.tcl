@@ -96,7 +96,12 @@ if {$::env(ECO_STEP) eq "find"} {
     set nets {}
     foreach pin [violators] {
         if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
-        lappend nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL"} {
+            puts "eco: [get_full_name $pin] is over its limit on a net without a database net, left to repair_design"
+            continue
+        }
+        lappend nets [$net getName]
     }
     set nets [lsort -unique $nets]
     set channel [open $list_file w]
@@ -182,6 +187,77 @@ foreach inst [$block getInsts] {
     }
 }
 dict set added "macro clock buffers" $index
+
+# Registers on port paths are to be clocked within 5% of the period (50 ps) of their clock's
+# mean arrival at every corner. A port register whose clock comes more than ECO_PORT_SKEW
+# times its clock's period after the mean at SS is moved up its branch: its clock pin goes to the input of the buffer
+# that drives it, which is behind the same clock gate. In trc_top-11 two slot registers of
+# the record FIFO, the first flops of two top chains, behind their slot's gate and a subtree
+# of three levels, were 52.5 ps late.
+set index 0
+if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
+    set fraction $::env(ECO_PORT_SKEW)
+    # scan inputs and outputs count too: a chain's first and last flops are on port paths
+    set ports [all_inputs -no_clocks]
+    set registers [dict create]
+    foreach path [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+        dict set registers [get_full_name $cell] $cell
+    }
+    set ports [all_outputs]
+    foreach path [find_timing_paths -to $ports -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+        set pin [get_property $path startpoint]
+        if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+        dict set registers [get_full_name $cell] $cell
+    }
+    # clock arrival at SS of each port flop, from the path into its data pin
+    set arrivals [dict create]
+    dict for {name cell} $registers {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+        set path [find_timing_paths -to [get_pins $name/D] -path_delay min -corner slow]
+        if {![llength $path]} continue
+        set clock [get_full_name [get_property $path endpoint_clock]]
+        dict lappend arrivals $clock [list $inst [expr {[$path target_clk_delay] * 1e12}]]
+    }
+    dict for {clock entries} $arrivals {
+        set sum 0.0
+        foreach entry $entries {
+            set sum [expr {$sum + [lindex $entry 1]}]
+        }
+        set mean [expr {$sum / [llength $entries]}]
+        set limit [expr {$fraction * [get_property [get_clocks $clock] period]}]
+        puts [format "eco: %d port registers on %s, mean clock arrival %.1f ps at SS, moved up beyond %.1f ps" \
+            [llength $entries] $clock $mean $limit]
+        foreach entry $entries {
+            lassign $entry inst arrival
+            if {$arrival - $mean <= $limit} continue
+            set clock_pin [$inst findITerm CLK]
+            set driver [[$clock_pin getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                puts [format "eco: %s %.1f ps after the mean, not behind a buffer" [$inst getName] [expr {$arrival - $mean}]]
+                continue
+            }
+            set upstream [[[$driver getInst] findITerm A] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $upstream
+            puts [format "eco: %s %.1f ps after the mean, moved from %s to %s" [$inst getName] \
+                [expr {$arrival - $mean}] [[$driver getInst] getName] [$upstream getName]]
+            incr index
+        }
+    }
+}
+dict set added "port registers moved up their clock branch" $index
+# The moves are made in the database, behind the estimator's back, so its state is rebuilt
+# as at the start of this session.
+if {$index} {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
 
 # Slew and capacitance go to repair_design. Its 5% margin covers the placement
 # estimate of the nets that the repairs change: without it, three pins brought
