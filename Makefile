@@ -149,8 +149,8 @@ build/%/eco.odb: build/%/stamps/eco.sha
 	@mkdir -p build/$*/reports
 	cp build/$*/route.odb $(call results,$*)/5_route.odb
 	cp build/$*/route.sdc $(call results,$*)/5_route.sdc
-	rm -f build/$*/reports/eco_nets_shift*.txt
-	for step in find $(if $(SHIFT_HOLD.$*),find_shift:slow find_shift:fast) fix; do \
+	rm -f build/$*/reports/eco_nets_shift*.txt build/$*/reports/eco_nets_open.txt
+	for step in find $(if $(SHIFT_HOLD.$*),find_shift:slow find_shift:fast) fix reroute; do \
 		$(call orfs,$*) run RUN_SCRIPT='$$(ECO_TCL)' \
 			RUN_LOG_NAME_STEM=5_4_eco_$$(echo $$step | tr : _) \
 			ECO_STEP=$${step%:*} ECO_SHIFT_CORNER=$${step#*:} \

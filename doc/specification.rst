@@ -405,7 +405,11 @@ of each other. The functional clocks enter the multiplexers elsewhere and are
 not affected. The same step then delays the shift-mode hold paths that still
 miss, at SS and then at FF, each corner timed alone, since with both loaded
 the latency of a generated clock mixes them. The routed ECO lists the misses
-left after extraction in the same way, one corner a session.
+left after extraction in the same way, one corner a session, and reads the
+sequential libraries without the clock gates' enable condition, so that the
+registers behind the gates, whose test enable shift mode holds at 1, are
+timed as sign-off times them. The tree step does not do so yet, so its
+balance counts only the ungated registers (see the record of trc_top-12).
 
 ``test_mode`` is a static select, held by case analysis in both modes, so no
 repair buffers it. Its loads (the six multiplexers' buffers, the 32 lockup

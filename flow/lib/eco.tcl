@@ -3,6 +3,150 @@ set spef [file rootname $list_file].spef
 proc shift_file {corner} {
     return [file rootname $::env(ECO_LIST)]_shift_$corner.txt
 }
+
+# An open that the router does not report shows in the extraction as a net with loads left
+# without parasitics, as net3607 did after the ECO of trc_top-11. The nets are listed from the
+# extraction after the database is written, since extraction drops the router's patches from
+# the database in memory, and the reroute step routes them again in a session of its own.
+proc open_file {} {
+    return [file rootname $::env(ECO_LIST)]_open.txt
+}
+proc partial_nets {} {
+    set block [ord::get_db_block]
+    if {![info exists ::extraction_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner X
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file rootname $::env(ECO_OUTPUT)].spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    set report $::env(REPORTS_DIR)/5_4_eco_annotation.rpt
+    report_parasitic_annotation -report_unannotated > $report
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    set partial 0
+    foreach line [split $text \n] {
+        if {[regexp {^Found \d+ partially} $line]} {
+            set partial 1
+        } elseif {[regexp {^Found} $line]} {
+            set partial 0
+        } elseif {$partial && [regexp {^ (\S+)$} $line -> driver]} {
+            set pin [get_pins -quiet $driver]
+            if {![llength $pin]} {
+                set pin [get_ports -quiet $driver]
+            }
+            if {![llength $pin]} {
+                error "eco: no pin $driver in the annotation report"
+            }
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            if {$net eq "NULL"} {
+                error "eco: no database net behind $driver"
+            }
+            lappend nets [$net getName]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+proc write_open_nets {} {
+    set nets [partial_nets]
+    set channel [open [open_file] w]
+    puts $channel [join $nets \n]
+    close $channel
+    return $nets
+}
+
+proc route_arguments {} {
+    set arguments {}
+    append_env_var arguments dbProcessNode -db_process_node 1
+    append_env_var arguments OR_SEED -or_seed 1
+    append_env_var arguments OR_K -or_k 1
+    append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    return $arguments
+}
+
+# markers of a router report
+proc route_markers {report} {
+    if {![file exists $report]} {
+        return {}
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    return [regexp -all -inline -line {^\s*bbox = .*$} $text]
+}
+
+# The nets that the fix step's extraction found open are routed again from the written
+# database: their wires go, the incremental global route gives them new guides, and the
+# detailed route connects them. Nets that keep their wires lose their non-default rules while
+# the router runs, as in the fix step. The stage fails if a net is still open after this.
+if {$::env(ECO_STEP) eq "reroute"} {
+    set channel [open [open_file]]
+    set nets [lsearch -all -inline -not [split [read $channel] \n] ""]
+    close $channel
+    if {![llength $nets]} {
+        puts "eco: no net open after routing"
+        exit
+    }
+    source $::env(SCRIPTS_DIR)/load.tcl
+    file copy -force $::env(ECO_OUTPUT) $::env(RESULTS_DIR)/5_4_eco.odb
+    load_design 5_4_eco.odb 5_route.sdc
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: no database net $name"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set rules [dict create]
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$net getName] ni $nets} {
+            dict set rules [$net getName] $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+    global_route -end_incremental
+    set drc_report $::env(REPORTS_DIR)/5_4_eco_reroute_drc.rpt
+    detailed_route -output_drc $drc_report -verbose 1 {*}[route_arguments]
+    dict for {name rule} $rules {
+        [$block findNet $name] setNonDefaultRule $rule
+    }
+    set before [route_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+    set new_markers {}
+    foreach marker [route_markers $drc_report] {
+        if {$marker ni $before} {
+            lappend new_markers $marker
+        }
+    }
+    if {[llength $new_markers]} {
+        error "eco: the reroute left [llength $new_markers] new violations, see $drc_report"
+    }
+    if {![design_is_routed]} {
+        error "eco: nets are left unrouted"
+    }
+    write_db $::env(ECO_OUTPUT)
+    set left [write_open_nets]
+    if {[llength $left]} {
+        error "eco: [llength $left] nets still open after the reroute: $left"
+    }
+    puts "eco: [llength $nets] nets open after the fix step routed again, none open now: $nets"
+    exit
+}
 set margin $::env(HOLD_SLACK_MARGIN)
 
 # Shift-mode hold, where a level has a shift SDC of its own: the misses are listed from the
@@ -13,6 +157,32 @@ set margin $::env(HOLD_SLACK_MARGIN)
 if {$::env(ECO_STEP) eq "find_shift"} {
     set shift_corner $::env(ECO_SHIFT_CORNER)
     set ::env(CORNERS) $shift_corner
+    # OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1, and in shift
+    # mode scan_en holds every gate's SE at 1, so the registers behind the gates would go
+    # untimed (sign-off times them). The session reads copies of the sequential libraries
+    # without that condition. In trc_top-12 sign-off found 62 shift-mode hold misses at SS
+    # behind gates, down to -61 ps, that this session had not listed.
+    set key "[string toupper $shift_corner]_LIB_FILES"
+    set copies $::env(OBJECTS_DIR)/shift_liberty
+    file mkdir $copies
+    set files {}
+    set edited 0
+    foreach file $::env($key) {
+        if {[string match *_SEQ_* [file tail $file]]} {
+            set copy $copies/[file tail $file]
+            exec sed {/when : "(ENA) + (!ENA \* SE)";/d} $file > $copy
+            if {[file size $copy] == [file size $file]} {
+                error "eco: no clock-gate condition removed from $file"
+            }
+            incr edited
+            set file $copy
+        }
+        lappend files $file
+    }
+    if {!$edited} {
+        error "eco: no sequential library among $key"
+    }
+    set ::env($key) $files
     source $::env(SCRIPTS_DIR)/util.tcl
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     read_db $::env(RESULTS_DIR)/5_route.odb
@@ -531,80 +701,9 @@ foreach net [$block getNets] {
 }
 
 global_route -end_incremental
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
+detailed_route -output_drc $drc_report -verbose 1 {*}[route_arguments]
 
-# An open that the router does not report shows in the extraction as a net with loads left
-# without parasitics, as net3607 did after the ECO of trc_top-11. Such nets are routed once
-# more from scratch, and the stage fails if one is still open.
-proc partial_nets {} {
-    set block [ord::get_db_block]
-    if {![info exists ::extraction_corner]} {
-        define_process_corner -ext_model_index 0 X
-        set ::extraction_corner X
-    }
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file rootname $::env(ECO_OUTPUT)].spef
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-    set report $::env(REPORTS_DIR)/5_4_eco_annotation.rpt
-    report_parasitic_annotation -report_unannotated > $report
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set nets {}
-    set partial 0
-    foreach line [split $text \n] {
-        if {[regexp {^Found \d+ partially} $line]} {
-            set partial 1
-        } elseif {[regexp {^Found} $line]} {
-            set partial 0
-        } elseif {$partial && [regexp {^ (\S+)$} $line -> driver]} {
-            set pin [get_pins -quiet $driver]
-            if {![llength $pin]} {
-                set pin [get_ports -quiet $driver]
-            }
-            if {![llength $pin]} {
-                error "eco: no pin $driver in the annotation report"
-            }
-            lappend nets [get_full_name [get_nets -of_objects $pin]]
-        }
-    }
-    return [lsort -unique $nets]
-}
-set open_nets [partial_nets]
-if {[llength $open_nets]} {
-    puts "eco: [llength $open_nets] nets open after routing, routed again: $open_nets"
-    global_route -start_incremental
-    foreach name $open_nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco: no database net $name"
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
-    set open_nets [partial_nets]
-    if {[llength $open_nets]} {
-        error "eco: [llength $open_nets] nets still open after a second route: $open_nets"
-    }
-}
-puts "eco: no net open after routing"
 dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule
 }
@@ -641,10 +740,7 @@ dict for {kind count} $added {
     puts "eco: $count $kind"
 }
 puts "eco: $resized cells resized"
-# the extraction corner is defined by partial_nets
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file rootname $::env(ECO_OUTPUT)].spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file rootname $::env(ECO_OUTPUT)].spef
-}
+# extraction, after the database is written, and the nets that it finds open
+set open_nets [write_open_nets]
+puts "eco: [llength $open_nets] nets open after routing, left to the reroute step: $open_nets"
 report_corners after $margin

@@ -50,7 +50,7 @@ if [ "$level" = trc_top ]; then
   top_flops=$(scan_flops "$work/trc_top.v")
   [ "$top_flops" -gt 0 ] || fail "the top netlist has no scan flops"
   # one lockup latch where top chain 7 passes to the register-port tree, and one at each slice scan input
-  lockups=$(grep -cE '^ *DLLx1_ASAP7_75t_R +scan_lockup_(top|[0-3]_[0-7]) ' "$work/trc_top.v")
+  lockups=$(grep -cE '^ *DLLx[0-9]+_ASAP7_75t_[A-Z]+ +scan_lockup_(top|[0-3]_[0-7]) ' "$work/trc_top.v")
   [ "$lockups" -eq 33 ] || fail "the top netlist has $lockups lockup latches, expected 33"
   echo "lockup latches: $lockups"
   netlists+=("$work/trc_top.v")
