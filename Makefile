@@ -30,11 +30,13 @@ orfs_stages.eco = route
 orfs_stages.finish = final
 
 # variables that no ORFS stage lists
-stage_variables.eco = ECO_TCL ECO_BUFFER ECO_CLOCK_BUFFER ECO_MAX_SLEW ECO_DELAY_CELL HOLD_SLACK_MARGIN ECO_PORT_SKEW
+stage_variables.eco = ECO_TCL ECO_BUFFER ECO_CLOCK_BUFFER ECO_MAX_SLEW ECO_DELAY_CELL HOLD_SLACK_MARGIN ECO_PORT_SKEW ECO_SHIFT_MARGIN
 
 # The ECO moves a port register up its clock branch when its clock comes after its clock's
 # mean at SS by more than this part of the period (the specification allows 5%).
 export ECO_PORT_SKEW = 0.04
+# the ECO delays shift-mode hold paths to this slack, in ps
+export ECO_SHIFT_MARGIN = 30
 stage_variables.eco.trc_top = SHIFT_SDC_FILE
 stage_variables.cts.trc_top = MACRO_CLOCK_BUFFER SLICE_LATENCY SHIFT_HOLD_TCL SHIFT_SDC_FILE
 

@@ -148,6 +148,10 @@ if {$::env(ECO_STEP) eq "reroute"} {
     exit
 }
 set margin $::env(HOLD_SLACK_MARGIN)
+# Shift-mode misses are delayed to a margin of their own (ECO_SHIFT_MARGIN), since the shift
+# clock leaves setup to spare and the ECO's estimate of a delay cell is rough: at 10 ps, the
+# ECO of trc_top-13 left three register-port paths 13 ps short at SS in sign-off.
+set shift_margin [expr {[info exists ::env(ECO_SHIFT_MARGIN)] && $::env(ECO_SHIFT_MARGIN) ne "" ? $::env(ECO_SHIFT_MARGIN) : $margin}]
 
 # Shift-mode hold, where a level has a shift SDC of its own: the misses are listed from the
 # extracted database in a session of that mode, and the repair session delays them with
@@ -191,7 +195,7 @@ if {$::env(ECO_STEP) eq "find_shift"} {
     set_propagated_clock [all_clocks]
     read_spef -corner $shift_corner $spef
     set misses {}
-    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -slack_max $shift_margin -group_path_count 100000 -endpoint_path_count 1] {
         lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     }
     set channel [open [shift_file $shift_corner] w]
@@ -199,7 +203,7 @@ if {$::env(ECO_STEP) eq "find_shift"} {
         puts $channel $miss
     }
     close $channel
-    puts "eco: [llength $misses] shift-mode hold endpoints under $margin ps at $shift_corner: $misses"
+    puts "eco: [llength $misses] shift-mode hold endpoints under $shift_margin ps at $shift_corner: $misses"
     exit
 }
 
@@ -556,7 +560,7 @@ foreach corner $::env(CORNERS) {
 }
 if {[dict size $worst]} {
     dict for {name slack} $worst {
-        set cells [expr {int(ceil(($margin - $slack) / 15.0))}]
+        set cells [expr {int(ceil(($shift_margin - $slack) / 15.0))}]
         set pin [sta::find_pin $name]
         set db_pin [expr {$pin eq "NULL" || $pin eq "" ? "NULL" : [sta::sta_to_db_pin $pin]}]
         if {$db_pin eq "NULL"} {
