@@ -148,9 +148,10 @@ if {$::env(ECO_STEP) eq "reroute"} {
     exit
 }
 set margin $::env(HOLD_SLACK_MARGIN)
-# Shift-mode misses are delayed to a margin of their own (ECO_SHIFT_MARGIN), since the shift
-# clock leaves setup to spare and the ECO's estimate of a delay cell is rough: at 10 ps, the
-# ECO of trc_top-13 left three register-port paths 13 ps short at SS in sign-off.
+# Shift-mode misses at SS are delayed to a margin of their own (ECO_SHIFT_MARGIN), since the
+# ECO's estimate there is rough: at 10 ps, the ECO of trc_top-13 left three register-port paths
+# 13 ps short at SS in sign-off. At FF, where 2,792 scan paths lie under 30 ps and sign-off
+# agreed with the ECO within a picosecond, the hold margin of the flow serves.
 set shift_margin [expr {[info exists ::env(ECO_SHIFT_MARGIN)] && $::env(ECO_SHIFT_MARGIN) ne "" ? $::env(ECO_SHIFT_MARGIN) : $margin}]
 
 # Shift-mode hold, where a level has a shift SDC of its own: the misses are listed from the
@@ -195,7 +196,8 @@ if {$::env(ECO_STEP) eq "find_shift"} {
     set_propagated_clock [all_clocks]
     read_spef -corner $shift_corner $spef
     set misses {}
-    foreach path [find_timing_paths -path_delay min -slack_max $shift_margin -group_path_count 100000 -endpoint_path_count 1] {
+    set corner_margin [expr {$shift_corner eq "slow" ? $shift_margin : $margin}]
+    foreach path [find_timing_paths -path_delay min -slack_max $corner_margin -group_path_count 100000 -endpoint_path_count 1] {
         lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     }
     set channel [open [shift_file $shift_corner] w]
@@ -203,7 +205,7 @@ if {$::env(ECO_STEP) eq "find_shift"} {
         puts $channel $miss
     }
     close $channel
-    puts "eco: [llength $misses] shift-mode hold endpoints under $shift_margin ps at $shift_corner: $misses"
+    puts "eco: [llength $misses] shift-mode hold endpoints under $corner_margin ps at $shift_corner: $misses"
     exit
 }
 
@@ -546,21 +548,33 @@ dict set added "delay cells" $index
 # shift-mode hold misses from the shift session, about 15 ps a delay cell at FF, where the
 # functional mode leaves at least 100 ps of setup
 set index 0
+set needed [dict create]
 set worst [dict create]
 foreach corner $::env(CORNERS) {
     if {![file exists [shift_file $corner]]} continue
+    set corner_margin [expr {$corner eq "slow" ? $shift_margin : $margin}]
     set channel [open [shift_file $corner]]
     foreach miss [lsearch -all -inline -not [split [read $channel] \n] ""] {
         lassign $miss name slack
-        if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+        set delay [expr {$corner_margin - $slack}]
+        if {![dict exists $needed $name] || $delay > [dict get $needed $name]} {
+            dict set needed $name $delay
             dict set worst $name $slack
         }
     }
     close $channel
 }
+# functional setup slack into an endpoint, very large where no path is timed
+proc functional_setup {object} {
+    set paths [find_timing_paths -to $object -path_delay max]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
 if {[dict size $worst]} {
     dict for {name slack} $worst {
-        set cells [expr {int(ceil(($shift_margin - $slack) / 15.0))}]
+        set cells [expr {int(ceil([dict get $needed $name] / 15.0))}]
         set pin [sta::find_pin $name]
         set db_pin [expr {$pin eq "NULL" || $pin eq "" ? "NULL" : [sta::sta_to_db_pin $pin]}]
         if {$db_pin eq "NULL"} {
@@ -568,7 +582,7 @@ if {[dict size $worst]} {
             if {$bterm eq "NULL"} {
                 error "eco: no pin $name"
             }
-            set setup [get_property [find_timing_paths -to [get_ports $name] -path_delay max] slack]
+            set setup [functional_setup [get_ports $name]]
             if {$setup < 100} {
                 puts [format "eco: %s %.1f ps in shift mode, left: %.1f ps of functional setup" $name $slack $setup]
                 continue
@@ -583,7 +597,7 @@ if {[dict size $worst]} {
             puts [format "eco: %s %.1f ps in shift mode, %d delay cells" $name $slack $cells]
             continue
         }
-        set setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
+        set setup [functional_setup $pin]
         if {$setup < 100} {
             puts [format "eco: %s %.1f ps in shift mode, left: %.1f ps of functional setup" $name $slack $setup]
             continue
