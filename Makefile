@@ -146,18 +146,27 @@ eco-%: build/%/eco.odb ;
 build/%/stamps/eco.sha: build/%/route.odb FORCE
 	$(call stamp,eco,build/$*/stamps/route.sha)
 
+# Rounds of the ECO: each later round starts from the database of the one before. A delay
+# cell before one load of a net speeds up the net's other loads, which the fix session, timing
+# the functional mode only, does not see; in trc_top-13 that left a sibling 13 ps short of
+# shift-mode hold. The second round's shift sessions find such misses.
+ECO_ROUNDS.trc_top = 2
+
 # finish leaves its input in the results, so the routed database goes back first
 build/%/eco.odb: build/%/stamps/eco.sha
 	@mkdir -p build/$*/reports
 	cp build/$*/route.odb $(call results,$*)/5_route.odb
 	cp build/$*/route.sdc $(call results,$*)/5_route.sdc
-	rm -f build/$*/reports/eco_nets_shift*.txt build/$*/reports/eco_nets_open.txt
-	for step in find $(if $(SHIFT_HOLD.$*),find_shift:slow find_shift:fast) fix reroute; do \
-		$(call orfs,$*) run RUN_SCRIPT='$$(ECO_TCL)' \
-			RUN_LOG_NAME_STEM=5_4_eco_$$(echo $$step | tr : _) \
-			ECO_STEP=$${step%:*} ECO_SHIFT_CORNER=$${step#*:} \
-			ECO_LIST=$(CURDIR)/build/$*/reports/eco_nets.txt \
-			ECO_OUTPUT=$(CURDIR)/$@ || exit 1; \
+	for round in $$(seq 1 $(or $(ECO_ROUNDS.$*),1)); do \
+		if [ $$round -gt 1 ]; then cp $@ $(call results,$*)/5_route.odb || exit 1; fi; \
+		rm -f build/$*/reports/eco_nets_shift*.txt build/$*/reports/eco_nets_open.txt; \
+		for step in find $(if $(SHIFT_HOLD.$*),find_shift:slow find_shift:fast) fix reroute; do \
+			$(call orfs,$*) run RUN_SCRIPT='$$(ECO_TCL)' \
+				RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$(echo $$step | tr : _) \
+				ECO_STEP=$${step%:*} ECO_SHIFT_CORNER=$${step#*:} \
+				ECO_LIST=$(CURDIR)/build/$*/reports/eco_nets.txt \
+				ECO_OUTPUT=$(CURDIR)/$@ || exit 1; \
+		done; \
 	done
 
 # final report and GDS, from the ECO's database at the levels that need one
