@@ -224,7 +224,7 @@ routed slice with propagated clocks, so every arc carries the clock latency
 inside the slice. There is one model per corner (slow, fast and typical), and
 one timing session loads one corner. The top's tree balances each slice
 against the mean latency of the registers in the slice (179.4 ps at SS and
-104.3 ps at FF in the views of trc_slice-10), and not against each register.
+104.3 ps at FF in the views of trc_slice-11), and not against each register.
 Flat timing on the final netlists of trc_top-08 found the boundary of
 slice 3 short by 2.1 ps of setup at SS and 13.1 ps of hold at FF.
 

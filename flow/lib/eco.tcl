@@ -426,13 +426,12 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
     }
 }
 dict set added "port registers moved up their clock branch" $index
-# The moves are made in the database, behind the estimator's back, so its state is rebuilt
-# as at the start of this session.
-if {$index} {
-    estimate_parasitics -placement
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
+# The moves are made in the database, behind the estimator's back, and repair_design found
+# the estimator's state inconsistent after this section even where nothing moved (EST-0104 in
+# the second round of trc_top-14), so its state is rebuilt as at the start of this session.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
 }
 
 # Slew and capacitance go to repair_design. Its 5% margin covers the placement
