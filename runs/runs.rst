@@ -54,6 +54,9 @@ trc_top-07    89cf3e2, fixes of trc_top-06              GDS              +77.1  
 trc_top-08    sign-off of trc_top-07, recorded          SIGNOFF OPEN     +59.2     0       -179.1    0         0      2,053.6 um2
 trc_top-09    1b127c6, lockup latches, phase network    SIGNOFF FAIL     +85.5     0       -15.4     0         1      8.00% hold buffers
 trc_top-11    e66d0fa, routed ECO, recorded             SIGNOFF FAIL     +102.6    0       -24.5     0         1      2,043.0 um2, 6.85% hold buf.
+trc_top-12    4ba4866, bypasses, recorded               SIGNOFF FAIL     +53.6     0       -61.2     0         14k    2,027.5 um2
+trc_top-13    ECO of 2b9f9d5 on trc_top-12, recorded    SIGNOFF FAIL     +46.1     0       -13.0     0         0      2,051.2 um2, 6.53% hold buf.
+trc_top-14    two ECO rounds of 7ae81bc, recorded       SIGNOFF PASS     +64.8     0       +5.6      0         0      2,063.3 um2, 7.06% hold buf.
 ============  ========================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The WNS and hold of trc_top-06 and trc_top-08 are the worst over both modes
@@ -61,7 +64,11 @@ The WNS and hold of trc_top-06 and trc_top-08 are the worst over both modes
 after the tree. trc_top-09's sign-off was stopped after 25 groups; its WNS is
 the flow's after the tree. The WNS of trc_top-11 is the functional one, since
 the slice lockup latches borrow time in shift mode, and its hold is that of
-shift mode; it was recorded with its shift variant.
+shift mode; it was recorded with its shift variant, as were trc_top-12 to
+trc_top-14, whose WNS is also the functional one and whose hold is the worst
+over both modes. trc_top-12's DRC column counts the markers that the ECO's
+early extraction left (about 14,000); trc_top-13 and trc_top-14 repair the
+routed database of trc_top-12.
 
 RTL freeze
 ----------

@@ -1,5 +1,5 @@
 trc_top-12: test_mode bypass and distribution, one corner a shift session, recorded sign-off
-==========================================================================================
+============================================================================================
 
 State: commit 4ba4866 for the stages from the floorplan to routing, rebuilt on
 the views of trc_slice-11, then the routed ECO of commit 2cdb374 and the

@@ -61,8 +61,11 @@ if {[info exists ::env(FLAT_MODE)]} {
     sta::set_path_divider /
   }
 
+  # With parasitics, the port budgets below take sign-off's reference pins, so the constraints
+  # ask for no clock arrival, and the parasitics are read once, after them. Read before them as
+  # well, with no timing in between, they were counted twice (trc_top-14, slice 3's register
+  # port 87 ps short of setup at SS).
   if {!$estimate} {
-    read_parasitics $slices
     set ::clock_tree_built 1
   }
 
@@ -128,8 +131,7 @@ if {[info exists ::env(FLAT_MODE)]} {
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
 
-  # Once the constraints have asked for clock arrivals the timer keeps its reduced nets,
-  # which the later set_load does not reach until the parasitics are read again.
+  # clocks propagate through the built trees, then the parasitics are read
   if {!$estimate} {
     foreach clock [all_clocks] {
       if {![$clock is_virtual]} {

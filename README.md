@@ -11,66 +11,74 @@ telemetry collector, and holds the time base and the register port. The tile
 has about 112,000 cells and 19 SRAMs, and runs in a functional and a
 staggered scan-shift mode.
 
-![routed top, 400 x 150 um, four port slices in a row on the south edge and the record and log SRAMs at the east end](runs/trc_top_final.png)
+![routed top of run trc_top-14, 400 x 150 um, four port slices in a row on the south edge and the record and log SRAMs at the east end](runs/trc_top_final.png)
 
-The port slice is **signed off**: `signoff run` gave SIGNOFF PASS on its
-routed layout in both configurations, the functional one and the shift
-variant (run trc_slice-11, recorded in `runs/signoff.csv`), and its own
-scripts pass. The top is **not signed off**: its recorded run (trc_top-11)
-ended SIGNOFF FAIL. It meets setup and functional hold at every corner, and its phase 0 distribution, its
-hold-buffer share and flat timing's functional figures now pass, but sign-off
-still finds shift-mode hold misses of up to 24.5 ps, one open net between the
-record SRAMs, one short on M6 at slice 3's edge, 2.5 ps of port skew over the
-limit, the slew of the unbuffered `test_mode` net, and the slice scan inputs
-behind their lockup latches in the equivalence checks (see `signoff/pending`
-and `runs/trc_top-11.rst`). The slice figures come from trc_slice-11 (commit
-1b127c6), the top's from trc_top-11 (commits c2e3d1d and e66d0fa), both with
-the RTL of a2866d4.
+Both levels are **signed off** by `signoff run`: the port slice gave SIGNOFF
+PASS on its routed layout in both configurations, the functional one and the
+shift variant (run trc_slice-11, commit 1b127c6), and so did the top (run
+trc_top-14: the stages of commit 4ba4866 from the floorplan to routing, on the
+slice views of trc_slice-11, and the routed ECO in two rounds with the flow of
+commit 7ae81bc); all four are recorded in `runs/signoff.csv`, with the RTL of
+a2866d4. Of the project's own scripts, scan shift, four-state, the target
+check and the drop maps pass on that build; flat timing across both levels
+fails on one boundary path, functional hold -6.6 ps at FF into slice 3's
+register port (see `signoff/pending` and `runs/trc_top-14.rst`). These results
+do not yet come from one `make signoff` on a clean checkout: the slice was
+built by an earlier session, and the top's ECO rounds were partly run by hand
+on the stage databases, as the record of trc_top-14 says.
 
 | target (specification) | trc_slice | trc_top | run |
 | --- | --- | --- | --- |
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | setup +5.3 ps | functional setup +102.6 ps; in shift mode the slice lockup latches borrow time, so sign-off's worst setup over both modes reads 0.0 ps | trc_slice-11, trc_top-11 |
-| hold at SS and FF in both modes, 8 ps uncertainty | +3.9 ps (FF), shift +10.9 ps | functional +9.8 ps (FF); **shift -16.4 ps (SS), -24.5 ps (FF), open** | trc_slice-11, trc_top-11 |
-| port budgets (headers 450 ps, VC 500 ps, root flags 550 ps, export 400 ps, register port 4 ns) | derived slice budgets with a -25 ps minimum, sdc check passes | sdc and constrained checks pass; **port skew 52.5 ps against 50 at SS, open** | trc_slice-11, trc_top-11 |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | setup +5.3 ps | functional setup +64.8 ps; in shift mode the slice lockup latches borrow time, so sign-off's worst setup over both modes reads 0.0 ps | trc_slice-11, trc_top-14 |
+| hold at SS and FF in both modes, 8 ps uncertainty | +3.9 ps (FF), shift +10.9 ps | functional +30.6 ps (SS), +5.6 ps (FF); shift +18.6 ps (SS), +5.6 ps (FF) | trc_slice-11, trc_top-14 |
+| port budgets (headers 450 ps, VC 500 ps, root flags 550 ps, export 400 ps, register port 4 ns) | derived slice budgets with a -25 ps minimum, sdc check passes | sdc and constrained checks pass; port skew 44.6 ps at SS against 50 | trc_slice-11, trc_top-14 |
 | slice utilization 56% | 55.9% at the floorplan, 61.5% with tree and repairs |  | target check, trc_slice-11 |
 | channels between slices at most 10 um |  | 5.184 um | target check on the final top |
-| layers: slice M1 to M6, top M1 to M7, M8 and M9 power only | met | met | routing check, trc_slice-11, trc_top-11 |
-| SLVT at most 32% of cells | 11.1% | 12.1% | target check on the final databases |
-| hold buffers under 8% of cell area | 5.93% | 6.85% (6.45% functional, 0.41% shift mode) | target check on the final databases |
-| static IR drop, functional workload (share: slice 0.4%, top 2.0%) | VDD 0.289%, VSS 0.329% | VDD 1.362%, VSS 1.829% | trc_slice-11, trc_top-11 |
-| static IR drop, shift workload | VDD 0.040%, VSS 0.042% | VDD 0.268%, VSS 0.353% | shift variants of trc_slice-11 and trc_top-11 |
-| clock slew at TT (ASAP7 60 ps) and port skew | 46.3 ps, 44.2 ps | 40.8 ps; port skew see above | trc_slice-11, trc_top-11 |
-| slew, capacitance and fanout | pass | **`test_mode` net 0.437 ns at SS at the slice 0 mux buffer, open**; phase 0 distribution passes | trc_slice-11, trc_top-11 |
+| layers: slice M1 to M6, top M1 to M7, M8 and M9 power only | met | met | routing check, trc_slice-11, trc_top-14 |
+| SLVT at most 32% of cells | 11.1% | 11.8% | target check on the final databases |
+| hold buffers under 8% of cell area | 5.93% | 7.06% (5.28% functional, 1.78% shift mode) | target check on the final databases |
+| static IR drop, functional workload (share: slice 0.4%, top 2.0%) | VDD 0.289%, VSS 0.329% | VDD 1.362%, VSS 1.829% | trc_slice-11, trc_top-14 |
+| static IR drop, shift workload | VDD 0.040%, VSS 0.042% | VDD 0.268%, VSS 0.353% | shift variants of trc_slice-11 and trc_top-14 |
+| clock slew at TT (ASAP7 60 ps) and port skew | 46.3 ps, 44.2 ps | 41.9 ps, 44.6 ps (SS) | trc_slice-11, trc_top-14 |
+| slew, capacitance and fanout | pass | pass; worst slew 309 ps at SS against 320, at a `test_mode` buffer | trc_slice-11, trc_top-14 |
 | one header per port per cycle | 4.0 headers per cycle | 4.0 | bench workload |
 | one record per two cycles on export |  | 0.5 records per cycle | bench backlog |
 | cells (planned 24,000 and 16,000) | 24,266 | 10,243 of its own | synthesis |
-| DRC and LVS | pass | **one open net (record SRAM write data bit 111) and one M6 short at slice 3's edge, open** | trc_slice-11, trc_top-11 |
-| scan shift through every chain, stagger active, functional inputs random | 8 chains of 673 and 674 flops pass | 40 chains pass, 33 lockup latches, slices on their own phases | scan shift script on the final netlists |
+| DRC and LVS | pass | pass | trc_slice-11, trc_top-14 |
+| scan shift through every chain, stagger active, functional inputs random | 8 chains of 673 and 674 flops pass | 40 chains pass, 33 lockup latches with their `test_mode` bypasses, slices on their own phases | scan shift script on the final netlists |
 | no unknown control output after reset (four-state) |  | pass on RTL and on the final netlists | four-state script |
-| flat timing across both levels |  | functional setup +31.3 ps (SS), hold +0.3 ps (FF); **shift hold -36.2 ps (SS), one net without parasitics, open** | flat timing script on the final netlists |
-| testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants | 100%, 27 of 30 | trc_slice-11, trc_top-11 |
+| flat timing across both levels |  | functional setup +56.2 ps (SS), shift hold +18.6 ps (SS) and +5.6 ps (FF), complete parasitics; **functional hold -6.6 ps (FF) into slice 3's register port, open** | flat timing script on the final netlists of trc_slice-11 and trc_top-14 |
+| testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants | 100%, 27 of 30 | trc_slice-11, trc_top-14 |
 
 RTL freeze is declared at commit a2866d4, the last commit that changed
 `rtl/`, with the slice outline of 76.464 x 123.120 um (9,414.2 um2, 55.9%
 utilization at the floorplan). From here on an RTL change needs a reason
 from a report, a review or a failing test, recorded in `runs/`.
 
-Known weaknesses, besides the misses above: the slice's setup slack fell
+Known weaknesses, besides the miss above: the slice's setup slack fell
 from +22.9 to +5.3 ps with the boundary hold margin, on a reset input that
-took hold buffers; flat timing's functional hold at the boundary is +0.3 ps,
-so the 25 ps margin is nearly all used; the tree builder leaves some clock
-gates of the top far from their leaf, behind long-wire repair buffers, which
-costs hold buffers and port skew; the shift-mode step and the ECO use HB
-delay cells, which the platform's usual cell list excludes; the ECO times
-shift mode only in a separate session and delays the misses by estimate
-(about 15 ps a cell at FF); the SRAM views are typical only, so every SRAM
-figure is an estimate, and the shift runs add the specification's 0.1 mW
-estimates on top of the SRAMs' own Liberty power; the slice mutants that
-survive (a hash bit inverted for every key, an early clear of one word's
-`touched` flag, `cfg_rdata` kept through reset) are taken as equivalent at
-the ports by reasoning, not by proof; and the testbench treats the order of
-records between ports as free, so the arbiter's round-robin order is not
-checked.
+took hold buffers; flat timing finds the slice's view about 7 ps more lenient
+in hold than the flat netlist at slice 3's register port, so the 25 ps
+boundary margin is not enough there; the tree step's shift-mode sessions do
+not time the registers behind clock gates (OpenSTA passes no edge through an
+ICG whose test enable is held at 1), so its balance of the register-port tree
+against the core tree counts only ungated registers, and the top carries 624
+shift-mode hold and delay cells (1.78% of its cell area), most of them from the
+routed ECO, that a balance counting them would need fewer of; the ECO's delay-cell estimate is rough and needs
+a second round to catch the loads that a first round's cells speed up; the
+ECO's reroute opened one net in each run, which its extraction check found
+and a second route closed; the tree builder leaves some clock gates of the
+top far from their leaf, behind long-wire repair buffers, and the ECO moves
+late port registers up their branch rather than rebuilding it; the shift-mode
+step and the ECO use HB delay cells, which the platform's usual cell list
+excludes; the `test_mode` net's worst slew is 309 ps at SS against 320; the
+SRAM views are typical only, so every SRAM figure is an estimate, and the
+shift runs add the specification's 0.1 mW estimates on top of the SRAMs' own
+Liberty power; the slice mutants that survive (a hash bit inverted for every
+key, an early clear of one word's `touched` flag, `cfg_rdata` kept through
+reset) are taken as equivalent at the ports by reasoning, not by proof; and
+the testbench treats the order of records between ports as free, so the
+arbiter's round-robin order is not checked.
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `design_review.rst`, `integration.rst`), the run records, the layout pictures
