@@ -308,23 +308,28 @@ flow/trc_top/shift_power.toml: FORCE
 	python3 scripts/power/slice_shift_power.py $(call run_dir,trc_slice_shift)/report.json $@
 
 # one sign-off run, kept going after a failure so that every result is seen; RECORD=1 records it
+SIGNOFF_JOBS ?= $(NUM_CORES)
+# the top's two configurations run side by side
+TOP_SIGNOFF_JOBS ?= 7
 .PHONY: signoff-%
 signoff-%:
 	@mkdir -p build/status
-	signoff run signoff/$*.toml -j $(NUM_CORES) $(if $(RECORD),--record); echo $$? > build/status/signoff_$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record); echo $$? > build/status/signoff_$*
 
 # every level from a clean checkout to GDS, its views and the hand-off, sign-off at each level
-# and its shift variant, then the own scripts
+# and its shift variant, then the own scripts. The slice's two sign-off runs go beside the
+# top's build, which needs only the slice's views and GDS.
 .PHONY: signoff
 signoff:
 	$(MAKE) finish-trc_slice
 	$(MAKE) VIEWS_FROM=final views-trc_slice
-	$(MAKE) finish-trc_top
+	@mkdir -p build/logs
+	$(MAKE) signoff-trc_slice signoff-trc_slice_shift > build/logs/signoff_slice.log 2>&1 & slice=$$!; \
+		$(MAKE) finish-trc_top; top=$$?; wait $$slice; cat build/logs/signoff_slice.log; exit $$top
 	$(MAKE) VIEWS_FROM=final views-trc_top
 	$(MAKE) handoff
-	$(MAKE) signoff-trc_slice signoff-trc_slice_shift
 	$(MAKE) flow/trc_top/shift_power.toml
-	$(MAKE) signoff-trc_top signoff-trc_top_shift
+	$(MAKE) -j2 SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) signoff-trc_top signoff-trc_top_shift
 	$(MAKE) -k SCRIPTS_FROM=final TARGETS_FROM=final scan-shift-trc_slice scan-shift-trc_top \
 		four-state four-state-netlist targets-trc_slice targets-trc_top flat-timing ir-maps
 	for run in $(SIGNOFF_RUNS); do test "$$(cat build/status/signoff_$$run)" = 0 || exit 1; done

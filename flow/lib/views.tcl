@@ -38,8 +38,37 @@ if {$routed} {
     set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    # Extraction fills the database, not the timer: until the SPEF is read back, every net is
+    # timed at its pins' capacitance alone. Views written that way, up to trc_slice-11, gave the
+    # slice a mean register latency of 104.3 ps at FF where its extracted layout has about 150,
+    # and hold arcs about 50 ps short on inputs whose registers sit behind a clock gate: in
+    # trc_top-14 sign-off read +52 ps of hold at FF into slice 3's register port where flat
+    # timing found -6.6 ps.
+    set spef $directory/${design}_$corner.spef
+    write_spef $spef
+    read_spef $spef
+    # every driver with a load must now carry parasitics
+    report_parasitic_annotation -report_unannotated > $directory/annotation_$corner.rpt
+    set channel [open $directory/annotation_$corner.rpt]
+    set lines [split [read $channel] \n]
+    close $channel
+    if {![llength [lsearch -all -regexp $lines {^Found 0 partially}]]} {
+        error "views: partly annotated nets, see $directory/annotation_$corner.rpt"
+    }
+    set bare 0
+    foreach line $lines {
+        if {[regexp {^ (\S+)$} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} {
+                incr bare
+            }
+        }
+    }
+    if {$bare} {
+        error "views: $bare loaded drivers without parasitics, see $directory/annotation_$corner.rpt"
+    }
     if {$corner eq "slow"} {
-        write_spef $directory/$design.spef
+        file copy -force $spef $directory/$design.spef
     }
 } else {
     estimate_parasitics -placement
