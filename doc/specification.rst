@@ -739,13 +739,25 @@ Flat timing derates them as it derates the top's own cells. A top register
 that launches into a slice is clocked early, and the slice register that
 captures is clocked late, so flat timing sees the hold of a boundary path
 shrink by the early and late derate on the slice's insertion delay, 5% each
-of about 130 ps at FF, or 13 ps. The top balances each slice's mean register
+of about 130 ps at FF, or 13 ps (the views of trc_slice-12 give a mean of
+142.6 ps, or 14 ps). The top balances each slice's mean register
 arrival to within 7 ps of its own registers' mean, and about 5 ps of slew at
 the slice's clock pin differs between the view and the routed top. The sum is
 25 ps, which the slice keeps at every data port as a minimum budget of
 -25 ps on its inputs and outputs. Run trc_top-08, built before this margin,
 lost 13.1 ps of hold at FF in flat timing on ``time_now`` into slice 3, where
 the top alone had met hold.
+
+The margin holds only if the views carry the slice's real insertion delay.
+Up to trc_slice-11 they did not: the session that writes them extracted the
+parasitics into the database but never read them into the timer, so every
+arc was timed with pin capacitance alone. Those views gave a mean latency of
+104.3 ps at FF where the extracted slice has 142.6 ps, and hold arcs up to
+about 45 ps short on inputs whose registers sit behind a clock gate. In
+trc_top-14 this hid a hold miss of -6.6 ps at FF into slice 3's register
+port, where the top's sign-off read +52 ps and flat timing found the miss.
+From trc_slice-12 the views read the extracted parasitics back before the
+models are written, and stop if a loaded driver has none.
 
 
 Sizes and margins

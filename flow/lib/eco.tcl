@@ -388,7 +388,14 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
         if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
         dict set registers [get_full_name $cell] $cell
     }
-    # clock arrival at SS of each port flop, from the path into its data pin
+    # The routed constraints do not source the helpers that the project's constraints use.
+    if {[info commands mean_clock_arrival] eq ""} {
+        set ::clock_tree_built 1
+        source /opt/signoff/sdc.tcl
+    }
+    # Clock arrival at SS of each port flop at its clock pin, the middle of its early and late
+    # arrival, as the constraints' helper measures every register. The late arrival alone, from
+    # a hold path's capture clock, read about 20 ps after it in trc_top-15.
     set arrivals [dict create]
     dict for {name cell} $registers {
         set inst [sta::sta_to_db_inst $cell]
@@ -396,16 +403,20 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
         set path [find_timing_paths -to [get_pins $name/D] -path_delay min -corner slow]
         if {![llength $path]} continue
         set clock [get_full_name [get_property $path endpoint_clock]]
-        dict lappend arrivals $clock [list $inst [expr {[$path target_clk_delay] * 1e12}]]
-    }
-    dict for {clock entries} $arrivals {
-        set sum 0.0
-        foreach entry $entries {
-            set sum [expr {$sum + [lindex $entry 1]}]
+        set times [::clock_arrival::at_vertex [lindex [[get_pins $name/CLK] vertices] 0] rise 1]
+        if {![dict exists $times $clock slow]} {
+            puts "eco: $name has no arrival of $clock at slow, left as it is"
+            continue
         }
-        set mean [expr {$sum / [llength $entries]}]
+        dict lappend arrivals $clock [list $inst [sta::time_sta_ui [dict get $times $clock slow]]]
+    }
+    # The mean is that of every register on the clock, the reference that sign-off's port skew
+    # counts from. The mean of the port registers alone read 480.8 ps at SS in trc_top-15,
+    # where sign-off's mean was 433.8 ps, so a slot register 54.8 ps after it stayed in place.
+    dict for {clock entries} $arrivals {
+        set mean [mean_clock_arrival $clock slow]
         set limit [expr {$fraction * [get_property [get_clocks $clock] period]}]
-        puts [format "eco: %d port registers on %s, mean clock arrival %.1f ps at SS, moved up beyond %.1f ps" \
+        puts [format "eco: %d port registers on %s, mean clock arrival of its registers %.1f ps at SS, moved up beyond %.1f ps" \
             [llength $entries] $clock $mean $limit]
         foreach entry $entries {
             lassign $entry inst arrival
@@ -439,6 +450,99 @@ foreach corner $::env(CORNERS) {
 # under 280 ps came out of extraction at 281 to 282 ps on top07. Nets that case
 # analysis holds constant are kept as they are.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Nets that case analysis holds constant, such as test_mode's distribution and the shift
+# clocks' in the functional mode, are not repaired by repair_design, but sign-off limits their
+# slew all the same. In trc_top-15 four such nets, each a long wire from one buffer, reached
+# 417 to 456 ps at SS against 320. Each pin of such a net that is over the limit, together
+# with the net's loads within 30 um of it, moves to a repeater placed halfway along a path
+# from the driver to those loads' centre, on whichever of the two L-shaped paths puts it
+# outside the slices.
+proc outside_blocks {block units x y} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x * $units > [$box xMin] && $x * $units < [$box xMax] && $y * $units > [$box yMin] && $y * $units < [$box yMax]} {
+            return 0
+        }
+    }
+    return 1
+}
+set groups [dict create]
+foreach pin [violators] {
+    if {[sta::pin_sim_logic_value $pin] ni {0 1}} continue
+    if {[get_property $pin direction] ne "input"} continue
+    set name [get_full_name $pin]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL"} continue
+    dict set groups [$net getName] $name 1
+}
+set index 0
+dict for {net_name over} $groups {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        puts "eco: held net $net_name has no driver in the database, left as it is"
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set marks {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $over $name]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend marks [list $x $y]
+        }
+    }
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        foreach mark $marks {
+            lassign $mark mark_x mark_y
+            if {abs($x - $mark_x) + abs($y - $mark_y) <= 30 * $units} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                break
+            }
+        }
+    }
+    if {![llength $pins]} continue
+    set centre_x [expr {$sum_x / [llength $pins] / $units}]
+    set centre_y [expr {$sum_y / [llength $pins] / $units}]
+    set from_x [expr {$driver_x / double($units)}]
+    set from_y [expr {$driver_y / double($units)}]
+    set dx [expr {$centre_x - $from_x}]
+    set dy [expr {$centre_y - $from_y}]
+    set half [expr {(abs($dx) + abs($dy)) / 2.0}]
+    set sx [expr {$dx < 0 ? -1 : 1}]
+    set sy [expr {$dy < 0 ? -1 : 1}]
+    # across first, then along; and along first, then across
+    if {$half <= abs($dx)} {
+        set first [list [expr {$from_x + $sx * $half}] $from_y]
+    } else {
+        set first [list $centre_x [expr {$from_y + $sy * ($half - abs($dx))}]]
+    }
+    if {$half <= abs($dy)} {
+        set second [list $from_x [expr {$from_y + $sy * $half}]]
+    } else {
+        set second [list [expr {$from_x + $sx * ($half - abs($dy))}] $centre_y]
+    }
+    set location $first
+    if {![outside_blocks $block $units {*}$first] && [outside_blocks $block $units {*}$second]} {
+        set location $second
+    }
+    insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $pins -location $location \
+        -buffer_name eco_held -net_name eco_held_net
+    puts [format "eco: held net %s: %d loads on a repeater at %.1f %.1f, halfway to %.1f %.1f" \
+        $net_name [llength $pins] {*}$location $centre_x $centre_y]
+    incr index
+}
+dict set added "repeaters on held nets" $index
+
 set held {}
 foreach pin [violators] {
     if {[sta::pin_sim_logic_value $pin] in {0 1}} {
