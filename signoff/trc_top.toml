@@ -43,6 +43,10 @@ name = "trc_slice"
 lef = "build/trc_slice/views/trc_slice.lef"
 lib = { slow = "build/trc_slice/views/trc_slice_slow.lib", fast = "build/trc_slice/views/trc_slice_fast.lib", typical = "build/trc_slice/views/trc_slice_typical.lib" }
 gds = "build/trc_slice/final.gds"
+# The slice's functional run, by name: unnamed, the newest run on this GDS is taken, and when
+# the slice's shift variant ended last, the top's functional power counted each slice at its
+# shift-mode 6.2 mW instead of 32.2 mW (35.4 mW for the top in trc_top-16's first run).
+report = "build/signoff/trc_slice/report.json"
 
 # scan ports: a tenth of the core clock's period each way in the functional mode, and a
 # fifth of the phase's period in shift mode
