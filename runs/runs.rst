@@ -20,6 +20,7 @@ trc_slice-08  sign-off of trc_slice-05, recorded       SIGNOFF FAIL     +23.7   
 trc_slice-09  fd9b216, regfile clock buffers, M5 2.7   GDS              +22.9     0       +6.0      0         0      4,333.0 um2, 61.1%
 trc_slice-10  sign-off of trc_slice-09, recorded       SIGNOFF PASS     +22.9     0       +6.0      0         0      4,333.0 um2, 61.1%
 trc_slice-11  1b127c6, boundary hold margin -25 ps     SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
+trc_slice-12  71c5028 from an empty build, recorded    SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
 ============  ======================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The DRC column counts markers that sign-off judges. The 14,195 markers in rules
@@ -30,7 +31,10 @@ slice with the fixes for the three checks that trc_slice-08 had left open,
 and trc_slice-10 signed it off with ``--record``, which rewrote the slice's
 lines of ``runs/signoff.csv``. trc_slice-11 rebuilt the slice with the
 boundary hold margin and was signed off with ``--record`` in both
-configurations, the functional one and the shift variant.
+configurations, the functional one and the shift variant. trc_slice-12 is the
+same slice built by ``make signoff`` from an empty build/ folder, with views
+that carry its extracted wires; its layout and figures equal trc_slice-11's,
+and it also passed ``signoff run --release`` in both configurations.
 
 trc_top
 -------
@@ -57,6 +61,8 @@ trc_top-11    e66d0fa, routed ECO, recorded             SIGNOFF FAIL     +102.6 
 trc_top-12    4ba4866, bypasses, recorded               SIGNOFF FAIL     +53.6     0       -61.2     0         14k    2,027.5 um2
 trc_top-13    ECO of 2b9f9d5 on trc_top-12, recorded    SIGNOFF FAIL     +46.1     0       -13.0     0         0      2,051.2 um2, 6.53% hold buf.
 trc_top-14    two ECO rounds of 7ae81bc, recorded       SIGNOFF PASS     +64.8     0       +5.6      0         0      2,063.3 um2, 7.06% hold buf.
+trc_top-15    71c5028 from an empty build               SIGNOFF FAIL     ``-``     ``-``   ``-``     0         ``-``  stopped in its last checks
+trc_top-16    ECO of 798ce98, config c94f94d, recorded  SIGNOFF PASS     +8.8      0       +9.8      0         0      2,050.1 um2, 6.54% hold buf.
 ============  ========================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The WNS and hold of trc_top-06 and trc_top-08 are the worst over both modes
@@ -68,7 +74,11 @@ shift mode; it was recorded with its shift variant, as were trc_top-12 to
 trc_top-14, whose WNS is also the functional one and whose hold is the worst
 over both modes. trc_top-12's DRC column counts the markers that the ECO's
 early extraction left (about 14,000); trc_top-13 and trc_top-14 repair the
-routed database of trc_top-12.
+routed database of trc_top-12. trc_top-15 failed the electrical and clocks
+checks (slew on three nets held constant, port skew on one register), and
+its runs were stopped before mutants and DRC; trc_top-16 is the same build
+rerun from its ECO stage with the fixes, signed off, and recorded again once
+its configuration named the slice's functional run.
 
 RTL freeze
 ----------
