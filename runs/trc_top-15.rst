@@ -64,7 +64,7 @@ Fix (commit 798ce98, trc_top-16)
 The ECO gives each pin of a held net that is over the limit, with the net's
 loads within 30 um of it, a repeater halfway along an L-shaped path from the
 driver to those loads' centre, on the side that lies outside the slices; and
-it measures port registers with the constraints' helper, against the mean of
+it measures port registers with the constraints' own procedures, against the mean of
 every register. On this build's database the changed step found::
 
     eco: 116 port registers on clk, mean clock arrival of its registers 433.7 ps at SS, moved up beyond 40.0 ps
