@@ -760,6 +760,30 @@ From trc_slice-12 the views read the extracted parasitics back before the
 models are written, and stop if a loaded driver has none.
 
 
+Boundary input slew
+~~~~~~~~~~~~~~~~~~~
+
+The views' arcs are scalar and are taken at an ideal input edge, so the top
+sees none of the time that a slow edge at a slice pin costs the slice's first
+cells. In trc_top-16 the top drove slice 0's ``rec_ready``, which is not
+registered at its pin, from a buffer 102 um away: the pin saw 96 ps of slew at
+SS, the slice's first buffer took about 50 ps more than at the slice's own
+sign-off, and flat timing missed setup by 28.0 ps where the top's sign-off
+met it. Of the 976 slice inputs, 25 were over 60 ps and 58 over 40 ps at SS.
+
+Every data input of the slice's views therefore carries a limit of 40 ps of
+transition, at each corner, which the top's repair and the top's sign-off
+hold it to. At SS a ``BUFx2`` with a small load takes about 12 ps more at 40
+ps of input slew than at 5 ps, and the next cell a few picoseconds more from
+the slower edge that it passes on. The top's flow constraints (not its
+sign-off constraints) therefore raise the setup uncertainty at each slice's
+clock pin from 30 ps to 55 ps, so that the top's repairs leave 25 ps more
+setup on every path into a slice than the views alone ask for; hold keeps its
+8 ps there. Where the routed top still leaves a slice pin over the limit
+because its driver's own edge is slow, as the scan bypasses' ``AO22x1`` are
+with a chain from a far slice, the routed ECO puts a repeater beside the pin.
+
+
 Sizes and margins
 -----------------
 

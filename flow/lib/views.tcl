@@ -75,6 +75,38 @@ if {$routed} {
 }
 write_timing_model -library_name ${design}_$corner $directory/${design}_$corner.lib
 
+# The model's arcs are scalar, taken at an ideal input edge, so a parent that drives an input
+# slowly sees none of the time that the slow edge costs the level's first cells: in trc_top-16,
+# slice 0's rec_ready came in at 96 ps of slew at SS and its first buffer took about 50 ps more
+# than the view allowed, which left flat timing 28 ps short of setup. Each data input of the
+# view therefore carries the level's input slew limit (specification, section Boundary input slew),
+# which the parent's repair and sign-off then hold it to.
+if {[info exists ::env(VIEWS_INPUT_SLEW)] && $::env(VIEWS_INPUT_SLEW) ne ""} {
+    set file $directory/${design}_$corner.lib
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set limited {}
+    set count 0
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        lappend limited $line
+        if {[regexp {^(\s*)direction : input;$} $line -> indent]
+            && [regexp {^\s*pin\(} [lindex $lines [expr {$index - 1}]]]
+            && ![regexp {^\s*clock : true;$} [lindex $lines [expr {$index + 1}]]]} {
+            lappend limited "${indent}max_transition : $::env(VIEWS_INPUT_SLEW);"
+            incr count
+        }
+    }
+    if {!$count} {
+        error "views: no data input found in $file for the input slew limit"
+    }
+    set channel [open $file w]
+    puts -nonewline $channel [join $limited \n]
+    close $channel
+    puts "views: $count data inputs of $file limited to $::env(VIEWS_INPUT_SLEW) ps of slew"
+}
+
 # mean clock latency of the level's registers from its clock pin, in ps, for the top's tree
 if {$routed} {
     set channel [open $directory/${design}_latency_$corner.txt w]

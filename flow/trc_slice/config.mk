@@ -53,5 +53,9 @@ export ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export ECO_MAX_SLEW = 280
 export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
 
+# timing views: every data input is held to 40 ps of slew at the top (specification, section
+# Boundary input slew)
+export VIEWS_INPUT_SLEW = 40
+
 # the level's own variables, for the stage digests
 export LEVEL_VARIABLES = FLOW_SDC_FILE FUNC_SDC_FILE CORE_UTILIZATION_TARGET LIB_FLOW_DIR MACRO_CLOCK_BUFFER
