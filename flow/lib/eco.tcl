@@ -606,50 +606,62 @@ foreach name $nets {
 dict set added "slew splits" $index
 
 # A block's input pin carries the limit of the block's view (the slice's views hold each data
-# input to 40 ps). Where repair_design leaves such a pin over it, the driver's own output is
-# slow, as a scan bypass's AO22x1 is when its chain comes from a far slice: the pin moves to a
-# repeater beside it, at most 3 um from it on one of the two L-shaped paths to the driver,
-# whichever lies outside the blocks.
+# input to 40 ps). repair_design aims 5% under it from the placement estimate, and in a trial
+# ECO on trc_top-16 one pin came out of extraction at 41.1 ps after the reroute. ECO_BLOCK_INPUT_SLEW
+# names the block and a slew in ps below its views' limit, and every data input of that block
+# over the slew after repair_design, as a scan
+# bypass's AO22x1 is when its chain comes from a far slice, therefore moves to a repeater
+# beside it, at most 3 um from it on one of the two L-shaped paths to the driver, whichever
+# lies outside the blocks. Pins that case analysis holds constant are left to the rule for
+# held nets above.
 set index 0
-set repeated [dict create]
-foreach pin [violators] {
-    if {[get_property $pin direction] ne "input" || [dict exists $repeated [get_full_name $pin]]} continue
-    dict set repeated [get_full_name $pin] 1
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-        puts "eco: [get_full_name $pin] is over its limit on a net without a driver in the database, left as it is"
-        continue
+if {[info exists ::env(ECO_BLOCK_INPUT_SLEW)] && $::env(ECO_BLOCK_INPUT_SLEW) ne ""} {
+    lassign $::env(ECO_BLOCK_INPUT_SLEW) limited_master limited_slew
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $limited_master} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[sta::pin_sim_logic_value $pin] in {0 1} || [get_property $pin is_clock]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew <= $limited_slew} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                puts "eco: [get_full_name $pin] at $slew ps on a net without a driver in the database, left as it is"
+                continue
+            }
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set pin_x [expr {$pin_x / double($units)}]
+            set pin_y [expr {$pin_y / double($units)}]
+            set dx [expr {$driver_x / double($units) - $pin_x}]
+            set dy [expr {$driver_y / double($units) - $pin_y}]
+            set step [expr {min(3.0, (abs($dx) + abs($dy)) / 2.0)}]
+            set sx [expr {$dx < 0 ? -1 : 1}]
+            set sy [expr {$dy < 0 ? -1 : 1}]
+            # along first, then across; and across first, then along
+            if {$step <= abs($dy)} {
+                set first [list $pin_x [expr {$pin_y + $sy * $step}]]
+            } else {
+                set first [list [expr {$pin_x + $sx * ($step - abs($dy))}] [expr {$pin_y + $dy}]]
+            }
+            if {$step <= abs($dx)} {
+                set second [list [expr {$pin_x + $sx * $step}] $pin_y]
+            } else {
+                set second [list [expr {$pin_x + $dx}] [expr {$pin_y + $sy * ($step - abs($dx))}]]
+            }
+            set location $first
+            if {![outside_blocks $block $units {*}$first] && [outside_blocks $block $units {*}$second]} {
+                set location $second
+            }
+            insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins [list $pin] -location $location \
+                -buffer_name eco_port -net_name eco_port_net
+            puts [format "eco: %s at %.1f ps, on a repeater at %.1f %.1f" [get_full_name $pin] $slew {*}$location]
+            incr index
+        }
     }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set pin_x [expr {$pin_x / double($units)}]
-    set pin_y [expr {$pin_y / double($units)}]
-    set dx [expr {$driver_x / double($units) - $pin_x}]
-    set dy [expr {$driver_y / double($units) - $pin_y}]
-    set step [expr {min(3.0, (abs($dx) + abs($dy)) / 2.0)}]
-    set sx [expr {$dx < 0 ? -1 : 1}]
-    set sy [expr {$dy < 0 ? -1 : 1}]
-    # along first, then across; and across first, then along
-    if {$step <= abs($dy)} {
-        set first [list $pin_x [expr {$pin_y + $sy * $step}]]
-    } else {
-        set first [list [expr {$pin_x + $sx * ($step - abs($dy))}] [expr {$pin_y + $dy}]]
-    }
-    if {$step <= abs($dx)} {
-        set second [list [expr {$pin_x + $sx * $step}] $pin_y]
-    } else {
-        set second [list [expr {$pin_x + $dx}] [expr {$pin_y + $sy * ($step - abs($dx))}]]
-    }
-    set location $first
-    if {![outside_blocks $block $units {*}$first] && [outside_blocks $block $units {*}$second]} {
-        set location $second
-    }
-    insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins [list $pin] -location $location \
-        -buffer_name eco_port -net_name eco_port_net
-    puts [format "eco: %s over its limit, on a repeater at %.1f %.1f" [get_full_name $pin] {*}$location]
-    incr index
 }
 dict set added "repeaters at block inputs" $index
 
