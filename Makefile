@@ -30,7 +30,7 @@ orfs_stages.eco = route
 orfs_stages.finish = final
 
 # variables that no ORFS stage lists
-stage_variables.eco = ECO_TCL ECO_BUFFER ECO_CLOCK_BUFFER ECO_MAX_SLEW ECO_DELAY_CELL HOLD_SLACK_MARGIN ECO_PORT_SKEW ECO_SHIFT_MARGIN
+stage_variables.eco = ECO_TCL ECO_BUFFER ECO_CLOCK_BUFFER ECO_MAX_SLEW ECO_DELAY_CELL HOLD_SLACK_MARGIN ECO_PORT_SKEW ECO_SHIFT_MARGIN ECO_BLOCK_INPUT_SLEW ECO_SETUP_MARGIN
 
 # The ECO moves a port register up its clock branch when its clock comes after its clock's
 # mean at SS by more than this part of the period (the specification allows 5%).

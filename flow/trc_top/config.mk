@@ -71,6 +71,8 @@ export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
 # the slices' data inputs over 34 ps after repair get a repeater beside the pin, 15% under the
 # 40 ps of the slices' views
 export ECO_BLOCK_INPUT_SLEW = trc_slice 34
+# setup repair on the routed database, to this margin over the flow's constraints
+export ECO_SETUP_MARGIN = 5
 
 # M8 and M9 carry only the grid and have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
