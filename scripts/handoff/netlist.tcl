@@ -114,8 +114,9 @@ if {$check ne "sdc"} {
     }
     set problems [warnings $output]
 
-    # Only drivers without wire may be left out: inputs that nothing reads, and the tree's dummy
-    # loads, whose outputs have no net.
+    # Only drivers without wire may be left out: inputs that nothing reads, the tree's dummy
+    # loads, whose outputs have no net, and cell outputs whose net has no load, such as a clock
+    # buffer whose registers the ECO moved up their branch.
     set report [file join $work annotation.rpt]
     report_parasitic_annotation -report_unannotated > $report
     set channel [open $report]
@@ -125,6 +126,7 @@ if {$check ne "sdc"} {
     set counts {}
     set unread {}
     set open {}
+    set unloaded {}
     foreach line $lines {
         if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
             set section unannotated
@@ -145,6 +147,10 @@ if {$check ne "sdc"} {
                 lappend unread $name
             } elseif {[llength $pin] && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
                 lappend open $name
+            } elseif {[llength $pin] && [get_property $pin direction] eq "output"
+                      && ![llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+                      && ![llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+                lappend unloaded $name
             } else {
                 lappend problems "unannotated driver $name"
             }
@@ -163,9 +169,12 @@ if {$check ne "sdc"} {
     foreach name $open {
         puts $channel "$name output with no net, a dummy load of the clock tree"
     }
+    foreach name $unloaded {
+        puts $channel "$name output whose net has no load"
+    }
     close $channel
     set nets [llength [get_nets *]]
-    exit [verdict $view $problems "$nets nets, every driver with wire annotated; [llength $unread] unread inputs and [llength $open] dummy-load outputs have no wire, listed in $listing"]
+    exit [verdict $view $problems "$nets nets, every driver with wire annotated; [llength $unread] unread inputs, [llength $open] dummy-load outputs and [llength $unloaded] outputs without a load have no wire, listed in $listing"]
 }
 
 # a mode's constraints, where every warning names an object that the netlist lacks
