@@ -225,7 +225,7 @@ arc carries the clock latency inside the slice. There is one model per corner
 (slow, fast and typical), and one timing session loads one corner. The top's
 tree balances each slice against the mean latency of the registers in the
 slice (236.5 ps at SS, 176.7 ps at TT and 142.6 ps at FF in the views of
-trc_slice-12), and not against each register.
+trc_slice-12 and trc_slice-13), and not against each register.
 
 Views written before trc_slice-12 were timed without the slice's wires: the
 session extracted the parasitics into the database but did not read them
@@ -233,11 +233,23 @@ into the timer. They gave a mean latency of 104.3 ps at FF, and hold arcs up
 to about 45 ps short on inputs behind the slice's clock gates; flat timing
 of trc_top-14 found one such path 6.6 ps short of hold at FF where the top's
 sign-off, on those views, read +52 ps. Views from older builds must not be
-used. Flat timing of trc_slice-12 and trc_top-16 passes hold across the
-boundary (+9.8 ps at FF) and finds functional setup 28.0 ps short at SS on
-slice 0's unregistered ``rec_ready`` input, whose first buffer the top's long
-wire slows; the views' arcs are single values at an ideal input edge, so the
-top's own timing does not see it.
+used.
+
+The views' arcs are single values taken at an ideal input edge, so a slow
+edge at a slice pin costs the slice's first cells time that the top does not
+see: flat timing of trc_top-16 missed setup by 28.0 ps at SS on slice 0's
+unregistered ``rec_ready`` input, which the top drove at 96 ps of slew. From
+trc_slice-13 every data input of the slice's views carries a
+``max_transition`` of 40 ps at each corner, and the top is held to it by its
+repairs and its sign-off; the top's build also keeps 25 ps more setup into
+each slice than its sign-off constraints ask for (specification, section
+Boundary input slew). A parent that drives a slice input more slowly than
+40 ps breaks the views' assumptions and must time the boundary flat.
+
+Flat timing of trc_slice-13 and trc_top-17, on the final netlists with both
+extractions, passes: functional setup +19.6 ps at SS on the top's own
+register core, functional hold +8.6 ps at FF, shift-mode hold +17.1 ps at SS
+and +8.6 ps at FF, with every loaded net annotated.
 
 The Liberty views of the tile are written in the same way, from its
 functional constraints alone. A chip-level analysis therefore sees one
@@ -310,11 +322,11 @@ each slice with the power of its own run.
 =====  ===========  ================  ==================  ==============================
 Mode   Tile         Tile at 1.25 x    16 tiles at 1.25 x  Run
 =====  ===========  ================  ==================  ==============================
-func   139.4 mW     174.3 mW          2.79 W              trc_top-16, slices
-                                                          4 x 32.22 mW of trc_slice-12
-shift  28.1 mW      35.1 mW           0.56 W              trc_top-16 shift variant,
+func   139.4 mW     174.3 mW          2.79 W              trc_top-17, slices
+                                                          4 x 32.22 mW of trc_slice-13
+shift  28.1 mW      35.1 mW           0.56 W              trc_top-17 shift variant,
                                                           slices 4 x 6.21 mW of
-                                                          trc_slice-12 shift variant
+                                                          trc_slice-13 shift variant
 =====  ===========  ================  ==================  ==============================
 
 A shift variant is the shift-mode power and drop run of sign-off on the
@@ -331,10 +343,10 @@ top of the 3% of the tile.
 ==================  =====  ========  ========  ======  ===========================
 Level               Mode   VDD       VSS       Share   Run
 ==================  =====  ========  ========  ======  ===========================
-slice               func   0.289%    0.329%    0.4%    trc_slice-12
-slice               shift  0.040%    0.042%    0.4%    trc_slice-12 shift variant
-top grid            func   1.363%    1.829%    2.0%    trc_top-16
-top grid            shift  0.268%    0.353%    2.0%    trc_top-16 shift variant
+slice               func   0.289%    0.329%    0.4%    trc_slice-13
+slice               shift  0.040%    0.042%    0.4%    trc_slice-13 shift variant
+top grid            func   1.362%    1.827%    2.0%    trc_top-17
+top grid            shift  0.268%    0.352%    2.0%    trc_top-17 shift variant
 sum at 1.25 x       func   2.06%     2.70%     3%      from the rows above
 sum at 1.25 x       shift  0.39%     0.49%     3%      from the rows above
 ==================  =====  ========  ========  ======  ===========================
@@ -346,11 +358,11 @@ of the top show each slice as one load at its centre.
 
 .. figure:: ../runs/ir/trc_top_func_VSS.png
 
-   Static drop of the top's grid on VSS, functional workload (trc_top-16).
+   Static drop of the top's grid on VSS, functional workload (trc_top-17).
 
 .. figure:: ../runs/ir/trc_top_shift_VSS.png
 
-   Static drop of the top's grid on VSS, shift workload (trc_top-16 shift
+   Static drop of the top's grid on VSS, shift workload (trc_top-17 shift
    variant).
 
 
@@ -385,8 +397,9 @@ Sign-off status
 =========  ============  ==============  ================================================================
 Level      Run           Verdict         Open items
 =========  ============  ==============  ================================================================
-trc_slice  trc_slice-12  SIGNOFF PASS    none, in the functional configuration and the shift variant
-trc_top    trc_top-16    SIGNOFF PASS    none in the functional configuration and the shift variant; flat
-                                         timing across both levels finds functional setup -28.0 ps at SS
-                                         into slice 0's rec_ready path (run record trc_top-16)
+trc_slice  trc_slice-13  SIGNOFF PASS    none, in the functional configuration and the shift variant
+trc_top    trc_top-17    SIGNOFF FAIL    clocks, in the functional configuration and the shift variant:
+                                         port skew 60.5 ps at SS against 50 and clock slew 72.6 ps at TT
+                                         against 60, both from the routed ECO's port-register moves; flat
+                                         timing across both levels passes (run record trc_top-17)
 =========  ============  ==============  ================================================================

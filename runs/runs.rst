@@ -21,6 +21,7 @@ trc_slice-09  fd9b216, regfile clock buffers, M5 2.7   GDS              +22.9   
 trc_slice-10  sign-off of trc_slice-09, recorded       SIGNOFF PASS     +22.9     0       +6.0      0         0      4,333.0 um2, 61.1%
 trc_slice-11  1b127c6, boundary hold margin -25 ps     SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
 trc_slice-12  71c5028 from an empty build, recorded    SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
+trc_slice-13  f2e2918 from an empty build, recorded    SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
 ============  ======================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The DRC column counts markers that sign-off judges. The 14,195 markers in rules
@@ -63,6 +64,7 @@ trc_top-13    ECO of 2b9f9d5 on trc_top-12, recorded    SIGNOFF FAIL     +46.1  
 trc_top-14    two ECO rounds of 7ae81bc, recorded       SIGNOFF PASS     +64.8     0       +5.6      0         0      2,063.3 um2, 7.06% hold buf.
 trc_top-15    71c5028 from an empty build               SIGNOFF FAIL     ``-``     ``-``   ``-``     0         ``-``  stopped in its last checks
 trc_top-16    ECO of 798ce98, config c94f94d, recorded  SIGNOFF PASS     +8.8      0       +9.8      0         0      2,050.1 um2, 6.54% hold buf.
+trc_top-17    f2e2918 empty build, ECO 1c19bed, rec.    SIGNOFF FAIL     +19.6     0       +8.6      0         0      2,040.7 um2, 5.53% hold buf.
 ============  ========================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The WNS and hold of trc_top-06 and trc_top-08 are the worst over both modes
@@ -75,10 +77,12 @@ trc_top-14, whose WNS is also the functional one and whose hold is the worst
 over both modes. trc_top-12's DRC column counts the markers that the ECO's
 early extraction left (about 14,000); trc_top-13 and trc_top-14 repair the
 routed database of trc_top-12. trc_top-15 failed the electrical and clocks
-checks (slew on three nets held constant, port skew on one register), and
-its runs were stopped before mutants and DRC; trc_top-16 is the same build
-rerun from its ECO stage with the fixes, signed off, and recorded again once
-its configuration named the slice's functional run.
+checks (slew on three nets held constant, port skew on one register), and its
+runs were stopped before mutants and DRC; trc_top-16 is the same build rerun
+from its ECO stage with the fixes, signed off, and recorded again once its
+configuration named the slice's functional run. trc_top-17 failed only the
+clocks check (port skew and clock slew at TT, both from the ECO's port-
+register moves); it is the first top whose flat timing passes.
 
 RTL freeze
 ----------
