@@ -399,7 +399,8 @@ Level      Run           Verdict         Open items
 =========  ============  ==============  ================================================================
 trc_slice  trc_slice-13  SIGNOFF PASS    none, in the functional configuration and the shift variant
 trc_top    trc_top-17    SIGNOFF FAIL    clocks, in the functional configuration and the shift variant:
-                                         port skew 60.5 ps at SS against 50 and clock slew 72.6 ps at TT
-                                         against 60, both from the routed ECO's port-register moves; flat
-                                         timing across both levels passes (run record trc_top-17)
+                                         port skew 60.5 ps at SS against 50 on an early root-flag
+                                         register, and clock slew 72.6 ps at TT against 60 on registers
+                                         that the routed ECO moved; flat timing across both levels passes
+                                         (run record trc_top-17)
 =========  ============  ==============  ================================================================

@@ -81,8 +81,9 @@ checks (slew on three nets held constant, port skew on one register), and its
 runs were stopped before mutants and DRC; trc_top-16 is the same build rerun
 from its ECO stage with the fixes, signed off, and recorded again once its
 configuration named the slice's functional run. trc_top-17 failed only the
-clocks check (port skew and clock slew at TT, both from the ECO's port-
-register moves); it is the first top whose flat timing passes.
+clocks check (port skew on an early root-flag register, and clock slew at
+TT on registers that the ECO moved); it is the first top whose flat timing
+passes.
 
 RTL freeze
 ----------

@@ -42,3 +42,14 @@ Results
 Setup +5.3 ps and hold +3.9 ps (worst over the corners), power 32.217 mW
 functional and 6.2108 mW in shift mode, 22,540 timed endpoints, 4,362.6 um2
 of cells.
+
+Release runs
+------------
+
+``signoff run signoff/trc_slice.toml --release -j 4 --out build/release/trc_slice``
+and the same for ``signoff/trc_slice_shift.toml``, on this build once its
+first recorded runs had ended (before the restart, whose slice runs gave the
+same figures)::
+
+    SIGNOFF PASS trc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS trc_slice-shift: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

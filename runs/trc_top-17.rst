@@ -70,10 +70,15 @@ The clocks check failed on two items in each configuration::
     fail port_skew/func/SS/clk: 0.060479 ns (at most 0.05), u_root_detector.root_flag[2]$_SDFF_PN0_/CLK at 0.3782, mean 0.4387; 25 of 118 port registers over
     fail slew/func/TT: 72.609 ps (at most 60), u_export.exp_data[52]$_DFF_P_/CLK; 41 of 2578 pins over
 
-Both come from the ECO's port-register moves: 46 export registers moved onto
-the export tree's root net, whose slew then broke the clock slew limit at
-TT, and the mean arrival of the core clock rose from 417.9 to 438.8 ps
-between the two rounds, which left a root-flag register 60.5 ps before it.
+The clock slew comes from the ECO's port-register moves: 46 export registers
+moved onto the export tree's root net, whose slew then broke the clock slew
+limit at TT. The port skew is a root-flag register clocked 60.5 ps before
+the mean: the mean arrival of the core clock rose from 417.9 ps in the first
+ECO round to 438.8 ps in the second, and the ECO moves only registers
+clocked late. A trial ECO on a copy of this build's routed database, with
+the move threshold at 4.6% of the period, moved only the two slot registers
+in its first round and read a mean of 439.2 ps in its second, so the moves
+do not cause the rise; its cause has not been found.
 Every other check passed: setup +19.6 ps at SS (the register core's
 ``command_address_q[11]`` to ``core_read_data[5]``), +240.3 at TT, +302.0 at
 FF; hold +27.5 ps at SS, +16.8 at TT, +8.6 at FF; shift-mode hold +17.1 ps
@@ -81,10 +86,10 @@ at SS and +8.6 at FF; worst slew 316 ps at SS on ``place3552/A`` (at most
 320); power 139.4 mW; drop 1.362% (VDD) and 1.827% (VSS); DRC and LVS clean;
 mutants 27 of 30 and 19 of 20.
 
-The fix for the next build: the ECO moves a port register only beyond 4.6%
-of the period after the mean, so that of this build's first round only the
-two slot registers (59.0 and 56.1 ps late) would move, and none of the
-export registers, which were under the specification's 50 ps.
+What is left: moving port registers only beyond 4.6% of the period after
+the mean keeps the export registers (under the specification's 50 ps) off
+the root net; the early root-flag register needs delay in its clock branch,
+or the cause of the mean's rise, and neither was built in this session.
 
 Own scripts on this build
 -------------------------

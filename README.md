@@ -24,10 +24,15 @@ readback, so every earlier stage kept its content digest. The port slice
 one and the shift variant, and passed `signoff run --release` in both. The
 top (run trc_top-17) gave **SIGNOFF FAIL in both configurations on one
 check, clocks**: port skew 60.5 ps at SS against 50, on a root-flag register,
-and clock slew 72.6 ps at TT against 60 on 41 export registers. Both come
-from the ECO's port-register moves (46 export registers moved onto their
-tree's root net), and every other check of the top passed. All four runs are
-recorded in `runs/signoff.csv`. Release 1.0 is not declared.
+and clock slew 72.6 ps at TT against 60 on 41 export registers. The clock
+slew comes from the ECO's port-register moves, which put 46 export registers
+onto their tree's root net. The port skew is a register clocked early: the
+mean arrival of the core clock rose from 417.9 to 438.8 ps between the two
+ECO rounds, and the ECO moves only late registers. A trial rebuild of the
+ECO that moved only two registers showed the same rise (439.2 ps), so the
+moves do not cause it; its cause has not been found. Every other check of
+the top passed. All four runs are recorded in `runs/signoff.csv`. Release
+1.0 is not declared.
 
 The project's own scripts all pass on this build: scan shift (every chain
 of both levels, stagger active), four-state, the target check, the drop maps
@@ -38,9 +43,10 @@ hold each data input to 40 ps of slew and the top's build keeps 25 ps more
 setup into the slices (specification, section Boundary input slew).
 
 A rebuild of the top's ECO with port registers moved only beyond 4.6% of the
-period after the mean (instead of 4%), which in this build's first round
-would move only the two record-FIFO slot registers that were over 50 ps, is
-the next run; it is not part of this landing.
+period after the mean (instead of 4%), which moves only the two record-FIFO
+slot registers that were over 50 ps, was started as a trial on a copy of
+this build; it is not part of this landing, and it does not address the
+early root-flag register.
 
 | target (specification) | trc_slice | trc_top | run |
 | --- | --- | --- | --- |
@@ -77,9 +83,9 @@ input slew limit and on a 25 ps setup allowance in the top's build, which
 was estimated from one cell's Liberty table, not measured over the slice's
 inputs; the ECO's port-register moves reconnect a register to the input of
 its leaf buffer without regard to the load that this adds there (the cause
-of trc_top-17's failure), and a buffer that they empty stays in the layout
+of trc_top-17's clock slew failure), and a buffer that they empty stays in the layout
 and switches with no load (`clkbuf_3_0_0_u_export.data_clk` in trc_top-17);
-the ECO's setup repair found nothing under its margin in trc_top-17, since
+the ECO moves only registers clocked late, never early ones; the ECO's setup repair found nothing under its margin in trc_top-17, since
 the -27.9 ps path of the routed top had gone once the registers moved, so
 that repair has not yet been seen at work; the worst signal slew of the top
 is 316 ps at SS against 320, on a long single-load net (`net1622`) that the
