@@ -72,13 +72,16 @@ The clocks check failed on two items in each configuration::
 
 The clock slew comes from the ECO's port-register moves: 46 export registers
 moved onto the export tree's root net, whose slew then broke the clock slew
-limit at TT. The port skew is a root-flag register clocked 60.5 ps before
-the mean: the mean arrival of the core clock rose from 417.9 ps in the first
-ECO round to 438.8 ps in the second, and the ECO moves only registers
-clocked late. A trial ECO on a copy of this build's routed database, with
-the move threshold at 4.6% of the period, moved only the two slot registers
-in its first round and read a mean of 439.2 ps in its second, so the moves
-do not cause the rise; its cause has not been found.
+limit at TT. The port skew is a root-flag register clocked 60.5 ps before the mean
+arrival of the core clock, 438.7 ps at SS at sign-off (trc_top-16: 439.3 ps,
+its worst port register 37.4 ps late). In this build's tree the root-flag
+registers come early, and the ECO moves only registers clocked late. Its
+first round read the mean 21 ps low, at 417.9 ps, on the routed database,
+against 438.8 ps in its second round; a trial ECO on a copy of this build,
+with the move threshold at 4.6% of the period, moved only the two slot
+registers and read 439.2 ps in its second round as well, so the low first
+reading comes from the routed database as the flow leaves it, not from the
+moves, and its cause has not been found.
 Every other check passed: setup +19.6 ps at SS (the register core's
 ``command_address_q[11]`` to ``core_read_data[5]``), +240.3 at TT, +302.0 at
 FF; hold +27.5 ps at SS, +16.8 at TT, +8.6 at FF; shift-mode hold +17.1 ps
@@ -88,8 +91,9 @@ mutants 27 of 30 and 19 of 20.
 
 What is left: moving port registers only beyond 4.6% of the period after
 the mean keeps the export registers (under the specification's 50 ps) off
-the root net; the early root-flag register needs delay in its clock branch,
-or the cause of the mean's rise, and neither was built in this session.
+the root net; the early root-flag registers need delay in their clock branch (a
+buffer before each early port register's clock pin, the converse of the
+move), which was not built in this session.
 
 Own scripts on this build
 -------------------------

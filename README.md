@@ -26,11 +26,11 @@ top (run trc_top-17) gave **SIGNOFF FAIL in both configurations on one
 check, clocks**: port skew 60.5 ps at SS against 50, on a root-flag register,
 and clock slew 72.6 ps at TT against 60 on 41 export registers. The clock
 slew comes from the ECO's port-register moves, which put 46 export registers
-onto their tree's root net. The port skew is a register clocked early: the
-mean arrival of the core clock rose from 417.9 to 438.8 ps between the two
-ECO rounds, and the ECO moves only late registers. A trial rebuild of the
-ECO that moved only two registers showed the same rise (439.2 ps), so the
-moves do not cause it; its cause has not been found. Every other check of
+onto their tree's root net. The port skew is a root-flag register clocked 60.5 ps before the
+core clock's mean arrival (438.7 ps at SS, as in trc_top-16's 439.3 ps);
+the ECO moves only late registers and adds no delay to early ones. The ECO's
+first round read that mean 21 ps low (417.9 ps) on the routed database, so it
+saw no early register over the limit either. Every other check of
 the top passed. All four runs are recorded in `runs/signoff.csv`. Release
 1.0 is not declared.
 
@@ -46,7 +46,7 @@ A rebuild of the top's ECO with port registers moved only beyond 4.6% of the
 period after the mean (instead of 4%), which moves only the two record-FIFO
 slot registers that were over 50 ps, was started as a trial on a copy of
 this build; it is not part of this landing, and it does not address the
-early root-flag register.
+early root-flag registers.
 
 | target (specification) | trc_slice | trc_top | run |
 | --- | --- | --- | --- |
