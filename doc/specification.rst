@@ -779,9 +779,10 @@ the slower edge that it passes on. The top's flow constraints (not its
 sign-off constraints) therefore raise the setup uncertainty at each slice's
 clock pin from 30 ps to 55 ps, so that the top's repairs leave 25 ps more
 setup on every path into a slice than the views alone ask for; hold keeps its
-8 ps there. Where the routed top still leaves a slice pin over the limit
-because its driver's own edge is slow, as the scan bypasses' ``AO22x1`` are
-with a chain from a far slice, the routed ECO puts a repeater beside the pin.
+8 ps there. The routed ECO repairs slew to the limit and then puts a
+repeater beside every slice data input still over 34 ps, since its repair
+works from a placement estimate of the wires that it changes; in trc_top-17
+two pins, at 35.7 and 34.3 ps, were moved behind such repeaters.
 
 
 Sizes and margins
