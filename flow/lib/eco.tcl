@@ -370,7 +370,13 @@ dict set added "macro clock buffers" $index
 # that drives it, which is behind the same clock gate. In trc_top-11 two slot registers of
 # the record FIFO, the first flops of two top chains, behind their slot's gate and a subtree
 # of three levels, were 52.5 ps late.
+# One whose clock comes that much before the mean gets a clock buffer (ECO_CLOCK_BUFFER) in
+# front of its clock pin, shared by the early port registers of the same leaf net and placed
+# at their centre. In trc_top-17 the ungated core tree clocked 26 port registers (the root
+# flags, the core reset and its synchronizer) 54 to 61 ps before the mean, which its gated
+# branches, the export registers among them, hold about 40 ps after it.
 set index 0
+set delayed 0
 if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
     set fraction $::env(ECO_PORT_SKEW)
     # scan inputs and outputs count too: a chain's first and last flops are on port paths
@@ -416,10 +422,15 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
     dict for {clock entries} $arrivals {
         set mean [mean_clock_arrival $clock slow]
         set limit [expr {$fraction * [get_property [get_clocks $clock] period]}]
-        puts [format "eco: %d port registers on %s, mean clock arrival of its registers %.1f ps at SS, moved up beyond %.1f ps" \
+        puts [format "eco: %d port registers on %s, mean clock arrival of its registers %.1f ps at SS, moved up or delayed beyond %.1f ps" \
             [llength $entries] $clock $mean $limit]
+        set early [dict create]
         foreach entry $entries {
             lassign $entry inst arrival
+            if {$mean - $arrival > $limit} {
+                dict lappend early [[[$inst findITerm CLK] getNet] getName] [list $inst [expr {$mean - $arrival}]]
+                continue
+            }
             if {$arrival - $mean <= $limit} continue
             set clock_pin [$inst findITerm CLK]
             set driver [[$clock_pin getNet] getFirstOutput]
@@ -434,9 +445,30 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
                 [expr {$arrival - $mean}] [[$driver getInst] getName] [$upstream getName]]
             incr index
         }
+        dict for {net_name group} $early {
+            set pins {}
+            set names {}
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                lassign $item inst lead
+                lappend pins [get_pins [$inst getName]/CLK]
+                lappend names [format "%s (%.1f ps)" [$inst getName] $lead]
+                lassign [[$inst findITerm CLK] getAvgXY] found x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set location [list [expr {$sum_x / [llength $group] / double($units)}] [expr {$sum_y / [llength $group] / double($units)}]]
+            insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location $location \
+                -buffer_name eco_port_clock -net_name eco_port_clock_net
+            puts [format "eco: %d port registers on %s before the mean, on a clock buffer at %.1f %.1f: %s" \
+                [llength $group] $net_name {*}$location [join $names ", "]]
+            incr delayed [llength $group]
+        }
     }
 }
 dict set added "port registers moved up their clock branch" $index
+dict set added "early port registers behind a clock buffer" $delayed
 # The moves are made in the database, behind the estimator's back, and repair_design found
 # the estimator's state inconsistent after this section even where nothing moved (EST-0104 in
 # the second round of trc_top-14), so its state is rebuilt as at the start of this session.
