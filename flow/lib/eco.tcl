@@ -406,10 +406,19 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
     dict for {name cell} $registers {
         set inst [sta::sta_to_db_inst $cell]
         if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
-        set path [find_timing_paths -to [get_pins $name/D] -path_delay min -corner slow]
-        if {![llength $path]} continue
-        set clock [get_full_name [get_property $path endpoint_clock]]
         set times [::clock_arrival::at_vertex [lindex [[get_pins $name/CLK] vertices] 0] rise 1]
+        # The clock is the hold check's, or the only one at the clock pin where the data pin has
+        # no hold check: the reset synchronizers' first stages, whose inputs are false paths for
+        # hold, were left out up to trc_top-17, where the core one was 56.2 ps early at sign-off.
+        set path [find_timing_paths -to [get_pins $name/D] -path_delay min -corner slow]
+        if {[llength $path]} {
+            set clock [get_full_name [get_property $path endpoint_clock]]
+        } elseif {[dict size $times] == 1} {
+            set clock [lindex [dict keys $times] 0]
+        } else {
+            puts "eco: $name has no hold check at its data pin and [dict size $times] clocks at its clock pin, left as it is"
+            continue
+        }
         if {![dict exists $times $clock slow]} {
             puts "eco: $name has no arrival of $clock at slow, left as it is"
             continue
@@ -419,52 +428,65 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
     # The mean is that of every register on the clock, the reference that sign-off's port skew
     # counts from. The mean of the port registers alone read 480.8 ps at SS in trc_top-15,
     # where sign-off's mean was 433.8 ps, so a slot register 54.8 ps after it stayed in place.
+    # The buffers go in first, by the resizer, and the moves after them, in the database behind
+    # the estimator's back: the other order stops insert_buffer with EST-0104. The estimator's
+    # state is rebuilt before them, as after this section (below).
+    set early [dict create]
+    set late {}
     dict for {clock entries} $arrivals {
         set mean [mean_clock_arrival $clock slow]
         set limit [expr {$fraction * [get_property [get_clocks $clock] period]}]
         puts [format "eco: %d port registers on %s, mean clock arrival of its registers %.1f ps at SS, moved up or delayed beyond %.1f ps" \
             [llength $entries] $clock $mean $limit]
-        set early [dict create]
         foreach entry $entries {
             lassign $entry inst arrival
             if {$mean - $arrival > $limit} {
                 dict lappend early [[[$inst findITerm CLK] getNet] getName] [list $inst [expr {$mean - $arrival}]]
-                continue
+            } elseif {$arrival - $mean > $limit} {
+                lappend late [list $inst [expr {$arrival - $mean}]]
             }
-            if {$arrival - $mean <= $limit} continue
-            set clock_pin [$inst findITerm CLK]
-            set driver [[$clock_pin getNet] getFirstOutput]
-            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-                puts [format "eco: %s %.1f ps after the mean, not behind a buffer" [$inst getName] [expr {$arrival - $mean}]]
-                continue
-            }
-            set upstream [[[$driver getInst] findITerm A] getNet]
-            $clock_pin disconnect
-            $clock_pin connect $upstream
-            puts [format "eco: %s %.1f ps after the mean, moved from %s to %s" [$inst getName] \
-                [expr {$arrival - $mean}] [[$driver getInst] getName] [$upstream getName]]
-            incr index
         }
-        dict for {net_name group} $early {
-            set pins {}
-            set names {}
-            set sum_x 0
-            set sum_y 0
-            foreach item $group {
-                lassign $item inst lead
-                lappend pins [get_pins [$inst getName]/CLK]
-                lappend names [format "%s (%.1f ps)" [$inst getName] $lead]
-                lassign [[$inst findITerm CLK] getAvgXY] found x y
-                incr sum_x $x
-                incr sum_y $y
-            }
-            set location [list [expr {$sum_x / [llength $group] / double($units)}] [expr {$sum_y / [llength $group] / double($units)}]]
-            insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location $location \
-                -buffer_name eco_port_clock -net_name eco_port_clock_net
-            puts [format "eco: %d port registers on %s before the mean, on a clock buffer at %.1f %.1f: %s" \
-                [llength $group] $net_name {*}$location [join $names ", "]]
-            incr delayed [llength $group]
+    }
+    if {[dict size $early]} {
+        estimate_parasitics -placement
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $spef
         }
+    }
+    dict for {net_name group} $early {
+        set pins {}
+        set names {}
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            lassign $item inst lead
+            lappend pins [get_pins [$inst getName]/CLK]
+            lappend names [format "%s (%.1f ps)" [$inst getName] $lead]
+            lassign [[$inst findITerm CLK] getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set location [list [expr {$sum_x / [llength $group] / double($units)}] [expr {$sum_y / [llength $group] / double($units)}]]
+        insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location $location \
+            -buffer_name eco_port_clock -net_name eco_port_clock_net
+        puts [format "eco: %d port registers on %s before the mean, on a clock buffer at %.1f %.1f: %s" \
+            [llength $group] $net_name {*}$location [join $names ", "]]
+        incr delayed [llength $group]
+    }
+    foreach item $late {
+        lassign $item inst lag
+        set clock_pin [$inst findITerm CLK]
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            puts [format "eco: %s %.1f ps after the mean, not behind a buffer" [$inst getName] $lag]
+            continue
+        }
+        set upstream [[[$driver getInst] findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upstream
+        puts [format "eco: %s %.1f ps after the mean, moved from %s to %s" [$inst getName] \
+            $lag [[$driver getInst] getName] [$upstream getName]]
+        incr index
     }
 }
 dict set added "port registers moved up their clock branch" $index
