@@ -32,13 +32,6 @@ orfs_stages.finish = final
 # variables that no ORFS stage lists
 stage_variables.eco = ECO_TCL ECO_BUFFER ECO_CLOCK_BUFFER ECO_MAX_SLEW ECO_DELAY_CELL HOLD_SLACK_MARGIN ECO_PORT_SKEW ECO_SHIFT_MARGIN ECO_BLOCK_INPUT_SLEW ECO_SETUP_MARGIN
 
-# The ECO moves a port register up its clock branch when its clock comes after its clock's
-# mean at SS by more than this part of the period, and puts a clock buffer before one that
-# comes that much before the mean (the specification allows 5%). At 4% the first ECO round of
-# trc_top-17 moved 46 export registers 40 to 42 ps late onto their tree's root net, which then
-# broke the clock slew limit at TT; at 4.6% only two record-FIFO slot registers, 56 and 59 ps
-# late, move there.
-export ECO_PORT_SKEW = 0.046
 # the ECO delays shift-mode hold paths to this slack, in ps
 export ECO_SHIFT_MARGIN = 30
 stage_variables.eco.trc_top = SHIFT_SDC_FILE

@@ -365,12 +365,13 @@ foreach inst [$block getInsts] {
 dict set added "macro clock buffers" $index
 
 # Registers on port paths are to be clocked within 5% of the period (50 ps) of their clock's
-# mean arrival at every corner. A port register whose clock comes more than ECO_PORT_SKEW
-# times its clock's period after the mean at SS is moved up its branch: its clock pin goes to the input of the buffer
+# mean arrival at every corner. ECO_PORT_SKEW gives the part of the period that a port register
+# may come before the mean at SS, and then the part that it may come after it (one value serves
+# both). One that comes later is moved up its branch: its clock pin goes to the input of the buffer
 # that drives it, which is behind the same clock gate. In trc_top-11 two slot registers of
 # the record FIFO, the first flops of two top chains, behind their slot's gate and a subtree
 # of three levels, were 52.5 ps late.
-# One whose clock comes that much before the mean gets a clock buffer (ECO_CLOCK_BUFFER) in
+# One whose clock comes earlier gets a clock buffer (ECO_CLOCK_BUFFER) in
 # front of its clock pin, shared by the early port registers of the same leaf net and placed
 # at their centre. In trc_top-17 the ungated core tree clocked 26 port registers (the root
 # flags, the core reset and its synchronizer) 54 to 61 ps before the mean, which its gated
@@ -378,7 +379,11 @@ dict set added "macro clock buffers" $index
 set index 0
 set delayed 0
 if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
-    set fraction $::env(ECO_PORT_SKEW)
+    # one fraction for both sides, or the early side's and then the late side's
+    lassign $::env(ECO_PORT_SKEW) early_fraction late_fraction
+    if {$late_fraction eq ""} {
+        set late_fraction $early_fraction
+    }
     # scan inputs and outputs count too: a chain's first and last flops are on port paths
     set ports [all_inputs -no_clocks]
     set registers [dict create]
@@ -435,14 +440,16 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
     set late {}
     dict for {clock entries} $arrivals {
         set mean [mean_clock_arrival $clock slow]
-        set limit [expr {$fraction * [get_property [get_clocks $clock] period]}]
-        puts [format "eco: %d port registers on %s, mean clock arrival of its registers %.1f ps at SS, moved up or delayed beyond %.1f ps" \
-            [llength $entries] $clock $mean $limit]
+        set period [get_property [get_clocks $clock] period]
+        set early_limit [expr {$early_fraction * $period}]
+        set late_limit [expr {$late_fraction * $period}]
+        puts [format "eco: %d port registers on %s, mean clock arrival of its registers %.1f ps at SS, delayed beyond %.1f ps before it, moved up beyond %.1f ps after it" \
+            [llength $entries] $clock $mean $early_limit $late_limit]
         foreach entry $entries {
             lassign $entry inst arrival
-            if {$mean - $arrival > $limit} {
+            if {$mean - $arrival > $early_limit} {
                 dict lappend early [[[$inst findITerm CLK] getNet] getName] [list $inst [expr {$mean - $arrival}]]
-            } elseif {$arrival - $mean > $limit} {
+            } elseif {$arrival - $mean > $late_limit} {
                 lappend late [list $inst [expr {$arrival - $mean}]]
             }
         }

@@ -73,6 +73,15 @@ export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
 export ECO_BLOCK_INPUT_SLEW = trc_slice 34
 # setup repair on the routed database, to this margin over the flow's constraints
 export ECO_SETUP_MARGIN = 5
+# Port registers clocked more than 3.5% of the period before the clock's mean at SS get a clock
+# buffer, and those more than 4.6% after it move up their branch (the specification allows 5%
+# either way). The first ECO round reads the routed database, whose mean comes about 25 ps
+# before the final one; in the trial ECO on a copy of trc_top-17's build, root-flag registers
+# that it read 41.7 ps early and left in place were 45.1 ps early at sign-off. At 4% after
+# the mean, trc_top-17's first round moved 46 export registers 40 to 42 ps late onto their
+# tree's root net, which then broke the clock slew limit at TT; at 4.6% only two record-FIFO
+# slot registers, 56 and 59 ps late, move.
+export ECO_PORT_SKEW = 0.035 0.046
 
 # M8 and M9 carry only the grid and have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
