@@ -246,10 +246,10 @@ each slice than its sign-off constraints ask for (specification, section
 Boundary input slew). A parent that drives a slice input more slowly than
 40 ps breaks the views' assumptions and must time the boundary flat.
 
-Flat timing of trc_slice-13 and trc_top-17, on the final netlists with both
-extractions, passes: functional setup +19.6 ps at SS on the top's own
-register core, functional hold +8.6 ps at FF, shift-mode hold +17.1 ps at SS
-and +8.6 ps at FF, with every loaded net annotated.
+Flat timing of trc_slice-14 and trc_top-18 (the release build), on the final
+netlists with both extractions, passes: functional setup +30.9 ps at SS on
+the top's own register core, functional hold +10.0 ps at FF, shift-mode hold
++30.5 ps at SS and +10.0 ps at FF, with every loaded net annotated.
 
 The Liberty views of the tile are written in the same way, from its
 functional constraints alone. A chip-level analysis therefore sees one
@@ -322,11 +322,11 @@ each slice with the power of its own run.
 =====  ===========  ================  ==================  ==============================
 Mode   Tile         Tile at 1.25 x    16 tiles at 1.25 x  Run
 =====  ===========  ================  ==================  ==============================
-func   139.4 mW     174.3 mW          2.79 W              trc_top-17, slices
-                                                          4 x 32.22 mW of trc_slice-13
-shift  28.1 mW      35.1 mW           0.56 W              trc_top-17 shift variant,
+func   139.5 mW     174.3 mW          2.79 W              trc_top-18, slices
+                                                          4 x 32.22 mW of trc_slice-14
+shift  28.1 mW      35.1 mW           0.56 W              trc_top-18 shift variant,
                                                           slices 4 x 6.21 mW of
-                                                          trc_slice-13 shift variant
+                                                          trc_slice-14 shift variant
 =====  ===========  ================  ==================  ==============================
 
 A shift variant is the shift-mode power and drop run of sign-off on the
@@ -343,10 +343,10 @@ top of the 3% of the tile.
 ==================  =====  ========  ========  ======  ===========================
 Level               Mode   VDD       VSS       Share   Run
 ==================  =====  ========  ========  ======  ===========================
-slice               func   0.289%    0.329%    0.4%    trc_slice-13
-slice               shift  0.040%    0.042%    0.4%    trc_slice-13 shift variant
-top grid            func   1.362%    1.827%    2.0%    trc_top-17
-top grid            shift  0.268%    0.352%    2.0%    trc_top-17 shift variant
+slice               func   0.289%    0.329%    0.4%    trc_slice-14
+slice               shift  0.040%    0.042%    0.4%    trc_slice-14 shift variant
+top grid            func   1.363%    1.827%    2.0%    trc_top-18
+top grid            shift  0.268%    0.352%    2.0%    trc_top-18 shift variant
 sum at 1.25 x       func   2.06%     2.70%     3%      from the rows above
 sum at 1.25 x       shift  0.39%     0.49%     3%      from the rows above
 ==================  =====  ========  ========  ======  ===========================
@@ -358,11 +358,11 @@ of the top show each slice as one load at its centre.
 
 .. figure:: ../runs/ir/trc_top_func_VSS.png
 
-   Static drop of the top's grid on VSS, functional workload (trc_top-17).
+   Static drop of the top's grid on VSS, functional workload (trc_top-18).
 
 .. figure:: ../runs/ir/trc_top_shift_VSS.png
 
-   Static drop of the top's grid on VSS, shift workload (trc_top-17 shift
+   Static drop of the top's grid on VSS, shift workload (trc_top-18 shift
    variant).
 
 
@@ -397,10 +397,9 @@ Sign-off status
 =========  ============  ==============  ================================================================
 Level      Run           Verdict         Open items
 =========  ============  ==============  ================================================================
-trc_slice  trc_slice-13  SIGNOFF PASS    none, in the functional configuration and the shift variant
-trc_top    trc_top-17    SIGNOFF FAIL    clocks, in the functional configuration and the shift variant:
-                                         port skew 60.5 ps at SS against 50 on an early root-flag
-                                         register, and clock slew 72.6 ps at TT against 60 on registers
-                                         that the routed ECO moved; flat timing across both levels passes
-                                         (run record trc_top-17)
+trc_slice  trc_slice-14  SIGNOFF PASS    none, in the functional configuration and the shift variant;
+                                         ``signoff run --release`` passes in both
+trc_top    trc_top-18    SIGNOFF PASS    none, in the functional configuration and the shift variant;
+                                         ``signoff run --release`` passes in both; flat timing across
+                                         both levels passes (run record trc_top-18)
 =========  ============  ==============  ================================================================

@@ -411,6 +411,24 @@ registers behind the gates, whose test enable shift mode holds at 1, are
 timed as sign-off times them. The tree step does not do so yet, so its
 balance counts only the ungated registers (see the record of trc_top-12).
 
+Each register on a port path is clocked within 5% of the period of its
+clock's mean register arrival at every corner, since the port budgets count
+from that mean. The top's tree builder clocks the ungated core registers
+some 100 ps before the gated branches of the export and the record FIFO, so
+the routed ECO measures each port register at SS against the mean and
+corrects both sides. A register more than 3.5% of the period (35 ps of
+``clk``) before the mean gets a clock buffer in front of its clock pin, one
+for the early port registers of each leaf net, at their centre. A register
+more than 4.6% after it moves up its branch, to the input of its leaf
+buffer, which is behind the same clock gate. The early side acts sooner,
+because the ECO's first round reads the routed database, whose mean comes
+about 25 ps before the final one, and a buffer costs no clock slew; the late
+side waits longer, because each move adds load to the upstream net, and in
+trc_top-17 moves at 4% broke the clock slew limit on the export tree's root
+net. In trc_top-18 the ECO buffered 35 port registers, most of them twice
+over its two rounds, and moved two; sign-off's port skew came to 41.6 ps at
+SS.
+
 ``test_mode`` is a static select, held by case analysis in both modes, so no
 repair buffers it. Its loads (the six multiplexers' buffers, the 32 lockup
 bypasses with their four select inverters, the Johnson counter) are gathered

@@ -29,31 +29,31 @@ trc_slice-shift,timed_endpoints,22540
 trc_slice-shift,wire_length_um,152610
 trc_top,bench_export_records_per_cycle,0.5
 trc_top,bench_headers_per_cycle,4
-trc_top,cell_area_um2,2040.68
+trc_top,cell_area_um2,2044.8
 trc_top,core_area_um2,58753.7
 trc_top,die_area_um2,60000
 trc_top,excepted_endpoints,1758
 trc_top,exceptions,17
-trc_top,hold_slack_ns,0.008589
+trc_top,hold_slack_ns,0.010046
 trc_top,max_delays_ns,13.5
 trc_top,period_ns,1
-trc_top,power_mw,139.4
+trc_top,power_mw,139.475
 trc_top,setup_slack_ns,0
 trc_top,synth_cells,10243
 trc_top,timed_endpoints,13206
-trc_top,wire_length_um,168087
+trc_top,wire_length_um,168168
 trc_top-shift,bench_export_records_per_cycle,0.5
 trc_top-shift,bench_headers_per_cycle,4
-trc_top-shift,cell_area_um2,2040.68
+trc_top-shift,cell_area_um2,2044.8
 trc_top-shift,core_area_um2,58753.7
 trc_top-shift,die_area_um2,60000
 trc_top-shift,excepted_endpoints,1758
 trc_top-shift,exceptions,17
-trc_top-shift,hold_slack_ns,0.008589
+trc_top-shift,hold_slack_ns,0.010046
 trc_top-shift,max_delays_ns,13.5
 trc_top-shift,period_ns,1
-trc_top-shift,power_mw,28.1098
+trc_top-shift,power_mw,28.117
 trc_top-shift,setup_slack_ns,0
 trc_top-shift,synth_cells,10243
 trc_top-shift,timed_endpoints,13206
-trc_top-shift,wire_length_um,168087
+trc_top-shift,wire_length_um,168168

@@ -11,100 +11,96 @@ telemetry collector, and holds the time base and the register port. The tile
 has about 112,000 cells and 19 SRAMs, and runs in a functional and a
 staggered scan-shift mode.
 
-![routed top of run trc_top-17, 400 x 150 um, four port slices in a row on the south edge and the record and log SRAMs at the east end](runs/trc_top_final.png)
+![routed top of run trc_top-18, 400 x 150 um, four port slices in a row on the south edge and the record and log SRAMs at the east end](runs/trc_top_final.png)
 
-**Status: the port slice is signed off; the top is not.** The last build
-started as `make signoff NUM_CORES=7 RECORD=1` on an empty build/ folder at
-commit f2e2918. It was stopped once in the top's first ECO round and
-continued at commit 1c19bed, and after commit 1ee86b5 the rest of the
-`signoff` recipe was run by its own make targets (see `runs/trc_top-17.rst`);
-the commits in between changed only the top's ECO stage and the hand-off
-readback, so every earlier stage kept its content digest. The port slice
-(run trc_slice-13) gave SIGNOFF PASS in both configurations, the functional
-one and the shift variant, and passed `signoff run --release` in both. The
-top (run trc_top-17) gave **SIGNOFF FAIL in both configurations on one
-check, clocks**: port skew 60.5 ps at SS against 50, on a root-flag register,
-and clock slew 72.6 ps at TT against 60 on 41 export registers. The clock
-slew comes from the ECO's port-register moves, which put 46 export registers
-onto their tree's root net.
-The port skew is a root-flag register clocked 60.5 ps before the core
-clock's mean arrival (438.7 ps at SS, as in trc_top-16's 439.3 ps): in this
-build's tree the root-flag registers come early, and the ECO moves only late
-registers and adds no delay to early ones. Every other check of the top
-passed. All four runs are recorded in `runs/signoff.csv`. Release
-1.0 is not declared.
-
+**Status: release 1.0. Both levels are signed off, in the functional
+configuration and the shift variant.** The release build was
+`make signoff NUM_CORES=7 RECORD=1` on an empty build/ folder, started at
+commit 9d5ee26; commits 3be34f6 to 4acfcf3, which changed only the top's ECO
+stage, landed before that stage began, so every stage of the build has the
+content digest of commit 4acfcf3, and the make ran through without a stop.
+The port slice (run trc_slice-14) and the top (run trc_top-18) gave
+**SIGNOFF PASS** in both configurations, all four runs are recorded in
+`runs/signoff.csv`, and `signoff run --release` passed at both levels in
+both configurations (see `runs/trc_slice-14.rst` and `runs/trc_top-18.rst`).
 The project's own scripts all pass on this build: scan shift (every chain
-of both levels, stagger active), four-state, the target check, the drop maps
-and, for the first time, **flat timing across both levels** (functional
-setup +19.6 ps at SS, hold +8.6 ps at FF, complete parasitics). The setup
-miss of trc_top-16 on slice 0's `rec_ready` is gone: the slice's views now
-hold each data input to 40 ps of slew and the top's build keeps 25 ps more
-setup into the slices (specification, section Boundary input slew).
+of both levels, stagger active), four-state, the target check, flat timing
+across both levels and the drop maps.
 
-A rebuild of the top's ECO with port registers moved only beyond 4.6% of the
-period after the mean (instead of 4%), which moves only the two record-FIFO
-slot registers that were over 50 ps, was started as a trial on a copy of
-this build and stopped before sign-off; it is not part of this landing, and
-it does not address the early root-flag registers.
+The top's last open item, port skew, is closed by the routed ECO, which now
+puts a clock buffer before each group of port registers clocked early and
+moves only those clocked more than 4.6% of the period late: port skew 41.6 ps
+at SS against 50, clock slew 41.6 ps at TT against 60. Nothing is open in
+`signoff/pending`. What the sign-off rests on without measuring it is listed
+under the known weaknesses below, first among them the typical-only SRAM
+views, from which every SRAM timing and power figure is an estimate.
+
+The table's figures come from the release build (trc_slice-14 and
+trc_top-18, stage digests of commit 4acfcf3).
 
 | target (specification) | trc_slice | trc_top | run |
 | --- | --- | --- | --- |
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | setup +5.3 ps | functional setup +19.6 ps; in shift mode the slice lockup latches borrow time, so sign-off's worst setup over both modes reads 0.0 ps | trc_slice-13, trc_top-17 |
-| hold at SS and FF in both modes, 8 ps uncertainty | +3.9 ps (FF), shift +10.9 ps | functional +27.5 ps (SS), +8.6 ps (FF); shift +17.1 ps (SS), +8.6 ps (FF) | trc_slice-13, trc_top-17 |
-| port budgets (headers 450 ps, VC 500 ps, root flags 550 ps, export 400 ps, register port 4 ns) | derived slice budgets with a -25 ps minimum, sdc check passes | sdc and constrained checks pass; **port skew 60.5 ps at SS against 50, fails** | trc_slice-13, trc_top-17 |
-| slice utilization 56% | 55.9% at the floorplan, 61.5% with tree and repairs |  | target check, trc_slice-13 |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | setup +5.3 ps | functional setup +30.9 ps; in shift mode the slice lockup latches borrow time, so sign-off's worst setup over both modes reads 0.0 ps | trc_slice-14, trc_top-18 |
+| hold at SS and FF in both modes, 8 ps uncertainty | +3.9 ps (FF), shift +10.9 ps | functional +30.5 ps (SS), +10.0 ps (FF); shift +30.5 ps (SS), +10.0 ps (FF) | trc_slice-14, trc_top-18 |
+| port budgets (headers 450 ps, VC 500 ps, root flags 550 ps, export 400 ps, register port 4 ns) | derived slice budgets with a -25 ps minimum, sdc check passes | sdc and constrained checks pass; port skew 41.6 ps at SS against 50 | trc_slice-14, trc_top-18 |
+| slice utilization 56% | 55.9% at the floorplan, 61.5% with tree and repairs |  | target check, trc_slice-14 |
 | channels between slices at most 10 um |  | 5.184 um | target check on the final top |
-| layers: slice M1 to M6, top M1 to M7, M8 and M9 power only | met | met | routing check, trc_slice-13, trc_top-17 |
+| layers: slice M1 to M6, top M1 to M7, M8 and M9 power only | met | met | routing check, trc_slice-14, trc_top-18 |
 | SLVT at most 32% of cells | 11.1% | 12.1% | target check on the final databases |
-| hold buffers under 8% of cell area | 5.93% | 5.53% | target check on the final databases |
-| static IR drop, functional workload (share: slice 0.4%, top 2.0%) | VDD 0.289%, VSS 0.329% | VDD 1.362%, VSS 1.827% | trc_slice-13, trc_top-17 |
-| static IR drop, shift workload | VDD 0.040%, VSS 0.042% | VDD 0.268%, VSS 0.352% | shift variants of trc_slice-13 and trc_top-17 |
-| clock slew at TT (ASAP7 60 ps) and port skew | 46.3 ps, 44.2 ps | **72.6 ps at 41 export registers, fails**; port skew 60.5 ps (SS), **fails** | trc_slice-13, trc_top-17 |
-| slew, capacitance and fanout | pass | pass; worst slew 316 ps at SS against 320, on `place3552/A` | trc_slice-13, trc_top-17 |
+| hold buffers under 8% of cell area | 5.93% | 5.58% | target check on the final databases |
+| static IR drop, functional workload (share: slice 0.4%, top 2.0%) | VDD 0.289%, VSS 0.329% | VDD 1.363%, VSS 1.827% | trc_slice-14, trc_top-18 |
+| static IR drop, shift workload | VDD 0.040%, VSS 0.042% | VDD 0.268%, VSS 0.352% | shift variants of trc_slice-14 and trc_top-18 |
+| clock slew at TT (ASAP7 60 ps) and port skew | 46.3 ps, 44.2 ps | 41.6 ps; port skew 41.6 ps (SS) | trc_slice-14, trc_top-18 |
+| slew, capacitance and fanout | pass | pass; worst slew 316 ps at SS against 320, on `place3552/A` | trc_slice-14, trc_top-18 |
 | one header per port per cycle | 4.0 headers per cycle | 4.0 | bench workload |
 | one record per two cycles on export |  | 0.5 records per cycle | bench backlog |
 | cells (planned 24,000 and 16,000) | 24,266 | 10,243 of its own | synthesis |
-| DRC and LVS | pass | pass | trc_slice-13, trc_top-17 |
+| DRC and LVS | pass | pass | trc_slice-14, trc_top-18 |
 | scan shift through every chain, stagger active, functional inputs random | 8 chains of 673 and 674 flops pass | 40 chains pass, with the lockup latches and their `test_mode` bypasses, slices on their own phases | scan shift script on the final netlists |
 | no unknown control output after reset (four-state) |  | pass on RTL and on the final netlists | four-state script |
-| flat timing across both levels |  | functional setup +19.6 ps (SS), hold +27.5 ps (SS) and +8.6 ps (FF); shift hold +17.1 ps (SS) and +8.6 ps (FF); complete parasitics; pass | flat timing script on the final netlists of trc_slice-13 and trc_top-17 |
-| testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants | 100%, 27 of 30 | trc_slice-13, trc_top-17 |
+| flat timing across both levels |  | functional setup +30.9 ps (SS), hold +30.5 ps (SS) and +10.0 ps (FF); shift hold +30.5 ps (SS) and +10.0 ps (FF); complete parasitics; pass | flat timing script on the final netlists of trc_slice-14 and trc_top-18 |
+| testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants | 100%, 27 of 30 | trc_slice-14, trc_top-18 |
 
 RTL freeze is declared at commit a2866d4, the last commit that changed
 `rtl/`, with the slice outline of 76.464 x 123.120 um (9,414.2 um2, 55.9%
 utilization at the floorplan). From here on an RTL change needs a reason
 from a report, a review or a failing test, recorded in `runs/`.
 
-Known weaknesses, besides the misses above: the slice's setup slack is
+Known weaknesses: the slice's setup slack is
 +5.3 ps, on a reset input that took hold buffers; the slice's views hold
 single values per arc, written at an ideal input edge, and rest on the 40 ps
 input slew limit and on a 25 ps setup allowance in the top's build, which
 was estimated from one cell's Liberty table, not measured over the slice's
-inputs; the ECO's port-register moves reconnect a register to the input of
-its leaf buffer without regard to the load that this adds there (the cause
-of trc_top-17's clock slew failure), and a buffer that they empty stays in the layout
-and switches with no load (`clkbuf_3_0_0_u_export.data_clk` in trc_top-17);
-the ECO moves only registers clocked late, never early ones; the ECO's setup repair found nothing under its margin in trc_top-17, since
-the -27.9 ps path of the routed top had gone once the registers moved, so
-that repair has not yet been seen at work; the worst signal slew of the top
-is 316 ps at SS against 320, on a long single-load net (`net1622`) that the
-ECO's slew repair leaves, since the resizer's wire estimate sees it under
-the limit; the tree step's shift-mode sessions do not time the registers
-behind clock gates (OpenSTA passes no edge through an ICG whose test enable
-is held at 1), so the routed ECO adds their shift-mode delay cells (317 in
-trc_top-17); the ECO's delay-cell estimate is rough and needs a second round
-to catch the loads that a first round's cells speed up; the ECO places
-repeaters on long nets that case analysis holds constant by a simple halfway
-rule; the tree builder leaves some clock gates of the top far from their
-leaf, behind long-wire repair buffers; the shift-mode step and the ECO use HB
-delay cells, which the platform's usual cell list excludes; the SRAM views
-are typical only, so every SRAM figure is an estimate, and the shift runs
-add the specification's 0.1 mW estimates on top of the SRAMs' own Liberty
-power; the slice mutants that survive (a hash bit inverted for every key, an
-early clear of one word's `touched` flag, `cfg_rdata` kept through reset)
-are taken as equivalent at the ports by reasoning, not by proof; and the
-testbench treats the order of records between ports as free, so the
+inputs; the top's tree builder clocks the ungated core registers some 100 ps
+before the gated export branches, and the port skew of 41.6 ps rests on the
+routed ECO, which puts one or two clock buffers before 35 early port
+registers and moves two late ones up their branch (trc_top-18); the ECO's
+first round reads the core clock's mean about 25 ps before the final one,
+since its reroute lengthens the clock mux's output net, so its second round
+buffers most early registers again; the ECO's moves reconnect a register to
+the input of its leaf buffer without regard to the load that this adds there
+(the cause of trc_top-17's clock slew failure), which the move threshold of
+4.6% of the period now keeps to two registers; the latest port registers
+(export, 41.7 ps after the mean) are under that threshold and set the port
+skew; the ECO's setup repair found nothing under its margin in trc_top-17
+and trc_top-18, so that repair has not yet been seen at work; the worst
+signal slew of the top is 316 ps at SS against 320, on a long single-load
+net (`net1622`) that the ECO's slew repair leaves, since the resizer's wire
+estimate sees it under the limit; the tree step's shift-mode sessions do not
+time the registers behind clock gates (OpenSTA passes no edge through an ICG
+whose test enable is held at 1), so the routed ECO adds their shift-mode
+delay cells (329 in trc_top-18); the ECO's delay-cell estimate is rough and
+needs a second round to catch the loads that a first round's cells speed up;
+the ECO places repeaters on long nets that case analysis holds constant by a
+simple halfway rule; the tree builder leaves some clock gates of the top far
+from their leaf, behind long-wire repair buffers; the shift-mode step and the
+ECO use HB delay cells, which the platform's usual cell list excludes; the
+SRAM views are typical only, so every SRAM figure is an estimate, and the
+shift runs add the specification's 0.1 mW estimates on top of the SRAMs' own
+Liberty power; the slice mutants that survive (a hash bit inverted for every
+key, an early clear of one word's `touched` flag, `cfg_rdata` kept through
+reset) are taken as equivalent at the ports by reasoning, not by proof; and
+the testbench treats the order of records between ports as free, so the
 arbiter's round-robin order is not checked.
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
