@@ -10,6 +10,10 @@ changed, so every stage of this build has the content digest of commit
 4acfcf3. The top's stages up to routing came out as trc_top-17's (the same
 placement, tree, global-route wire length of 191,937 um, and the same
 timing before the ECO). The make ran through without a stop in 4 h 35 min.
+After the records landed, each stage stamp of both levels (synthesis to
+routing, the top's ECO and both finish stages) was made again at the landed
+commit and none reported a changed input, so the build is that of the landed
+checkout.
 
 Trials
 ------
