@@ -176,6 +176,7 @@ module trc_tb;
   int unsigned skipped [PORTS];
   bit          allow_drops [PORTS];
   int unsigned resets_at_first_beat = 0;
+  int          export_order [$];
 
   // estimates that chosen samples must carry, by port and time, and the sampler
   // count after the last header queued on each port
@@ -524,6 +525,7 @@ module trc_tb;
       void'(model.slices[p].records.pop_front());
     records_checked++;
     received_since_reset[p]++;
+    export_order.push_back(p);
   endfunction
 
   task automatic wait_export_idle(int unsigned limit = 20000);
@@ -778,6 +780,64 @@ module trc_tb;
       fail("backlog: no record was dropped, so the FIFO never filled");
   endtask
 
+  // links written by the FIFO arbiter from link start, and the start after them
+  function automatic void arbiter_order(ref int unsigned start, input logic [3:0] full, ref int order [$]);
+    while (full != 0) begin
+      int unsigned link;
+      link = start;
+      while (!full[link])
+        link = (link + 1) % PORTS;
+      order.push_back(link);
+      full[link] = 0;
+      start = (link + 1) % PORTS;
+    end
+  endfunction
+
+  // The ports of each round take their sixteenth header in the same cycle, so their
+  // links fill at the same edge and the arbiter alone sets the export order.
+  task automatic arbiter_rounds();
+    logic [3:0]  rounds [$];
+    int unsigned start;
+    restart();
+    all_slices_write(CFG_SAMPLE_INTERVAL, 16);
+    ready_mode = READY_HIGH;
+    for (int p = 0; p < PORTS; p++)
+      traffic[p] = TRAFFIC_QUEUE;
+    rounds = '{4'b1111, 4'b0010, 4'b1111, 4'b0100, 4'b1111, 4'b1000, 4'b1111, 4'b0101,
+               4'b1010, 4'b1011, 4'b1101, 4'b0110, 4'b1110, 4'b0111};
+    for (int i = 0; i < 6; i++)
+      rounds.push_back(4'($urandom_range(1, 15)));
+    start = 0;
+    foreach (rounds[r]) begin
+      int expected [$];
+      int unsigned first;
+      int unsigned wait_count;
+      bit same;
+      first = start;
+      arbiter_order(start, rounds[r], expected);
+      export_order.delete();
+      for (int p = 0; p < PORTS; p++)
+        if (rounds[r][p])
+          repeat (16)
+            send(p, random_key(), 3'($urandom));
+      wait_count = 0;
+      do begin
+        cycles(1);
+        wait_count++;
+      end while (export_order.size() < expected.size() && wait_count < 200);
+      cycles(4);
+      same = export_order.size() == expected.size();
+      foreach (expected[i])
+        if (same && export_order[i] != expected[i])
+          same = 0;
+      if (!same)
+        fail($sformatf("export: links %b full from start %0d left in the order %p, expected %p",
+                       rounds[r], first, export_order, expected));
+    end
+    stop_traffic();
+    wait_export_idle();
+  endtask
+
   // every port sampling at N = 16 with no drops, under a stalling collector
   task automatic run_export();
     restart();
@@ -813,6 +873,8 @@ module trc_tb;
                        records_received - received));
     end
     finish_traffic();
+
+    arbiter_rounds();
   endtask
 
   // A flow under test, a flow in the same words and other lanes, and two crowds that share
