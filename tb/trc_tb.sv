@@ -1122,6 +1122,21 @@ module trc_tb;
     end
   endfunction
 
+  // a key whose index falls in word in every row, with free lanes
+  function automatic logic [63:0] key_in_word(int word);
+    logic [8:0] target [ROWS];
+    logic [8:0] care [ROWS];
+    logic [63:0] key;
+    for (int r = 0; r < ROWS; r++) begin
+      target[r] = {7'(word), 2'b00};
+      care[r] = 9'h1FC;
+    end
+    key = model.hash.key_for(target, care, random_key());
+    if (!model.hash.solved)
+      $fatal(1, "key_in_word: word %0d not reachable in every row", word);
+    return key;
+  endfunction
+
   // The last header of an epoch reads its word's flags after the roll edge. Its flow
   // hits five cycles earlier with another header between, which clocks the flags once
   // more before the roll, and the estimate must still be 2.
@@ -1144,52 +1159,64 @@ module trc_tb;
     end
   endfunction
 
-  // a key whose index in row falls in word, the other rows free
-  function automatic logic [63:0] key_in_word(int row, int word);
-    logic [8:0] target [ROWS];
+  // a key with the index of key in every row but row, where its word is word apart
+  function automatic logic [63:0] crowd_at(logic [63:0] key, int row, logic [6:0] word);
+    logic [8:0] difference [ROWS];
     logic [8:0] care [ROWS];
-    logic [63:0] key;
-    do begin
-      for (int r = 0; r < ROWS; r++) begin
-        target[r] = {7'(word), 2'($urandom)};
-        care[r] = r == row ? 9'h1FC : 9'h000;
-      end
-      key = model.hash.key_for(target, care, random_key());
-    end while (!model.hash.solved);
-    return key;
+    logic [63:0] offset;
+    for (int r = 0; r < ROWS; r++) begin
+      difference[r] = r == row ? {word, 2'b00} : 9'd0;
+      care[r] = r == row ? 9'h1FC : 9'h1FF;
+    end
+    offset = model.hash.key_for(difference, care, random_key());
+    if (!model.hash.solved)
+      return key;
+    return key ^ offset;
   endfunction
 
-  // Every word of row is written once, left idle for the whole next epoch, and read
-  // again in the epoch after, when its epoch bits match once more. Each key follows a
-  // crowd that raises the other three rows, and is itself the sampled header, so an old
-  // count that survives in any one word of row shows as an estimate above 1.
-  function automatic void idle_word_sweep(int p, int row, longint start, int unsigned length);
+  // Every word of every row is written once, left idle for the whole next epoch, and
+  // read again in the epoch after, when its epoch bits match once more. Batch k takes
+  // the 32 words of block k mod 4 in all rows, is written at the start of epoch k and
+  // read in epoch k + 2, and looks at one row. Each key of a read follows a crowd that
+  // raises the other three rows and is itself the sampled header, so an old count that
+  // survives in that row shows as an estimate above 1. The crowd's word in the row
+  // under test lies in the block written in the same epoch, so no crowd touches a
+  // block that is idle or not yet read.
+  function automatic void idle_word_sweep(int p, longint start, int unsigned length);
+    logic [63:0] keys [16][32];
+    logic [63:0] crowds [16][32];
     queued_running[p] = model.slices[p].running;
-    for (int batch = 0; batch < 4; batch++) begin
-      logic [63:0] keys [$];
-      logic [63:0] crowds [$];
-      longint first;
-      first = start + 3 * batch * length;
-      for (int word = 32 * batch; word < 32 * batch + 32; word++)
-        keys.push_back(key_in_word(row, word));
-      foreach (keys[i])
-        crowds.push_back(crowd_apart(keys[i], row, keys));
-
-      gap_until(p, first);
-      foreach (keys[i])
-        send_counted(p, keys[i]);
-
-      gap_until(p, first + 2 * length);
-      foreach (keys[i]) begin
-        int unsigned count;
-        count = to_next_sample(p);
-        if (count == 0)
-          count = sample_interval(p);
-        repeat (count)
-          send_counted(p, crowds[i]);
-        expected_estimate[p][next_time(p)] = 1;
-        send_counted(p, keys[i]);
+    for (int batch = 0; batch < 16; batch++) begin
+      int row;
+      row = (batch / 4 + p) % ROWS;
+      for (int i = 0; i < 32; i++) begin
+        keys[batch][i] = key_in_word(32 * (batch % 4) + i);
+        crowds[batch][i] = keys[batch][i];
+        for (int offset = 0; offset < 32 && crowds[batch][i] == keys[batch][i]; offset++)
+          crowds[batch][i] = crowd_at(keys[batch][i], row, {2'b10, 5'(offset)});
+        if (crowds[batch][i] == keys[batch][i])
+          $fatal(1, "idle_word_sweep: no crowd for word %0d in row %0d", 32 * (batch % 4) + i, row);
       end
+    end
+
+    for (int epoch = 0; epoch < 18; epoch++) begin
+      gap_until(p, start + epoch * length);
+      if (epoch < 16)
+        for (int i = 0; i < 32; i++)
+          send_counted(p, keys[epoch][i]);
+      if (epoch >= 2)
+        for (int i = 0; i < 32; i++) begin
+          int unsigned count;
+          count = to_next_sample(p);
+          if (count == 0)
+            count = sample_interval(p);
+          repeat (count)
+            send_counted(p, crowds[epoch - 2][i]);
+          expected_estimate[p][next_time(p)] = 1;
+          send_counted(p, keys[epoch - 2][i]);
+        end
+      if (next_time(p) > start + (epoch + 1) * length - 8)
+        $fatal(1, "idle_word_sweep: epoch %0d of port %0d overruns", epoch, p);
     end
   endfunction
 
@@ -1285,15 +1312,15 @@ module trc_tb;
       if (expected_estimate[p].num() != 0)
         fail($sformatf("sketch: %0d last headers of port %0d never exported", expected_estimate[p].num(), p));
 
-    // every word idle for an epoch, with row p the minimum on port p. An epoch of 640
-    // cycles holds one batch of 32 keys at one sample in 16 headers.
-    restart(640);
+    // every word of every row idle for an epoch. An epoch of 560 cycles holds the 32
+    // keys of one batch and the reads of another at one sample in 16 headers.
+    restart(560);
     all_slices_write(CFG_SAMPLE_INTERVAL, 16);
     cycles(4);
-    start = (next_time(0) / 640 + 1) * 640;
+    start = (next_time(0) / 560 + 1) * 560;
     for (int p = 0; p < PORTS; p++) begin
       traffic[p] = TRAFFIC_QUEUE;
-      idle_word_sweep(p, p, start, 640);
+      idle_word_sweep(p, start, 560);
     end
     drain_queues();
     wait_export_idle();
