@@ -1139,23 +1139,29 @@ module trc_tb;
 
   // The last header of an epoch reads its word's flags after the roll edge. Its flow
   // hits five cycles earlier with another header between, which clocks the flags once
-  // more before the roll, and the estimate must still be 2.
-  function automatic void last_header_cases(int p, logic [63:0] keys [$], longint first,
-                                            int unsigned length);
+  // more before the roll, and the estimate must still be 2. Epochs of 19 cycles hold
+  // one such pair after 13 fillers, so that the second hit is a sample, and the key of
+  // epoch w falls in word w of every row.
+  function automatic void last_header_cases(int p, longint first, int unsigned length);
+    int unsigned fillers;
     queued_running[p] = model.slices[p].running;
-    foreach (keys[i]) begin
+    fillers = (to_next_sample(p) + 1) % sample_interval(p);
+    gap_until(p, first * length - length - fillers);
+    send_fillers(p, fillers, '{});
+    for (int word = 0; word < 128; word++) begin
+      logic [63:0] key;
+      logic [63:0] avoid [$];
       longint roll;
-      int unsigned fillers;
-      roll = (first + i) * length;
-      fillers = to_next_sample(p);
-      fillers = (fillers >= 2) ? fillers - 2 : fillers + sample_interval(p) - 2;
-      gap_until(p, roll - 6 - fillers);
-      send_fillers(p, fillers, keys);
-      send_counted(p, keys[i]);
-      send_counted(p, filler_key(keys));
+      key = key_in_word(word);
+      avoid = '{key};
+      roll = (first + word) * length;
+      gap_until(p, roll - length);
+      send_fillers(p, length - 6, avoid);
+      send_counted(p, key);
+      send_counted(p, filler_key(avoid));
       gap(p, 3);
       expected_estimate[p][roll - 1] = 2;
-      send_counted(p, keys[i]);
+      send_counted(p, key);
     end
   endfunction
 
@@ -1295,16 +1301,14 @@ module trc_tb;
       if (expected_estimate[p].num() != 0)
         fail($sformatf("sketch: %0d chosen samples of port %0d never exported", expected_estimate[p].num(), p));
 
-    // the last header of each epoch
-    restart(64);
+    // the last header of each epoch, one word of every row per epoch
+    restart(19);
     all_slices_write(CFG_SAMPLE_INTERVAL, 16);
     cycles(4);
-    start = next_time(0) / 64 + 2;
+    start = next_time(0) / 19 + 4;
     for (int p = 0; p < PORTS; p++) begin
-      logic [63:0] keys [$];
-      for (int i = 0; i < 6; i++)
-        keys.push_back(filler_key(keys));
-      last_header_cases(p, keys, start, 64);
+      traffic[p] = TRAFFIC_QUEUE;
+      last_header_cases(p, start, 19);
     end
     drain_queues();
     wait_export_idle();
