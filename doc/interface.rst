@@ -226,21 +226,22 @@ stays high and records are waiting, ``exp_valid`` stays high and one record
 leaves every two cycles.
 
 Records leave in the order in which the FIFO write arbiter takes them from
-the four link registers. A link is a candidate from cycle n, where n is the
-edge at which its last beat moves, until the edge at which its record is
-written. In every cycle in which there is a candidate and the FIFO holds
-fewer than 512 records, the arbiter writes the record of the first candidate
-at or after its start link, counting upward and wrapping from link 3 to
-link 0. The start link is 0 after a core reset and becomes g + 1 (modulo 4)
-at each edge that writes from link g. It does not change in a cycle without
-a write. For example, when all four links become candidates at the same edge
-with the start link at 2, the records leave in the order of ports 2, 3, 0
-and 1, and the start link is 2 again afterwards.
+the four link registers, where link P holds the records of port P. A link is
+a candidate from cycle n, where n is the edge at which its last beat moves,
+until the edge at which its record is written. In every cycle in which there
+is a candidate and the FIFO holds fewer than 512 records, the arbiter writes
+the record of the first candidate at or after its start link, counting
+upward and wrapping from link 3 to link 0. The start link is 0 after a core
+reset and becomes g + 1 (modulo 4) at each edge that writes from link g. It
+does not change in a cycle without a write. For example, when all four links
+become candidates at the same edge with the start link at 2, the records
+leave in the order of ports 2, 3, 0 and 1, and the start link is 2 again
+afterwards.
 
-Records of one port therefore leave in their sampling order. A testbench
-that does not follow the cycle at which each link fills can match records by
-port and sequence number. ``EXPORT_COUNT`` increments at the edge at which a
-second beat moves.
+Records of one port leave in their sampling order. A testbench that does not
+follow the cycle at which each link fills can match records by port and
+sequence number. ``EXPORT_COUNT`` increments at the edge at which a second
+beat moves.
 
 A core reset lowers ``exp_valid`` at edge F+3, even in the middle of a
 record. The collector must therefore apply this rule: a beat with
