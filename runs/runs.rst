@@ -97,3 +97,17 @@ RTL freeze is declared at commit a2866d4, the last commit that changed
 76.464 x 123.120 um (9,414.2 um2), 55.9% utilized at the floorplan. An RTL
 change after freeze needs a reason from a report, a review or a failing test,
 and is recorded here.
+
+
+Testbench
+---------
+
+Runs of the function checks alone (``--only lock,design,bench,coverage,mutants``)
+that changed the mutant scores, each with a record beside this file.
+
+============  =============================================  =========  =============  =================
+Run           State                                          Level      Mutants, all   Mutants, control
+============  =============================================  =========  =============  =================
+mutants-01    b8e98f0, export order and sketch word sweeps   trc_top    29 of 30       19 of 20
+mutants-01    b8e98f0, export order and sketch word sweeps   trc_slice  28 of 30       18 of 20
+============  =============================================  =========  =============  =================

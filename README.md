@@ -97,11 +97,12 @@ from their leaf, behind long-wire repair buffers; the shift-mode step and the
 ECO use HB delay cells, which the platform's usual cell list excludes; the
 SRAM views are typical only, so every SRAM figure is an estimate, and the
 shift runs add the specification's 0.1 mW estimates on top of the SRAMs' own
-Liberty power; the slice mutants that survive (a hash bit inverted for every
-key, an early clear of one word's `touched` flag, `cfg_rdata` kept through
-reset) are taken as equivalent at the ports by reasoning, not by proof; and
-the testbench treats the order of records between ports as free, so the
-arbiter's round-robin order is not checked.
+Liberty power; and the mutants that survive the testbench (in the slice a
+hash bit inverted for every key, `cfg_rdata` kept through reset and two
+sketch stages clocked in every cycle, in the top one record-queue entry
+loaded half a cycle early and the time holding register loaded in every
+cycle) are taken as equivalent at the ports, or out of reach of a short run,
+by reasoning and not by proof (run record mutants-01).
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `design_review.rst`, `integration.rst`), the run records, the layout pictures
