@@ -98,6 +98,15 @@ rtl_simulation_s, slice         17.4 s              18.5 s
 The export run grew from 10 to 11 us and the sketch run from 35 to 39 us. The
 wall time depends on the load of the machine, which was running a long build
 during both runs. The slice's mutant 101 was set aside by rule, as before.
-The lock check was not applicable, since this checkout has no shared lock
-beside it. Gatesim was not run, so the new tests have not yet run on the
-netlists.
+The lock check was not applicable in that checkout.
+
+Gatesim with this testbench was then run on the netlists of the release
+build (trc_slice-15 and trc_top-19, synthesized and final), by
+``signoff run --only gatesim`` on each configuration of both levels, and
+every run passed from every start::
+
+    PASS  gatesim      22 of 22 items passed, 455 s     (trc_slice, and the same for trc_slice-shift)
+    PASS  gatesim      22 of 22 items passed, 272 s     (trc_top, and the same for trc_top-shift)
+
+The release build's own sign-off runs used the testbench of commit 262d8f4,
+from before these tests, so their mutant figures are the old ones.
