@@ -246,7 +246,7 @@ each slice than its sign-off constraints ask for (specification, section
 Boundary input slew). A parent that drives a slice input more slowly than
 40 ps breaks the views' assumptions and must time the boundary flat.
 
-Flat timing of trc_slice-14 and trc_top-18 (the release build), on the final
+Flat timing of trc_slice-15 and trc_top-19 (the release build), on the final
 netlists with both extractions, passes: functional setup +30.9 ps at SS on
 the top's own register core, functional hold +10.0 ps at FF, shift-mode hold
 +30.5 ps at SS and +10.0 ps at FF, with every loaded net annotated.
@@ -322,11 +322,11 @@ each slice with the power of its own run.
 =====  ===========  ================  ==================  ==============================
 Mode   Tile         Tile at 1.25 x    16 tiles at 1.25 x  Run
 =====  ===========  ================  ==================  ==============================
-func   139.5 mW     174.3 mW          2.79 W              trc_top-18, slices
-                                                          4 x 32.22 mW of trc_slice-14
-shift  28.1 mW      35.1 mW           0.56 W              trc_top-18 shift variant,
+func   139.5 mW     174.3 mW          2.79 W              trc_top-19, slices
+                                                          4 x 32.22 mW of trc_slice-15
+shift  28.1 mW      35.1 mW           0.56 W              trc_top-19 shift variant,
                                                           slices 4 x 6.21 mW of
-                                                          trc_slice-14 shift variant
+                                                          trc_slice-15 shift variant
 =====  ===========  ================  ==================  ==============================
 
 A shift variant is the shift-mode power and drop run of sign-off on the
@@ -343,10 +343,10 @@ top of the 3% of the tile.
 ==================  =====  ========  ========  ======  ===========================
 Level               Mode   VDD       VSS       Share   Run
 ==================  =====  ========  ========  ======  ===========================
-slice               func   0.289%    0.329%    0.4%    trc_slice-14
-slice               shift  0.040%    0.042%    0.4%    trc_slice-14 shift variant
-top grid            func   1.363%    1.827%    2.0%    trc_top-18
-top grid            shift  0.268%    0.352%    2.0%    trc_top-18 shift variant
+slice               func   0.289%    0.329%    0.4%    trc_slice-15
+slice               shift  0.040%    0.042%    0.4%    trc_slice-15 shift variant
+top grid            func   1.363%    1.827%    2.0%    trc_top-19
+top grid            shift  0.268%    0.352%    2.0%    trc_top-19 shift variant
 sum at 1.25 x       func   2.06%     2.70%     3%      from the rows above
 sum at 1.25 x       shift  0.39%     0.49%     3%      from the rows above
 ==================  =====  ========  ========  ======  ===========================
@@ -358,11 +358,11 @@ of the top show each slice as one load at its centre.
 
 .. figure:: ../runs/ir/trc_top_func_VSS.png
 
-   Static drop of the top's grid on VSS, functional workload (trc_top-18).
+   Static drop of the top's grid on VSS, functional workload (trc_top-19).
 
 .. figure:: ../runs/ir/trc_top_shift_VSS.png
 
-   Static drop of the top's grid on VSS, shift workload (trc_top-18 shift
+   Static drop of the top's grid on VSS, shift workload (trc_top-19 shift
    variant).
 
 
@@ -387,7 +387,7 @@ fakeram_256x64      1      1.2 / 0.1 mW            2.82 mW         0.40 + 0.1 mW
 tile                19     30.2 / 1.9 mW           96.6 mW         13.8 mW
 ==================  =====  ======================  ==============  ===================  ================
 
-The SRAMs take 96.6 mW of the 139.1 mW of the tile in function, so the power
+The SRAMs take 96.6 mW of the 139.5 mW of the tile in function, so the power
 and drop of the tile follow their views more than any other input.
 
 
@@ -397,9 +397,9 @@ Sign-off status
 =========  ============  ==============  ================================================================
 Level      Run           Verdict         Open items
 =========  ============  ==============  ================================================================
-trc_slice  trc_slice-14  SIGNOFF PASS    none, in the functional configuration and the shift variant;
+trc_slice  trc_slice-15  SIGNOFF PASS    none, in the functional configuration and the shift variant;
                                          ``signoff run --release`` passes in both
-trc_top    trc_top-18    SIGNOFF PASS    none, in the functional configuration and the shift variant;
+trc_top    trc_top-19    SIGNOFF PASS    none, in the functional configuration and the shift variant;
                                          ``signoff run --release`` passes in both; flat timing across
-                                         both levels passes (run record trc_top-18)
+                                         both levels passes (run record trc_top-19)
 =========  ============  ==============  ================================================================

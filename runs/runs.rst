@@ -23,6 +23,7 @@ trc_slice-11  1b127c6, boundary hold margin -25 ps     SIGNOFF PASS     +5.3    
 trc_slice-12  71c5028 from an empty build, recorded    SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
 trc_slice-13  f2e2918 from an empty build, recorded    SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
 trc_slice-14  9d5ee26 release build, recorded          SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
+trc_slice-15  262d8f4 release build, recorded          SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
 ============  ======================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The DRC column counts markers that sign-off judges. The 14,195 markers in rules
@@ -67,6 +68,7 @@ trc_top-15    71c5028 from an empty build               SIGNOFF FAIL     ``-``  
 trc_top-16    ECO of 798ce98, config c94f94d, recorded  SIGNOFF PASS     +8.8      0       +9.8      0         0      2,050.1 um2, 6.54% hold buf.
 trc_top-17    f2e2918 empty build, ECO 1c19bed, rec.    SIGNOFF FAIL     +19.6     0       +8.6      0         0      2,040.7 um2, 5.53% hold buf.
 trc_top-18    release build, ECO 4acfcf3, recorded      SIGNOFF PASS     +30.9     0       +10.0     0         0      2,044.8 um2, 5.58% hold buf.
+trc_top-19    262d8f4 release build, recorded           SIGNOFF PASS     +30.9     0       +10.0     0         0      2,044.8 um2, 5.58% hold buf.
 ============  ========================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The WNS and hold of trc_top-06 and trc_top-08 are the worst over both modes
@@ -85,9 +87,12 @@ from its ECO stage with the fixes, signed off, and recorded again once its
 configuration named the slice's functional run. trc_top-17 failed only the
 clocks check (port skew on an early root-flag register, and clock slew at
 TT on registers that the ECO moved); it is the first top whose flat timing
-passes. trc_slice-14 and trc_top-18 are the release build: one make from an
-empty build/ folder, signed off at both levels in both configurations and
-passing ``signoff run --release`` in each.
+passes. trc_slice-14 and trc_top-18 came from one make from an empty build/
+folder that was started while the top's ECO stage was still changing,
+signed off at both levels in both configurations and passing
+``signoff run --release`` in each. trc_slice-15 and trc_top-19 are the
+release build: the same make on a fresh clone of commit 262d8f4, with
+nothing landing while it ran, which gave the same layout and figures.
 
 RTL freeze
 ----------

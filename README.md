@@ -11,21 +11,28 @@ telemetry collector, and holds the time base and the register port. The tile
 has about 112,000 cells and 19 SRAMs, and runs in a functional and a
 staggered scan-shift mode.
 
-![routed top of run trc_top-18, 400 x 150 um, four port slices in a row on the south edge and the record and log SRAMs at the east end](runs/trc_top_final.png)
+![routed top of run trc_top-19, 400 x 150 um, four port slices in a row on the south edge and the record and log SRAMs at the east end](runs/trc_top_final.png)
 
 **Status: release 1.0. Both levels are signed off, in the functional
 configuration and the shift variant.** The release build was
-`make signoff NUM_CORES=7 RECORD=1` on an empty build/ folder, started at
-commit 9d5ee26; commits 3be34f6 to 4acfcf3, which changed only the top's ECO
-stage, landed before that stage began, so every stage of the build has the
-content digest of commit 4acfcf3, and the make ran through without a stop.
-The port slice (run trc_slice-14) and the top (run trc_top-18) gave
-**SIGNOFF PASS** in both configurations, all four runs are recorded in
-`runs/signoff.csv`, and `signoff run --release` passed at both levels in
-both configurations (see `runs/trc_slice-14.rst` and `runs/trc_top-18.rst`).
-The project's own scripts all pass on this build: scan shift (every chain
-of both levels, stagger active), four-state, the target check, flat timing
-across both levels and the drop maps.
+`make signoff NUM_CORES=7 RECORD=1` on a fresh clone of commit 262d8f4 with
+an empty build/ folder. Nothing landed while it ran, and it ran through
+without a stop in 4 h 1 min. The port slice (run trc_slice-15) and the top
+(run trc_top-19) gave **SIGNOFF PASS** in both configurations, all four runs
+are recorded in `runs/signoff.csv`, and `signoff run --release` passed at
+both levels in both configurations (see `runs/trc_slice-15.rst` and
+`runs/trc_top-19.rst`). The project's own scripts all pass on this build:
+scan shift (every chain of both levels, stagger active), four-state, the
+target check, flat timing across both levels and the drop maps. The build
+repeats the earlier release build (trc_slice-14 and trc_top-18, whose make
+was started before the top's ECO stage was final) figure for figure, with
+the same drop maps and layout picture.
+
+After that commit the testbench gained checks of the export order and of
+every sketch word, which catch three more mutants (run record mutants-01,
+29 of 30 at the top and 28 of 30 at the slice). They were run on the release
+build's netlists by gatesim, and pass there, but the release runs themselves
+used the earlier testbench.
 
 The top's last open item, port skew, is closed by the routed ECO, which now
 puts a clock buffer before each group of port registers clocked early and
@@ -35,31 +42,31 @@ at SS against 50, clock slew 41.6 ps at TT against 60. Nothing is open in
 under the known weaknesses below, first among them the typical-only SRAM
 views, from which every SRAM timing and power figure is an estimate.
 
-The table's figures come from the release build (trc_slice-14 and
-trc_top-18, stage digests of commit 4acfcf3).
+The table's figures come from the release build (trc_slice-15 and
+trc_top-19, commit 262d8f4).
 
 | target (specification) | trc_slice | trc_top | run |
 | --- | --- | --- | --- |
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | setup +5.3 ps | functional setup +30.9 ps; in shift mode the slice lockup latches borrow time, so sign-off's worst setup over both modes reads 0.0 ps | trc_slice-14, trc_top-18 |
-| hold at SS and FF in both modes, 8 ps uncertainty | +3.9 ps (FF), shift +10.9 ps | functional +30.5 ps (SS), +10.0 ps (FF); shift +30.5 ps (SS), +10.0 ps (FF) | trc_slice-14, trc_top-18 |
-| port budgets (headers 450 ps, VC 500 ps, root flags 550 ps, export 400 ps, register port 4 ns) | derived slice budgets with a -25 ps minimum, sdc check passes | sdc and constrained checks pass; port skew 41.6 ps at SS against 50 | trc_slice-14, trc_top-18 |
-| slice utilization 56% | 55.9% at the floorplan, 61.5% with tree and repairs |  | target check, trc_slice-14 |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | setup +5.3 ps | functional setup +30.9 ps; in shift mode the slice lockup latches borrow time, so sign-off's worst setup over both modes reads 0.0 ps | trc_slice-15, trc_top-19 |
+| hold at SS and FF in both modes, 8 ps uncertainty | +3.9 ps (FF), shift +10.9 ps | functional +30.5 ps (SS), +10.0 ps (FF); shift +30.5 ps (SS), +10.0 ps (FF) | trc_slice-15, trc_top-19 |
+| port budgets (headers 450 ps, VC 500 ps, root flags 550 ps, export 400 ps, register port 4 ns) | derived slice budgets with a -25 ps minimum, sdc check passes | sdc and constrained checks pass; port skew 41.6 ps at SS against 50 | trc_slice-15, trc_top-19 |
+| slice utilization 56% | 55.9% at the floorplan, 61.5% with tree and repairs |  | target check, trc_slice-15 |
 | channels between slices at most 10 um |  | 5.184 um | target check on the final top |
-| layers: slice M1 to M6, top M1 to M7, M8 and M9 power only | met | met | routing check, trc_slice-14, trc_top-18 |
+| layers: slice M1 to M6, top M1 to M7, M8 and M9 power only | met | met | routing check, trc_slice-15, trc_top-19 |
 | SLVT at most 32% of cells | 11.1% | 12.1% | target check on the final databases |
 | hold buffers under 8% of cell area | 5.93% | 5.58% | target check on the final databases |
-| static IR drop, functional workload (share: slice 0.4%, top 2.0%) | VDD 0.289%, VSS 0.329% | VDD 1.363%, VSS 1.827% | trc_slice-14, trc_top-18 |
-| static IR drop, shift workload | VDD 0.040%, VSS 0.042% | VDD 0.268%, VSS 0.352% | shift variants of trc_slice-14 and trc_top-18 |
-| clock slew at TT (ASAP7 60 ps) and port skew | 46.3 ps, 44.2 ps | 41.6 ps; port skew 41.6 ps (SS) | trc_slice-14, trc_top-18 |
-| slew, capacitance and fanout | pass | pass; worst slew 316 ps at SS against 320, on `place3552/A` | trc_slice-14, trc_top-18 |
+| static IR drop, functional workload (share: slice 0.4%, top 2.0%) | VDD 0.289%, VSS 0.329% | VDD 1.363%, VSS 1.827% | trc_slice-15, trc_top-19 |
+| static IR drop, shift workload | VDD 0.040%, VSS 0.042% | VDD 0.268%, VSS 0.352% | shift variants of trc_slice-15 and trc_top-19 |
+| clock slew at TT (ASAP7 60 ps) and port skew | 46.3 ps, 44.2 ps | 41.6 ps; port skew 41.6 ps (SS) | trc_slice-15, trc_top-19 |
+| slew, capacitance and fanout | pass | pass; worst slew 316 ps at SS against 320, on `place3552/A` | trc_slice-15, trc_top-19 |
 | one header per port per cycle | 4.0 headers per cycle | 4.0 | bench workload |
 | one record per two cycles on export |  | 0.5 records per cycle | bench backlog |
 | cells (planned 24,000 and 16,000) | 24,266 | 10,243 of its own | synthesis |
-| DRC and LVS | pass | pass | trc_slice-14, trc_top-18 |
+| DRC and LVS | pass | pass | trc_slice-15, trc_top-19 |
 | scan shift through every chain, stagger active, functional inputs random | 8 chains of 673 and 674 flops pass | 40 chains pass, with the lockup latches and their `test_mode` bypasses, slices on their own phases | scan shift script on the final netlists |
 | no unknown control output after reset (four-state) |  | pass on RTL and on the final netlists | four-state script |
-| flat timing across both levels |  | functional setup +30.9 ps (SS), hold +30.5 ps (SS) and +10.0 ps (FF); shift hold +30.5 ps (SS) and +10.0 ps (FF); complete parasitics; pass | flat timing script on the final netlists of trc_slice-14 and trc_top-18 |
-| testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants | 100%, 27 of 30 | trc_slice-14, trc_top-18 |
+| flat timing across both levels |  | functional setup +30.9 ps (SS), hold +30.5 ps (SS) and +10.0 ps (FF); shift hold +30.5 ps (SS) and +10.0 ps (FF); complete parasitics; pass | flat timing script on the final netlists of trc_slice-15 and trc_top-19 |
+| testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants (28 of 30 with the later testbench) | 100%, 27 of 30 (29 of 30 with the later testbench) | trc_slice-15, trc_top-19; mutants-01 |
 
 RTL freeze is declared at commit a2866d4, the last commit that changed
 `rtl/`, with the slice outline of 76.464 x 123.120 um (9,414.2 um2, 55.9%
@@ -74,7 +81,7 @@ was estimated from one cell's Liberty table, not measured over the slice's
 inputs; the top's tree builder clocks the ungated core registers some 100 ps
 before the gated export branches, and the port skew of 41.6 ps rests on the
 routed ECO, which puts one or two clock buffers before 35 early port
-registers and moves two late ones up their branch (trc_top-18); the ECO's
+registers and moves two late ones up their branch (trc_top-18 and trc_top-19); the ECO's
 first round reads the core clock's mean about 25 ps before the final one,
 since its reroute lengthens the clock mux's output net, so its second round
 buffers most early registers again; the ECO's moves reconnect a register to
@@ -83,13 +90,13 @@ the input of its leaf buffer without regard to the load that this adds there
 4.6% of the period now keeps to two registers; the latest port registers
 (export, 41.7 ps after the mean) are under that threshold and set the port
 skew; the ECO's setup repair found nothing under its margin in trc_top-17
-and trc_top-18, so that repair has not yet been seen at work; the worst
+to trc_top-19, so that repair has not yet been seen at work; the worst
 signal slew of the top is 316 ps at SS against 320, on a long single-load
 net (`net1622`) that the ECO's slew repair leaves, since the resizer's wire
 estimate sees it under the limit; the tree step's shift-mode sessions do not
 time the registers behind clock gates (OpenSTA passes no edge through an ICG
 whose test enable is held at 1), so the routed ECO adds their shift-mode
-delay cells (329 in trc_top-18); the ECO's delay-cell estimate is rough and
+delay cells (329 in trc_top-19); the ECO's delay-cell estimate is rough and
 needs a second round to catch the loads that a first round's cells speed up;
 the ECO places repeaters on long nets that case analysis holds constant by a
 simple halfway rule; the tree builder leaves some clock gates of the top far
@@ -121,7 +128,7 @@ installed.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks with coverage and mutants at both levels, the slice through placement with its checks, the early constraint runs and the floorplan and scan check (about 18 minutes on four threads) |
+| `make ci` | the test command: function checks with coverage and mutants at both levels, the slice through placement with its checks, the early constraint runs and the floorplan and scan check (about 23 minutes on eight threads) |
 | `make place-trc_slice`, `make place-trc_top` | a level through detailed placement; `synth`, `floorplan`, `gpl`, `cts`, `route`, `eco` (the top's repairs on the routed database) and `finish` name the other stages |
 | `make views-trc_slice` | the slice's abstract LEF, Liberty per corner, netlist, SPEF and SDC for the top (`VIEWS_FROM=final` once routed) |
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level and its shift variant (`RECORD=1` records them), then the project's own scripts (scan shift, four-state, targets, flat timing) and the drop maps of both workloads; several hours |
