@@ -276,7 +276,8 @@ request only after ``csr_ack`` is low. ``csr_rdata`` is valid while
 ``csr_ack`` is high, and carries zero after a write. Addresses are byte
 addresses and ``csr_addr[1:0]`` are ignored. An unmapped read returns 0 and
 an unmapped write is ignored. A read changes nothing but the holding
-register named in the map, and every write is idempotent.
+register named in the map, and from release 1.1 the peak register that an
+``EXPORT_PEAK`` read restarts. Every write is idempotent.
 
 The master must not lower ``csr_req`` before ``csr_ack`` has risen, except
 when ``reg_rst_n`` is asserted. A testbench checks with an assertion that
@@ -371,6 +372,8 @@ Address  Name             Acc  Reset       Content
 0x0028   LOG_HI           RO   0           bits 63:32 of the log holding register
 0x002C   EXPORT_LEVEL     RO   0           [9:0] records in the FIFO, 0 to 512
 0x0030   EXPORT_COUNT     RO   0           [31:0] records whose second beat has left
+0x0034   EXPORT_PEAK      RO   0           [9:0] highest ``EXPORT_LEVEL`` since the core reset or since the
+                                           last read of ``EXPORT_PEAK`` (release 1.1 and later)
 =======  ===============  ===  ==========  ==============================================================
 
 Reset values are decimal unless written in hexadecimal. The holding
@@ -378,6 +381,10 @@ registers reset to zero. ``LOG_STATUS[8]`` is set when the next-entry index
 wraps from 255 to 0 and stays set until reset. ``EXPORT_LEVEL`` counts records held in the FIFO
 RAMs, and not those already moved into the export prefetch buffer or the
 output registers.
+
+``EXPORT_PEAK`` exists from release 1.1. In release 1.0 address 0x0034 is
+unmapped and reads as 0. Its timing is given in the section Peak FIFO level
+below.
 
 Addresses with ``csr_addr[15:12]`` = 4 + P reach slice P: ``csr_addr[11:2]``
 becomes ``cfg_addr``, so slice P's register a is at 0x4000 + 0x1000 P + 4a.
@@ -493,6 +500,45 @@ the top's pins at edges up to A. ``DROP_COUNT`` counts drops up to edge A+1.
 from the same cycle, so an entry replaced at edge A+2 or later is still read
 whole in its old form, and the key words read later come from the holding
 register even if the entry has since changed.
+
+Peak FIFO level
+~~~~~~~~~~~~~~~
+
+Let L(c) be the value that an ``EXPORT_LEVEL`` read accepted at edge c
+returns, which is the FIFO level held in cycle c. An ``EXPORT_PEAK`` read
+accepted at edge A returns the highest L(c) for c from S to A-1. S is the
+accept edge of the previous ``EXPORT_PEAK`` read or R+2 of the last core
+reset (section Start-up, time and epochs), whichever is later. A read
+accepted at R+3, the first edge at which the core accepts a request,
+therefore returns 0.
+
+L(A) is never part of the value returned at A. It starts the next interval,
+so the peak register holds L(A) from edge A+1 and rises from there, and no
+level is lost between two reads that the core accepts. A rise of the level
+at edge A is therefore returned only by the next read. A fall at edge A
+leaves the higher level in the value returned at A, and the next interval
+starts from the lower one. A read that follows another with no change of
+level between them returns that level.
+
+A core reset clears the peak register at the same edges as the FIFO level.
+A read after the reset returns 0 unless a record was written at an edge
+before its accept edge. A register-port reset alone leaves the peak register
+as it is. A read that the core has accepted starts a new interval even when
+the register-port reset discards its acknowledge, because the transfer is
+then carried out once. If the master still holds ``csr_req`` after that
+reset, the read is carried out again as a new transfer (section Resets at
+the register port), and the highest level of the first interval is never
+returned. The peak register is a scan register like any other, so shift
+mode leaves it undefined until the core reset is applied. Writes to
+``EXPORT_PEAK`` are ignored and do not start a new interval.
+
+``EXPORT_LEVEL`` counts only records in the FIFO's RAMs. The two prefetch
+slots and the output registers hold up to three more records, which have
+left the RAMs but not the stream. While ``exp_ready`` is held low and those
+three places are full, L therefore rises by one at each write of the
+arbiter and never falls, and in any cycle L lies between the records
+written less the records exported less 3 and the records written less the
+records exported.
 
 Root flags and the event log
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

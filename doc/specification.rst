@@ -254,9 +254,12 @@ Export
 
 The output registers hold one 64-bit beat with ``exp_valid`` and
 ``exp_last``. They load at every edge at which ``exp_ready`` is high or
-``exp_valid`` is low, taking the first half of the prefetch buffer's head
-record, then its second half, after which the prefetch entry is free.
-``exp_ready`` has no register of its own, so a beat is never sent twice.
+``exp_valid`` is low. The load of a record's first half takes the head record
+out of its prefetch slot, which is then free, and a copy register keeps the
+second half for the next load. Up to three records have therefore left the
+FIFO's RAMs without leaving the stream: one in each prefetch slot and one in
+the output and copy registers. ``exp_ready`` has no register of its own, so a
+beat is never sent twice.
 
 Root detector
 ~~~~~~~~~~~~~
@@ -312,6 +315,17 @@ as maximum-delay paths of one ``clk`` period, well inside the two edges of
 settling that the synchronizers give them. A testbench assertion checks
 that the address, direction and data do not change while the request is
 high.
+
+Peak level register
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``EXPORT_PEAK`` to the register core, as a functional ECO
+on the routed top of release 1.0. Ten ungated flops hold the peak and load
+the FIFO level whenever it exceeds them or when an ``EXPORT_PEAK`` read is in
+its decode cycle, and the core reset clears them. The read multiplexer takes
+the peak as one more own register, so only bits 9:0 of the read data change.
+Its behaviour at the register port is given in the Nonthra-TRC Interface,
+section Peak FIFO level.
 
 Holding registers
 ~~~~~~~~~~~~~~~~~
@@ -576,7 +590,9 @@ path.
 
 About 5,200 flops per slice (see Sizes and margins) give chains of about
 650 flops, so a full load takes about 6.5 us at 100 MHz. The top's own flops
-(about 2,400) give chains of about 300.
+(about 2,400) give chains of about 300. The ECO of release 1.1 puts its ten
+flops into one top chain, between two flops of the same clock leaf, so that
+chain holds ten flops more than the others.
 
 
 Floorplan

@@ -50,7 +50,7 @@ trc_top-19, commit 262d8f4).
 | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | setup +5.3 ps | functional setup +30.9 ps; in shift mode the slice lockup latches borrow time, so sign-off's worst setup over both modes reads 0.0 ps | trc_slice-15, trc_top-19 |
 | hold at SS and FF in both modes, 8 ps uncertainty | +3.9 ps (FF), shift +10.9 ps | functional +30.5 ps (SS), +10.0 ps (FF); shift +30.5 ps (SS), +10.0 ps (FF) | trc_slice-15, trc_top-19 |
 | port budgets (headers 450 ps, VC 500 ps, root flags 550 ps, export 400 ps, register port 4 ns) | derived slice budgets with a -25 ps minimum, sdc check passes | sdc and constrained checks pass; port skew 41.6 ps at SS against 50 | trc_slice-15, trc_top-19 |
-| slice utilization 56% | 55.9% at the floorplan, 61.5% with tree and repairs |  | target check, trc_slice-15 |
+| slice utilization 56% | 55.9% at the floorplan and 61.0% in the final database (target check), 61.5% as sign-off's placement figure |  | target check and sign-off, trc_slice-15 |
 | channels between slices at most 10 um |  | 5.184 um | target check on the final top |
 | layers: slice M1 to M6, top M1 to M7, M8 and M9 power only | met | met | routing check, trc_slice-15, trc_top-19 |
 | SLVT at most 32% of cells | 11.1% | 12.1% | target check on the final databases |
