@@ -8,6 +8,8 @@ the design's own hazards. Each case below failed on the plan as it then
 stood, and the fix is part of the Nonthra-TRC Specification and Interface.
 Cases A to C come from later changes to the architecture, reviewed the same
 way, and cases D to F from details that the interface fixes to the cycle.
+Cases P1 to P8 come from the review of release 1.1, which adds
+``EXPORT_PEAK`` to the released top as a functional ECO.
 
 Tests are runs of the top-level testbench (``+test=NAME``). Physical cases
 are covered by runs of the flow and of ``signoff``.
@@ -185,3 +187,74 @@ are covered by runs of the flow and of ``signoff``.
      - The output registers load when ``exp_ready`` is high or ``exp_valid``
        is low.
      - export (``exp_ready`` held low until ``exp_valid`` rises)
+   * - P1
+     - The ten new flops join one top chain, which then holds 332 flops
+       while the others hold 322 or 323. Spread by the rule of release 1.0,
+       2,587 flops would give three chains of 324 and five of 323.
+     - minor
+     - None. The ECO breaks one chain link only, between two flops of one
+       clock leaf. The specification asks the top's chains only to be no
+       longer than a slice chain (673 flops), and the chain map gives the
+       new length.
+     - scan shift simulation through every chain on the ECO's final netlist
+   * - P2
+     - The released worst setup path (+30.9 ps at SS) ends at
+       ``core_read_data[5]``, whose last stages are new cells of the
+       resynthesized cone, placed in free sites.
+     - serious
+     - The ECO's setup repair sizes and buffers its own cells to a margin
+       of 40 ps, before routing on the placement estimate and after routing
+       on the extraction. Sign-off times every endpoint.
+     - sign-off timing of the ECO configurations
+   * - P3
+     - The cone proofs compare synthesized netlists, but the routed
+       database has scan flops with an inverted output only, and repair and
+       hold buffers that synthesis lacks.
+     - serious
+     - A reused net is taken at the output pin of the released driver,
+       whose function the synthesized netlist gives, because the scan flop
+       keeps the flop's ``QN`` and a buffer after the pin does not change
+       the function. Dead buffers of the old cones are swept with them, and
+       hold is repaired after the patch.
+     - equivalence of the ECO's netlist with the resynthesized patched RTL
+       in sign-off
+   * - P4
+     - With ``exp_ready`` high, four records written at once give a peak of
+       2, which no rule of the interface let a testbench derive.
+     - serious
+     - The interface gives where records stand between the RAMs and the
+       stream, the exact behaviour under a stalled collector, and a bound
+       for any cycle.
+     - backlog and resets (exact peaks with ``exp_ready`` low, timed reads
+       at a rise of the level)
+   * - P5
+     - A register-port reset cuts off an ``EXPORT_PEAK`` read that the core
+       accepted, the master holds ``csr_req``, and the read runs again. The
+       first interval's peak is never returned, against the rule that a
+       read changes only a holding register.
+     - minor
+     - The interface names the peak register among what a read changes and
+       describes the loss.
+     - resets (a read cut off by the register-port reset still starts a new
+       interval); the run again with ``csr_req`` held is not tested
+   * - P6
+     - Release 1.0 and 1.1 both read ``ID`` = 0x54524301 and 0 at 0x0034,
+       so software cannot tell them apart after a reset.
+     - minor
+     - None. The ECO adds only the register that the change names, and the
+       integration notes say how the releases differ.
+     - no test
+   * - P7
+     - Ten more sinks on a leaf that carries port registers would use part
+       of the 8.4 ps left of the port skew limit.
+     - minor
+     - The new flops join the leaf of their chain link, which holds the
+       timestamp's registers and no port register.
+     - sign-off's port skew and clock slew checks of the ECO configurations
+   * - P8
+     - The first interval after a core reset, a rise of the level at the
+       read, two reads without a change, a read in the cycle of the first
+       write and the resets after shift mode could each be read two ways.
+     - minor
+     - The interface states each exactly.
+     - backlog, resets, register and shift_load

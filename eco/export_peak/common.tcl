@@ -64,9 +64,38 @@ proc legalize {} {
     }
 }
 
+# detailed_route, once more for each untouched pin that it finds without an access point
+# (DRT-1231), with that pin's net routed again from new guides
+proc route_detail {report} {
+    set block [ord::get_db_block]
+    for {set attempt 0} {$attempt < 5} {incr attempt} {
+        if {![catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter 30} message]} {
+            return
+        }
+        if {![regexp {Pin (\S+) does not have access point} $message -> name]} {
+            error $message
+        }
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error $message
+        }
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+        puts "eco: $name has no access point, [$net getName] routed again"
+        global_route -start_incremental
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        global_route -end_incremental
+    }
+    error "eco: detailed_route stopped on pins without access points five times"
+}
+
 # Nets whose pins changed are routed again, and so are the nets of recorded cells within half
 # a micron of a new cell in its row, so that no old via of theirs stays against a new pin.
-# Kept clock wires lose their rule while the router runs, as in the flow's own ECO.
+# Without them, the router stopped on an untouched scan input without an access point
+# (DRT-1231). Kept clock wires lose their rule while the router runs, as in the flow's own ECO.
 proc route_changes {report} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -117,31 +146,48 @@ proc route_changes {report} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter 30
+    route_detail $report
 
-    # Nets in markers that the router leaves get new guides and another route. In the first
-    # trial of this ECO, one rerouted net of the register core was pushed against slice 3's
-    # obstructions in the channel beside it for 60 iterations.
+    # Where the router leaves markers, every net with a pin within 10 um of one gets new
+    # guides and another route.
+    set units [$block getDbUnitsPerMicron]
     for {set attempt 1} {$attempt <= 2} {incr attempt} {
         set channel [open $report]
         set text [read $channel]
         close $channel
-        set markers [regexp -all -inline -line {^\s*bbox = .*$} $text]
-        if {![llength $markers]} break
-        set nets [lsort -unique [regexp -all -inline {net:\S+} $text]]
-        puts "eco: [llength $markers] violations after detailed_route, routed again from new guides: $nets"
+        set boxes [regexp -all -inline -line {bbox = \(([-\d.]+), ([-\d.]+)\)} $text]
+        if {![llength $boxes]} break
+        set nets [dict create]
+        foreach {match x y} $boxes {
+            set x [expr {$x * $units}]
+            set y [expr {$y * $units}]
+            foreach inst [$block getInsts] {
+                lassign [$inst getLocation] ix iy
+                if {abs($ix - $x) > 10 * $units || abs($iy - $y) > 10 * $units} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                        dict set nets [$net getName] 1
+                    }
+                }
+            }
+        }
+        foreach name [regexp -all -inline {net:\S+} $text] {
+            dict set nets [string range $name 4 end] 1
+        }
+        puts "eco: [expr {[llength $boxes] / 3}] violations after detailed_route, [dict size $nets] nets near them routed again"
         global_route -start_incremental
-        foreach entry $nets {
-            set net [$block findNet [string range $entry 4 end]]
+        foreach name [dict keys $nets] {
+            set net [$block findNet $name]
             if {$net eq "NULL"} continue
             set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
-            dict set rerouted [$net getName] 1
+            dict set rerouted $name 1
         }
         global_route -end_incremental
-        detailed_route -output_drc $report -verbose 1 -droute_end_iter 64
+        route_detail $report
     }
     dict for {name rule} $rules {
         [$block findNet $name] setNonDefaultRule $rule

@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Plan a functional ECO from the released and the patched synthesized netlist.
-
-usage: cones.py RELEASED_SYNTH PATCHED_SYNTH FINAL_NETLIST PLAN SCOPE LIBERTY... -- LEF...
-
-Both netlists are simulated from the same random register, macro and port values.
-A sink (a register, clock-gate or macro input, or an output port) is changed when
-its value differs, or, inside SCOPE (the instance of the patched module), when a
-proof does not show it equal. The fan-in cone of each changed sink in the patched
-netlist is then copied, down to the first nets that a proof shows equal to a net
-of the released netlist whose driver the final netlist still has. The plan is
-written as Tcl lists for the ECO session.
-"""
+"""usage: cones.py RELEASED_SYNTH PATCHED_SYNTH FINAL_NETLIST PLAN SCOPE LIBERTY... -- LEF..."""
 
 import gzip
 import os
