@@ -193,8 +193,10 @@ ECO_PEAK_LEFS = build/trc_slice/views/trc_slice.lef $(FLOW_HOME)/platforms/asap7
 ECO_PEAK_SPEF = build/signoff/trc_top/parasitics
 ECO_PEAK_PLAN_INPUTS = build/trc_top/synth.v $(ECO_PEAK)/synth.v build/trc_top/final.v eco/export_peak/cones.py
 ECO_PEAK_INPUTS = $(ECO_PEAK)/plan.tcl build/trc_top/final.odb build/trc_top/final.sdc \
-	$(ECO_PEAK_SPEF)/SS.spef $(ECO_PEAK_SPEF)/FF.spef $(wildcard eco/export_peak/*.tcl) eco/export_peak/config.mk \
-	flow/trc_top/config.mk flow/lib/scan.tcl flow/lib/eco.tcl sdc/trc_top_shift.sdc
+	$(ECO_PEAK_SPEF)/SS.spef $(ECO_PEAK_SPEF)/FF.spef eco/export_peak/eco.tcl eco/export_peak/common.tcl \
+	eco/export_peak/config.mk flow/trc_top/config.mk flow/lib/scan.tcl
+ECO_PEAK_HOLD_INPUTS = $(ECO_PEAK)/patched.odb eco/export_peak/hold.tcl eco/export_peak/common.tcl \
+	flow/lib/eco.tcl sdc/trc_top_shift.sdc
 
 define content_stamp
 	@mkdir -p $(@D)
@@ -209,8 +211,11 @@ $(ECO_PEAK)/plan.tcl: $(ECO_PEAK)/stamps/plan.sha
 	python3 eco/export_peak/cones.py build/trc_top/synth.v $(ECO_PEAK)/synth.v build/trc_top/final.v $@ \
 		u_register_core $(ECO_PEAK_LIBERTY) -- $(ECO_PEAK_LEFS) | tee $(ECO_PEAK)/plan.log
 
-$(ECO_PEAK)/stamps/eco.sha: $(ECO_PEAK)/plan.tcl FORCE
+$(ECO_PEAK)/stamps/patch.sha: $(ECO_PEAK)/plan.tcl FORCE
 	$(call content_stamp,$(ECO_PEAK_INPUTS))
+
+$(ECO_PEAK)/stamps/eco.sha: $(ECO_PEAK)/patched.odb FORCE
+	$(call content_stamp,$(ECO_PEAK_HOLD_INPUTS))
 
 # The patch session writes the routed patch. Each hold round then lists the misses of both
 # modes with the flow's own ECO steps (extraction, and one shift-mode session a corner), and
@@ -219,13 +224,16 @@ ECO_PEAK_RUN = $(call orfs,trc_top_export_peak) run \
 	ECO_START=$(CURDIR)/build/trc_top/final.odb ECO_START_SDC=$(CURDIR)/build/trc_top/final.sdc \
 	ECO_PLAN=$(CURDIR)/$(ECO_PEAK)/plan.tcl ECO_REPORTS=$(CURDIR)/$(ECO_PEAK)/reports \
 	ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PEAK_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_PEAK_SPEF)/FF.spef \
-	ECO_LIST=$(CURDIR)/$(ECO_PEAK)/reports/eco_nets.txt ECO_PEAK_SETUP_MARGIN=40
+	ECO_LIST=$(CURDIR)/$(ECO_PEAK)/reports/eco_nets.txt
 
-$(ECO_PEAK)/eco.odb: $(ECO_PEAK)/stamps/eco.sha
+$(ECO_PEAK)/patched.odb: $(ECO_PEAK)/stamps/patch.sha
 	@mkdir -p $(call results,trc_top_export_peak) $(ECO_PEAK)/reports
 	$(ECO_PEAK_RUN) RUN_SCRIPT=$(CURDIR)/eco/export_peak/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_patch \
-		ECO_OUTPUT=$(CURDIR)/$(ECO_PEAK)/hold_0.odb
+		ECO_OUTPUT=$(CURDIR)/$@
+
+$(ECO_PEAK)/eco.odb: $(ECO_PEAK)/stamps/eco.sha
 	cp build/trc_top/final.sdc $(call results,trc_top_export_peak)/5_route.sdc
+	cp $(ECO_PEAK)/patched.odb $(ECO_PEAK)/hold_0.odb
 	for round in 1 2; do \
 		cp $(ECO_PEAK)/hold_$$((round - 1)).odb $(call results,trc_top_export_peak)/5_route.odb || exit 1; \
 		for step in find find_shift:slow find_shift:fast; do \

@@ -69,10 +69,13 @@ proc legalize {} {
 proc route_detail {report} {
     set block [ord::get_db_block]
     for {set attempt 0} {$attempt < 5} {incr attempt} {
-        if {![catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter 30} message]} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter 30} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
             return
         }
-        if {![regexp {Pin (\S+) does not have access point} $message -> name]} {
+        if {![regexp {Pin (\S+) does not have access point} $output -> name]} {
             error $message
         }
         set slash [string last / $name]
@@ -93,9 +96,9 @@ proc route_detail {report} {
 }
 
 # Nets whose pins changed are routed again, and so are the nets of recorded cells within half
-# a micron of a new cell in its row, so that no old via of theirs stays against a new pin.
-# Without them, the router stopped on an untouched scan input without an access point
-# (DRT-1231). Kept clock wires lose their rule while the router runs, as in the flow's own ECO.
+# a micron of a new cell in its row, so that no old via of theirs stays against a new pin:
+# with those wires kept, the router stopped at 353 violations against them. Kept clock wires
+# lose their rule while the router runs, as in the flow's own ECO.
 proc route_changes {report} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -148,9 +151,7 @@ proc route_changes {report} {
     global_route -end_incremental
     route_detail $report
 
-    # Where the router leaves markers, every net with a pin within 10 um of one gets new
-    # guides and another route.
-    set units [$block getDbUnitsPerMicron]
+    # Nets in markers that the router leaves get new guides and another route.
     for {set attempt 1} {$attempt <= 2} {incr attempt} {
         set channel [open $report]
         set text [read $channel]
@@ -158,24 +159,10 @@ proc route_changes {report} {
         set boxes [regexp -all -inline -line {bbox = \(([-\d.]+), ([-\d.]+)\)} $text]
         if {![llength $boxes]} break
         set nets [dict create]
-        foreach {match x y} $boxes {
-            set x [expr {$x * $units}]
-            set y [expr {$y * $units}]
-            foreach inst [$block getInsts] {
-                lassign [$inst getLocation] ix iy
-                if {abs($ix - $x) > 10 * $units || abs($iy - $y) > 10 * $units} continue
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                        dict set nets [$net getName] 1
-                    }
-                }
-            }
-        }
         foreach name [regexp -all -inline {net:\S+} $text] {
             dict set nets [string range $name 4 end] 1
         }
-        puts "eco: [expr {[llength $boxes] / 3}] violations after detailed_route, [dict size $nets] nets near them routed again"
+        puts "eco: [expr {[llength $boxes] / 3}] violations after detailed_route, their [dict size $nets] nets routed again"
         global_route -start_incremental
         foreach name [dict keys $nets] {
             set net [$block findNet $name]
@@ -287,3 +274,25 @@ proc free_held {held} {
         $object setDoNotTouch 0
     }
 }
+
+# The global router keeps its new guides 1 um clear of the strips along the slices' edges,
+# which the flow's route blocks (flow/trc_top/route.tcl). Without this, every attempt of the
+# first trials routed one net of the register core's decode through the strip at slice 3's
+# east edge and left it shorted to the obstruction.
+proc keep_guides_off_slice_edges {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "trc_slice"} continue
+        set box [$inst getBBox]
+        set low [ord::dbu_to_microns [$box yMin]]
+        set high [ord::dbu_to_microns [$box yMax]]
+        foreach edge [list [$box xMin] [$box xMax]] {
+            set x [ord::dbu_to_microns $edge]
+            foreach layer {M2 M3 M4 M5 M6} {
+                set_global_routing_region_adjustment [list [expr {$x - 2.0}] $low [expr {$x + 1.0}] $high] \
+                    -layer $layer -adjustment 0.9
+            }
+        }
+    }
+}
+

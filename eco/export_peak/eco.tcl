@@ -49,6 +49,7 @@ set hold_count [llength [find_timing_paths -path_delay min -slack_max $::env(HOL
 puts "eco: $hold_count released endpoints under $::env(HOLD_SLACK_MARGIN) ps of hold"
 
 remove_fillers
+keep_guides_off_slice_edges
 global_route -start_incremental
 
 # new cells and nets of the patch
@@ -368,8 +369,8 @@ dict for {name pins} $tight {
 
 # The repairs may size the new cells and buffer the nets that they touch, and every released
 # cell and every net without a new cell keeps its master, place and connections. The setup
-# repair works to a margin of its own (ECO_PEAK_SETUP_MARGIN), above the released top's worst
-# slack of +30.9 ps at SS, so that the read multiplexer's new cells are sized for it.
+# repair works to a margin of its own (ECO_PEAK_SETUP_MARGIN): the placement estimate read the
+# new read-multiplexer paths at +51.5 ps, and the first routed patch gave +19.3 ps at SS.
 set held [hold_released $report_dir/released_cells.txt]
 set count [llength [$block getInsts]]
 repair_design -slew_margin 5

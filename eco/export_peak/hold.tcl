@@ -37,17 +37,18 @@ foreach corner {slow fast} {
 puts "eco: [llength $functional] functional and [dict size $shift] shift-mode hold endpoints under their margins"
 
 remove_fillers
+keep_guides_off_slice_edges
 global_route -start_incremental
 
-# setup of the ECO's paths, on the extraction with the nets that the repair changes estimated
-set held [hold_released $report_dir/released_cells.txt]
-set count [llength [$block getInsts]]
-set before [sta::worst_slack -max]
-repair_timing -setup -setup_margin $::env(ECO_PEAK_SETUP_MARGIN) -verbose
-puts [format "eco: setup repair from %.1f ps to %.1f ps, %d cells added" $before [sta::worst_slack -max] \
-    [expr {[llength [$block getInsts]] - $count}]]
-free_held $held
+# No setup repair here: after global_route -start_incremental the resizer builds the trees of
+# the nets that it changes from the global routes, and on the routed patch it stopped on a
+# kept net with RSZ-0074 ("found route to 1 pins, expected 25"). Setup is repaired before
+# routing, in the patch session.
 
+# Removing the fill leaves the estimator's state inconsistent (EST-0104), so it is made again.
+estimate_parasitics -placement
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 unset_dont_use $::env(ECO_DELAY_CELL)
 
 # Delay cells go before each endpoint, one at a time while the functional mode is timed and
