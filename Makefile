@@ -364,6 +364,8 @@ script-faults:
 	scripts/check_floorplan_fault.sh
 	! python3 scripts/power/slice_shift_power.py build/no_such_run/report.json build/no_such_table.toml
 	scripts/handoff/fault.sh
+	! RUN=build/no_such_run openroad -no_init -exit eco/export_peak/worst_slew.tcl
+	! ODB=build/trc_top/synth.odb openroad -no_init -exit eco/export_peak/chains.tcl
 
 # static drop of both rails in both modes at both levels, with a map of each, from the
 # sign-off runs of both levels and their shift variants; the maps are drawn even where a
@@ -451,7 +453,9 @@ scripts-export-peak:
 	-FROM=final TOP_NETLIST=$(ECO_PEAK_NETLIST) TOP_RUN=build/signoff/trc_top_export_peak \
 		WORK=build/scripts/flat_timing_export_peak sta -no_init -exit scripts/flat_timing.tcl; \
 		echo $$? > build/status/flat_timing_export_peak
-	for check in scan_shift four_state_rtl four_state_final targets flat_timing; do \
+	-RUN=build/signoff/trc_top_export_peak openroad -no_init -exit eco/export_peak/worst_slew.tcl; \
+		echo $$? > build/status/worst_slew_export_peak
+	for check in scan_shift four_state_rtl four_state_final targets flat_timing worst_slew; do \
 		test "$$(cat build/status/$${check}_export_peak)" = 0 || { echo "FAIL $$check on the ECO"; exit 1; }; \
 	done
 

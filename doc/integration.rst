@@ -391,6 +391,36 @@ The SRAMs take 96.6 mW of the 139.5 mW of the tile in function, so the power
 and drop of the tile follow their views more than any other input.
 
 
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``EXPORT_PEAK`` to the top by a functional ECO
+on the routed top of release 1.0 (Nonthra-TRC Interface, sections Register
+map and Peak FIFO level). The slice is unchanged, and so are the top's pins,
+their order and shapes, its outline, its bumps and its power grid, which the
+ECO's sign-off compares with release 1.0.
+
+==========================  ==============================  ===============================================
+Item                        Release 1.0                     Release 1.1
+==========================  ==============================  ===============================================
+Register 0x0034             unmapped, reads 0               ``EXPORT_PEAK``, read-only, reset 0
+``ID``                      0x54524301                      0x54524301, so software cannot tell the
+                                                            releases apart by it
+Top flops on chains         2,577                           2,587
+``scan_top_in[7]`` chain    322 flops: 85 of the register   332 flops: 85 of the register port, then
+                            port, then 237 core flops       ``scan_lockup_top`` and 247 core flops
+Other top chains            323 (chain 0) and 322           unchanged
+Hand-off views of the top   ``build/handoff/trc_top/``      ``build/handoff/export_peak/trc_top/``
+==========================  ==============================  ===============================================
+
+The ten new flops are scan flops on ``shift_clk0`` in shift mode, placed
+between two timestamp flops of chain 7, so a full load of the top's chains
+still takes fewer shift cycles than a slice chain. The tile's power stays at
+139.5 mW in function and 28.1 mW in shift, and the static drop of the top's
+grid at 1.827% and 0.352% (run trc_top_export_peak-01, on the release build
+of 1.0). The worst functional setup slack at SS falls from +30.9 to +26.4
+ps, and hold is unchanged.
+
 Sign-off status
 ---------------
 
@@ -403,3 +433,8 @@ trc_top    trc_top-19    SIGNOFF PASS    none, in the functional configuration a
                                          ``signoff run --release`` passes in both; flat timing across
                                          both levels passes (run record trc_top-19)
 =========  ============  ==============  ================================================================
+
+The ECO of release 1.1 (run trc_top_export_peak-01) gave SIGNOFF PASS in
+both of its configurations on the release build of 1.0. Its release run from
+a clean checkout and ``signoff run --release`` on its configurations have
+not been made, so release 1.1 is not released.

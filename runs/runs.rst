@@ -94,6 +94,23 @@ signed off at both levels in both configurations and passing
 release build: the same make on a fresh clone of commit 262d8f4, with
 nothing landing while it ran, which gave the same layout and figures.
 
+Release 1.1 ECO
+---------------
+
+Runs of the ``EXPORT_PEAK`` ECO on the top, each with a record beside this
+file. Timing is at SS from sign-off's extraction, and the area column gives
+the ECO's own figures.
+
+======================  ==============================================  ===============  ========  ======  ========  ========  =====  ==========================================
+Run                     State                                           Stage reached    WNS (ps)  TNS     Hold WNS  Overflow  DRC    Area
+======================  ==============================================  ===============  ========  ======  ========  ========  =====  ==========================================
+trc_top_export_peak-01  on the release build of 1.0, recorded           SIGNOFF PASS     +26.4     0       +10.0     0         0      2,059.6 um2; 238 cells added, 133 removed
+======================  ==============================================  ===============  ========  ======  ========  ========  =====  ==========================================
+
+The trials before trc_top_export_peak-01 routed the patch four times (run
+record trc_top_export_peak-01, section Routing the patch), and its first
+sign-off failed only on slew, which the hold rounds' splits then closed.
+
 RTL freeze
 ----------
 

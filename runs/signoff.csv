@@ -57,3 +57,33 @@ trc_top-shift,setup_slack_ns,0
 trc_top-shift,synth_cells,10243
 trc_top-shift,timed_endpoints,13206
 trc_top-shift,wire_length_um,168168
+trc_top_export_peak,bench_export_records_per_cycle,0.5
+trc_top_export_peak,bench_headers_per_cycle,4
+trc_top_export_peak,cell_area_um2,2059.57
+trc_top_export_peak,core_area_um2,58753.7
+trc_top_export_peak,die_area_um2,60000
+trc_top_export_peak,excepted_endpoints,1758
+trc_top_export_peak,exceptions,17
+trc_top_export_peak,hold_slack_ns,0.010029
+trc_top_export_peak,max_delays_ns,13.5
+trc_top_export_peak,period_ns,1
+trc_top_export_peak,power_mw,139.497
+trc_top_export_peak,setup_slack_ns,0
+trc_top_export_peak,synth_cells,10354
+trc_top_export_peak,timed_endpoints,13246
+trc_top_export_peak,wire_length_um,171677
+trc_top_export_peak-shift,bench_export_records_per_cycle,0.5
+trc_top_export_peak-shift,bench_headers_per_cycle,4
+trc_top_export_peak-shift,cell_area_um2,2059.57
+trc_top_export_peak-shift,core_area_um2,58753.7
+trc_top_export_peak-shift,die_area_um2,60000
+trc_top_export_peak-shift,excepted_endpoints,1758
+trc_top_export_peak-shift,exceptions,17
+trc_top_export_peak-shift,hold_slack_ns,0.010029
+trc_top_export_peak-shift,max_delays_ns,13.5
+trc_top_export_peak-shift,period_ns,1
+trc_top_export_peak-shift,power_mw,28.1338
+trc_top_export_peak-shift,setup_slack_ns,0
+trc_top_export_peak-shift,synth_cells,10354
+trc_top_export_peak-shift,timed_endpoints,13246
+trc_top_export_peak-shift,wire_length_um,171677

@@ -49,6 +49,44 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+# Nets that the flow's find step lists over the ECO's slew limit on the extraction: the half
+# of the loads farthest from the driver moves to a new buffer at their centre. The decode net
+# _06717_, which the patch gave new loads, came out of the first routed patch at 346 ps on
+# two of its 21 loads at SS against 320, where the placement estimate had kept it under.
+set channel [open $::env(ECO_LIST)]
+set slow_nets [lsearch -all -inline -not [split [read $channel] \n] ""]
+close $channel
+set splits 0
+foreach name $slow_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [pin_xy $driver] driver_x driver_y
+    set ranked {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [pin_xy $iterm] x y
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+    }
+    if {[llength $ranked] < 2} continue
+    set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+        lassign $entry distance x y iterm
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set location [list [expr {$sum_x / [llength $far] / double($units)}] [expr {$sum_y / [llength $far] / double($units)}]]
+    insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $pins -location $location \
+        -buffer_name eco_slew -net_name eco_slew_net
+    puts "eco: $name split, [llength $far] of its loads on a buffer at $location"
+    incr splits
+}
+
 unset_dont_use $::env(ECO_DELAY_CELL)
 
 # Delay cells go before each endpoint, one at a time while the functional mode is timed and

@@ -28,6 +28,22 @@ repeats the earlier release build (trc_slice-14 and trc_top-18, whose make
 was started before the top's ECO stage was final) figure for figure, with
 the same drop maps and layout picture.
 
+**Release 1.1, in work: the `EXPORT_PEAK` register as a functional ECO on
+the released top.** The change comes as a patch set in `eco/export_peak/`
+(RTL, model and testbench) that make applies to a copy of the sources, while
+`rtl/`, `model/`, `tb/`, `sdc/` and `flow/` stay as released, so `make`
+still rebuilds release 1.0 unchanged. The ECO's own stages
+(`make eco-export-peak`) resynthesize the patched RTL with the released
+settings, prove which registers' cones changed, bring the new cones into the
+top's final database with every released cell held in place, stitch the ten
+new flops into top chain 7, repair, route the changed nets and write the
+GDS. Its two sign-off configurations (`signoff/trc_top_export_peak.toml`
+and its shift variant) include the locked limits of the top and a frozen
+table on release 1.0's final database. The development run on the release
+build (run record trc_top_export_peak-01) is described below. The release run
+of 1.1, one `make signoff` from a clean checkout, has not been made, so
+release 1.1 is not released and release 1.0 stays the signed-off design.
+
 After that commit the testbench gained checks of the export order and of
 every sketch word, which catch three more mutants (run record mutants-01,
 29 of 30 at the top and 28 of 30 at the slice). They were run on the release
@@ -111,6 +127,53 @@ loaded half a cycle early and the time holding register loaded in every
 cycle) are taken as equivalent at the ports, or out of reach of a short run,
 by reasoning and not by proof (run record mutants-01).
 
+### Release 1.1 ECO, development run
+
+The ECO was built on the release build of 1.0 and signed off in both of its
+configurations (run record trc_top_export_peak-01, `signoff run` with
+`--record`). Both gave **SIGNOFF PASS**, the functional one with the eight
+planted faults of the new logic caught, and the project's own scripts pass
+on its database: scan shift through every chain with the stagger active and
+the new flops in chain 7, four-state on the patched RTL and the final
+netlists, the target check, flat timing with the slice and the drop maps.
+`signoff run --release` has not been run on the ECO configurations.
+
+| figure | release 1.0 (trc_top-19) | ECO (trc_top_export_peak-01) |
+| --- | --- | --- |
+| functional setup at SS, TT, FF | +30.9, +237.5, +291.3 ps | +26.4, +185.8, +244.8 ps |
+| functional hold at SS, TT, FF | +30.5, +16.8, +10.0 ps | +30.5, +16.8, +10.0 ps |
+| shift hold at SS, FF | +30.5, +10.0 ps | +30.5, +10.0 ps |
+| worst signal slew at SS (limit 320 ps) | 316.3 ps at `place3552/A` | 288.4 ps at `eco_slew5435/A` |
+| clock slew at TT (limit 60 ps) | 41.6 ps | 40.8 ps |
+| power, functional and shift | 139.5 and 28.1 mW | 139.5 and 28.1 mW |
+| static drop, functional and shift (share 2.0%) | 1.827% and 0.352% | 1.827% and 0.352% |
+| top cells placed, cell area | 14,076, 2,044.8 um2 | 14,181, 2,059.6 um2 |
+| hold buffers, SLVT (target check) | 5.58%, 12.1% | 5.55%, 12.0% |
+| top flops on chains, chain 7 | 2,577, 322 flops | 2,587, 332 flops |
+| mutants (bench), control mutants | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| cells added, removed, resized, moved | | 238, 133, 0, 0 (goals at most 325, 133, 0, 0) |
+| nets rerouted | | 1,022 (goal at most 1,600) |
+
+The worst setup path at SS is still the register core's read data, now
+`command_address_q[10]` to `core_read_data[26]`, a bit whose cone the patch
+did not change but whose address net gained the new cones' loads. The ECO's
+setup repair before routing sized nothing under its margin but added one
+buffer, and its slew repair buffered the new cones' long wires (12 buffers);
+a setup repair after routing stops with RSZ-0074 in this flow and is not
+run (run record trc_top_export_peak-01).
+
+The ECO of release 1.1 adds its own weaknesses: its release run from a
+clean checkout and `signoff run --release` on its configurations have not
+been made; its setup repair runs only before routing, on the placement
+estimate, because the resizer stops with RSZ-0074 once the incremental
+global route has started; its slew splits follow the flow's 280 ps list
+from a two-corner session and put two buffers on a root-flag net that
+sign-off had under the limit; the worst functional setup at SS falls to
++26.4 ps on a read-data bit whose address net gained the new cones' loads;
+the ten new flops make chain 7 ten flops longer than the others; and the
+testbench does not repeat a read that a register-port reset cuts off while
+the master holds `csr_req` (run record trc_top_export_peak-01).
+
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `design_review.rst`, `integration.rst`), the run records, the layout pictures
 and the IR maps in `runs/`.
@@ -131,10 +194,12 @@ installed.
 | `make ci` | the test command: function checks with coverage and mutants at both levels, the slice through placement with its checks, the early constraint runs and the floorplan and scan check (about 23 minutes on eight threads) |
 | `make place-trc_slice`, `make place-trc_top` | a level through detailed placement; `synth`, `floorplan`, `gpl`, `cts`, `route`, `eco` (the top's repairs on the routed database) and `finish` name the other stages |
 | `make views-trc_slice` | the slice's abstract LEF, Liberty per corner, netlist, SPEF and SDC for the top (`VIEWS_FROM=final` once routed) |
-| `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level and its shift variant (`RECORD=1` records them), then the project's own scripts (scan shift, four-state, targets, flat timing) and the drop maps of both workloads; several hours |
+| `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level and its shift variant (`RECORD=1` records them), the project's own scripts (scan shift, four-state, targets, flat timing), then release 1.1's ECO with its hand-off, both ECO configurations and the same scripts on it, and the drop maps of every run; several hours |
 | `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/handoff/`, each read back by the tool that consumes it |
 | `make ir-maps` | a map of the static drop of both rails from each sign-off run of both levels and both workloads (`build/ir/maps/`) |
 | `make script-faults` | shows each of the project's own checks failing on a damaged input |
+| `make eco-export-peak` | release 1.1's ECO on the released top's final database, to `build/trc_top_export_peak/final.gds` (needs the released top's sign-off run for its extraction) |
+| `make handoff-export-peak`, `make scripts-export-peak` | the ECO'd top's hand-off views in `build/handoff/export_peak/`, and the project's own scripts on its sign-off run |
 
 Each stage saves its database under `build/LEVEL/` and reruns only when the
 content of its inputs changes. `flow/README.rst` describes the flow.
