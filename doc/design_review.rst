@@ -202,9 +202,11 @@ are covered by runs of the flow and of ``signoff``.
        ``core_read_data[5]``, whose last stages are new cells of the
        resynthesized cone, placed in free sites.
      - serious
-     - The ECO's setup repair sizes and buffers its own cells to a margin
-       of 40 ps, before routing on the placement estimate and after routing
-       on the extraction. Sign-off times every endpoint.
+     - The ECO's repairs size and buffer its own cells before routing, to
+       a setup margin of 70 ps on the placement estimate, which read the new
+       paths 32 ps better than the first routed patch. Sign-off times every
+       endpoint (+35.7 ps at ``core_read_data[5]``, +26.4 ps worst, in run
+       trc_top_export_peak-01).
      - sign-off timing of the ECO configurations
    * - P3
      - The cone proofs compare synthesized netlists, but the routed

@@ -180,7 +180,7 @@ shift hold, SS / TT / FF            +30.5 / +16.8 / +10.0   +30.5 / +16.8 / +10.
 worst signal slew at SS             316.3 (``place3552/A``)  288.4 ps (``eco_slew5435/A``)
 clock slew at TT                    41.6                    40.8 ps
 power, functional / shift           139.5 / 28.1            139.5 / 28.1 mW
-static drop, functional / shift     1.827% / 0.352%         1.827% / 0.352%
+static drop, functional / shift     1.827% / 0.352%         1.827% / 0.352% (VSS)
 placed cells, cell area             14,076, 2,044.8 um2     14,181, 2,059.6 um2
 mutants, control mutants            27 of 30, 19 of 20      29 of 30, 19 of 20
 cells added / removed / resized     ``-``                   238 / 133 / 0
@@ -210,6 +210,13 @@ The project's own scripts on the ECO's database::
     FLAT TIMING PASS
     HANDOFF PASS trc_slice
     HANDOFF PASS trc_top
+    IR MAP DONE build/signoff/trc_top_export_peak VDD: worst 9.54 mV (1.363%) at u_slice_3
+    IR MAP DONE build/signoff/trc_top_export_peak VSS: worst 12.79 mV (1.8271%) at u_slice_0
+    IR MAP DONE build/signoff/trc_top_export_peak-shift VDD: worst 1.88 mV (0.26843%) at u_slice_3
+    IR MAP DONE build/signoff/trc_top_export_peak-shift VSS: worst 2.47 mV (0.35229%) at u_slice_0
+
+The maps are in ``runs/ir/trc_top_export_peak_*.png`` and the layout picture
+in ``runs/trc_top_export_peak_final.png``.
 
 What failed or went unchecked
 -----------------------------

@@ -136,7 +136,9 @@ planted faults of the new logic caught, and the project's own scripts pass
 on its database: scan shift through every chain with the stagger active and
 the new flops in chain 7, four-state on the patched RTL and the final
 netlists, the target check, flat timing with the slice and the drop maps.
-`signoff run --release` has not been run on the ECO configurations.
+`signoff run --release` has not been run on the ECO configurations. Its
+layout picture is `runs/trc_top_export_peak_final.png` and its drop maps are
+`runs/ir/trc_top_export_peak_*.png`.
 
 | figure | release 1.0 (trc_top-19) | ECO (trc_top_export_peak-01) |
 | --- | --- | --- |
@@ -146,7 +148,7 @@ netlists, the target check, flat timing with the slice and the drop maps.
 | worst signal slew at SS (limit 320 ps) | 316.3 ps at `place3552/A` | 288.4 ps at `eco_slew5435/A` |
 | clock slew at TT (limit 60 ps) | 41.6 ps | 40.8 ps |
 | power, functional and shift | 139.5 and 28.1 mW | 139.5 and 28.1 mW |
-| static drop, functional and shift (share 2.0%) | 1.827% and 0.352% | 1.827% and 0.352% |
+| static drop, VDD and VSS, functional then shift (share 2.0%) | 1.363%, 1.827%; 0.268%, 0.352% | 1.363%, 1.827%; 0.268%, 0.352% |
 | top cells placed, cell area | 14,076, 2,044.8 um2 | 14,181, 2,059.6 um2 |
 | hold buffers, SLVT (target check) | 5.58%, 12.1% | 5.55%, 12.0% |
 | top flops on chains, chain 7 | 2,577, 322 flops | 2,587, 332 flops |
