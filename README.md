@@ -193,7 +193,7 @@ installed.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks with coverage and mutants at both levels, the slice through placement with its checks, the early constraint runs and the floorplan and scan check (about 23 minutes on eight threads) |
+| `make ci` | the test command: function checks with coverage and mutants at both levels and, beside the slice's placement, on release 1.1's patched sources, the slice through placement with its checks, the early constraint runs and the floorplan and scan check (about 21 minutes on eight threads) |
 | `make place-trc_slice`, `make place-trc_top` | a level through detailed placement; `synth`, `floorplan`, `gpl`, `cts`, `route`, `eco` (the top's repairs on the routed database) and `finish` name the other stages |
 | `make views-trc_slice` | the slice's abstract LEF, Liberty per corner, netlist, SPEF and SDC for the top (`VIEWS_FROM=final` once routed) |
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level and its shift variant (`RECORD=1` records them), the project's own scripts (scan shift, four-state, targets, flat timing), then release 1.1's ECO with its hand-off, both ECO configurations and the same scripts on it, and the drop maps of every run; several hours |
