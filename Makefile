@@ -420,9 +420,23 @@ signoff:
 	$(MAKE) frozen-export-peak
 	$(MAKE) handoff-export-peak
 	$(MAKE) -j2 SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) signoff-trc_top_export_peak signoff-trc_top_export_peak_shift
-	$(MAKE) -k scripts-export-peak chains-export-peak ir-maps; echo $$? > build/status/scripts_export_peak
+	$(if $(RELEASE),$(MAKE) -j2 $(ECO_PEAK_RELEASES) > build/logs/release_export_peak.log 2>&1 & release=$$!;) \
+		$(MAKE) -k scripts-export-peak chains-export-peak ir-maps; echo $$? > build/status/scripts_export_peak \
+		$(if $(RELEASE),; wait $$release; cat build/logs/release_export_peak.log)
 	for check in scripts_released scripts_export_peak; do test "$$(cat build/status/$$check)" = 0 || exit 1; done
 	for run in $(SIGNOFF_RUNS); do test "$$(cat build/status/signoff_$$run)" = 0 || exit 1; done
+	$(if $(RELEASE),for run in trc_top_export_peak trc_top_export_peak_shift; do \
+		test "$$(cat build/status/release_$$run)" = 0 || exit 1; done)
+
+# release 1.1: with RELEASE=1, make signoff runs the release bars on the ECO's two configurations
+# once their recorded runs have ended, beside the ECO's own scripts (a release compares its
+# figures with the record, so it cannot be the recorded run itself)
+RELEASE_JOBS ?= 6
+ECO_PEAK_RELEASES = release-trc_top_export_peak release-trc_top_export_peak_shift
+.PHONY: release-%
+release-%:
+	@mkdir -p build/status build/release
+	signoff run signoff/$*.toml --release -j $(RELEASE_JOBS) --out build/release/$*; echo $$? > build/status/release_$*
 
 # Release 1.1: the ECO'd top from the released build, its sign-off in both configurations, the
 # project's own scripts on it and its hand-off views. The frozen table of its configurations is
