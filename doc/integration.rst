@@ -417,24 +417,31 @@ The ten new flops are scan flops on ``shift_clk0`` in shift mode, placed
 between two timestamp flops of chain 7, so a full load of the top's chains
 still takes fewer shift cycles than a slice chain. The tile's power stays at
 139.5 mW in function and 28.1 mW in shift, and the static drop of the top's
-grid at 1.827% and 0.352% (run trc_top_export_peak-01, on the release build
-of 1.0). The worst functional setup slack at SS falls from +30.9 to +26.4
-ps, and hold is unchanged.
+grid at 1.827% and 0.352% (run trc_top_export_peak-02, the release run of
+1.1). The worst functional setup slack at SS falls from +30.9 to +26.4 ps,
+and hold is unchanged. The north-edge output ``root_flag[0]`` keeps +65.5 ps
+of its budget at SS, against +181.4 in release 1.0, since a new read
+multiplexer cell loads the flag's first inverter (run record
+trc_top_export_peak-02, section Where the ECO lost setup).
 
 Sign-off status
 ---------------
 
-=========  ============  ==============  ================================================================
-Level      Run           Verdict         Open items
-=========  ============  ==============  ================================================================
-trc_slice  trc_slice-15  SIGNOFF PASS    none, in the functional configuration and the shift variant;
-                                         ``signoff run --release`` passes in both
-trc_top    trc_top-19    SIGNOFF PASS    none, in the functional configuration and the shift variant;
-                                         ``signoff run --release`` passes in both; flat timing across
-                                         both levels passes (run record trc_top-19)
-=========  ============  ==============  ================================================================
+===========================  ======================  ==============  ======================================================
+Level                        Run                     Verdict         Open items
+===========================  ======================  ==============  ======================================================
+trc_slice                    trc_slice-15, -16       SIGNOFF PASS    none, in the functional configuration and the shift
+                                                                     variant; ``signoff run --release`` passes in both
+                                                                     (trc_slice-15)
+trc_top, release 1.0         trc_top-19, -20         SIGNOFF PASS    none, in both configurations; ``signoff run
+                                                                     --release`` passes in both (trc_top-19); flat timing
+                                                                     across both levels passes
+trc_top, release 1.1 (ECO)   trc_top_export_peak-02  SIGNOFF PASS    none, in both configurations; ``signoff run
+                                                                     --release`` passes in both; flat timing with the
+                                                                     slice passes
+===========================  ======================  ==============  ======================================================
 
-The ECO of release 1.1 (run trc_top_export_peak-01) gave SIGNOFF PASS in
-both of its configurations on the release build of 1.0. Its release run from
-a clean checkout and ``signoff run --release`` on its configurations have
-not been made, so release 1.1 is not released.
+Release 1.1 is commit da1c28d: one ``make signoff`` from a clean checkout
+rebuilt release 1.0 unchanged (trc_slice-16 and trc_top-20 equal release
+1.0's build, stage by stage) and built and signed off the ECO
+(trc_top_export_peak-02).

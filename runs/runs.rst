@@ -24,6 +24,7 @@ trc_slice-12  71c5028 from an empty build, recorded    SIGNOFF PASS     +5.3    
 trc_slice-13  f2e2918 from an empty build, recorded    SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
 trc_slice-14  9d5ee26 release build, recorded          SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
 trc_slice-15  262d8f4 release build, recorded          SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
+trc_slice-16  da1c28d release 1.1 run, recorded        SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
 ============  ======================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The DRC column counts markers that sign-off judges. The 14,195 markers in rules
@@ -69,6 +70,7 @@ trc_top-16    ECO of 798ce98, config c94f94d, recorded  SIGNOFF PASS     +8.8   
 trc_top-17    f2e2918 empty build, ECO 1c19bed, rec.    SIGNOFF FAIL     +19.6     0       +8.6      0         0      2,040.7 um2, 5.53% hold buf.
 trc_top-18    release build, ECO 4acfcf3, recorded      SIGNOFF PASS     +30.9     0       +10.0     0         0      2,044.8 um2, 5.58% hold buf.
 trc_top-19    262d8f4 release build, recorded           SIGNOFF PASS     +30.9     0       +10.0     0         0      2,044.8 um2, 5.58% hold buf.
+trc_top-20    da1c28d release 1.1 run, recorded         SIGNOFF PASS     +30.9     0       +10.0     0         0      2,044.8 um2, 5.58% hold buf.
 ============  ========================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The WNS and hold of trc_top-06 and trc_top-08 are the worst over both modes
@@ -93,6 +95,9 @@ signed off at both levels in both configurations and passing
 ``signoff run --release`` in each. trc_slice-15 and trc_top-19 are the
 release build: the same make on a fresh clone of commit 262d8f4, with
 nothing landing while it ran, which gave the same layout and figures.
+trc_slice-16 and trc_top-20 are release 1.0 built again in release 1.1's
+run (commit da1c28d), the same as trc_slice-15 and trc_top-19 stage by
+stage, and signed off with the current testbench.
 
 Release 1.1 ECO
 ---------------
@@ -105,6 +110,7 @@ the ECO's own figures.
 Run                     State                                           Stage reached    WNS (ps)  TNS     Hold WNS  Overflow  DRC    Area
 ======================  ==============================================  ===============  ========  ======  ========  ========  =====  ==========================================
 trc_top_export_peak-01  on the release build of 1.0, recorded           SIGNOFF PASS     +26.4     0       +10.0     0         0      2,059.6 um2; 238 cells added, 133 removed
+trc_top_export_peak-02  release 1.1 run, da1c28d, recorded, released     SIGNOFF PASS     +26.4     0       +10.0     0         0      2,059.6 um2; 238 cells added, 133 removed
 ======================  ==============================================  ===============  ========  ======  ========  ========  =====  ==========================================
 
 The trials before trc_top_export_peak-01 routed the patch four times (run

@@ -13,42 +13,50 @@ staggered scan-shift mode.
 
 ![routed top of run trc_top-19, 400 x 150 um, four port slices in a row on the south edge and the record and log SRAMs at the east end](runs/trc_top_final.png)
 
-**Status: release 1.0. Both levels are signed off, in the functional
-configuration and the shift variant.** The release build was
-`make signoff NUM_CORES=7 RECORD=1` on a fresh clone of commit 262d8f4 with
-an empty build/ folder. Nothing landed while it ran, and it ran through
-without a stop in 4 h 1 min. The port slice (run trc_slice-15) and the top
-(run trc_top-19) gave **SIGNOFF PASS** in both configurations, all four runs
-are recorded in `runs/signoff.csv`, and `signoff run --release` passed at
-both levels in both configurations (see `runs/trc_slice-15.rst` and
-`runs/trc_top-19.rst`). The project's own scripts all pass on this build:
-scan shift (every chain of both levels, stagger active), four-state, the
-target check, flat timing across both levels and the drop maps. The build
-repeats the earlier release build (trc_slice-14 and trc_top-18, whose make
-was started before the top's ECO stage was final) figure for figure, with
-the same drop maps and layout picture.
+**Status: release 1.1, at commit da1c28d. Release 1.0's two levels and
+the top's `EXPORT_PEAK` ECO are signed off, each in the functional
+configuration and the shift variant.** The release run was
+`make signoff NUM_CORES=7 RECORD=1 RELEASE=1` on a fresh clone of commit
+da1c28d with an empty build/ folder. Nothing was committed to the clone while
+it ran, and it ran through without a stop in 5 h 6 min. The one make:
 
-**Release 1.1, in work: the `EXPORT_PEAK` register as a functional ECO on
-the released top.** The change comes as a patch set in `eco/export_peak/`
-(RTL, model and testbench) that make applies to a copy of the sources, while
-`rtl/`, `model/`, `tb/`, `sdc/` and `flow/` stay as released, so `make`
-still rebuilds release 1.0 unchanged. The ECO's own stages
-(`make eco-export-peak`) resynthesize the patched RTL with the released
-settings, prove which registers' cones changed, bring the new cones into the
-top's final database with every released cell held in place, stitch the ten
-new flops into top chain 7, repair, route the changed nets and write the
-GDS. Its two sign-off configurations (`signoff/trc_top_export_peak.toml`
-and its shift variant) include the locked limits of the top and a frozen
-table on release 1.0's final database. The development run on the release
-build (run record trc_top_export_peak-01) is described below. The release run
-of 1.1, one `make signoff` from a clean checkout, has not been made, so
-release 1.1 is not released and release 1.0 stays the signed-off design.
+* rebuilt release 1.0 unchanged (runs trc_slice-16 and trc_top-20):
+  every stage database and netlist equals that of release 1.0's build, the
+  GDS is the same without its header dates, and both levels gave
+  **SIGNOFF PASS** in both configurations with the same figures;
+* built the ECO on the top's final database and gave **SIGNOFF PASS** in
+  both ECO configurations, and `signoff run --release` then passed in both
+  (run trc_top_export_peak-02);
+* recorded all six runs in `runs/signoff.csv`;
+* ran the project's own scripts, which all pass on release 1.0 and on the
+  ECO: scan shift (every chain of both levels, stagger active, the new flops
+  in top chain 7), four-state, the target check, flat timing across both
+  levels, the hand-off views and the drop maps.
 
-After that commit the testbench gained checks of the export order and of
-every sketch word, which catch three more mutants (run record mutants-01,
-29 of 30 at the top and 28 of 30 at the slice). They were run on the release
-build's netlists by gatesim, and pass there, but the release runs themselves
-used the earlier testbench.
+Every run of this make used the current testbench. Release 1.0 itself stays
+as released: its release build was commit 262d8f4 (runs trc_slice-15 and
+trc_top-19), where `signoff run --release` passed at both levels. Those
+release runs used the testbench of that commit, before the export-order and
+sketch-word checks of run record mutants-01 were added.
+
+**Release 1.1: the `EXPORT_PEAK` register as a functional ECO on the released
+top.** The change comes as a patch set in `eco/export_peak/` (RTL, model and
+testbench) that make applies to a copy of the sources. `rtl/`, `model/`,
+`tb/`, `sdc/` and `flow/` stay as released, so `make` still rebuilds release
+1.0 unchanged. The ECO's own stages (`make eco-export-peak`):
+
+1. resynthesize the patched RTL with the released settings;
+2. prove which registers' cones changed;
+3. bring the new cones into the top's final database with every released
+   cell held in place;
+4. stitch the ten new flops into top chain 7;
+5. repair, route the changed nets and write the GDS.
+
+Its two sign-off configurations (`signoff/trc_top_export_peak.toml` and its
+shift variant) include the locked limits of the top and a frozen table on
+release 1.0's final database. The register is defined in the interface
+(section Peak FIFO level), and the integration notes list what changed from
+1.0.
 
 The top's last open item, port skew, is closed by the routed ECO, which now
 puts a clock buffer before each group of port registers clocked early and
@@ -58,8 +66,9 @@ at SS against 50, clock slew 41.6 ps at TT against 60. Nothing is open in
 under the known weaknesses below, first among them the typical-only SRAM
 views, from which every SRAM timing and power figure is an estimate.
 
-The table's figures come from the release build (trc_slice-15 and
-trc_top-19, commit 262d8f4).
+The table's figures come from release 1.0's build (trc_slice-15 and
+trc_top-19, commit 262d8f4, which trc_slice-16 and trc_top-20 repeat). Release
+1.1's figures for the top are in the table under Release 1.1 ECO below.
 
 | target (specification) | trc_slice | trc_top | run |
 | --- | --- | --- | --- |
@@ -82,7 +91,7 @@ trc_top-19, commit 262d8f4).
 | scan shift through every chain, stagger active, functional inputs random | 8 chains of 673 and 674 flops pass | 40 chains pass, with the lockup latches and their `test_mode` bypasses, slices on their own phases | scan shift script on the final netlists |
 | no unknown control output after reset (four-state) |  | pass on RTL and on the final netlists | four-state script |
 | flat timing across both levels |  | functional setup +30.9 ps (SS), hold +30.5 ps (SS) and +10.0 ps (FF); shift hold +30.5 ps (SS) and +10.0 ps (FF); complete parasitics; pass | flat timing script on the final netlists of trc_slice-15 and trc_top-19 |
-| testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants (28 of 30 with the later testbench) | 100%, 27 of 30 (29 of 30 with the later testbench) | trc_slice-15, trc_top-19; mutants-01 |
+| testbench coverage and mutants | 100% lines and branches, 27 of 30 mutants with the testbench of 262d8f4, 28 of 30 with the current one | 100%, 27 of 30 with the testbench of 262d8f4, 29 of 30 with the current one | trc_slice-15, trc_top-19; trc_slice-16, trc_top-20 |
 
 RTL freeze is declared at commit a2866d4, the last commit that changed
 `rtl/`, with the slice outline of 76.464 x 123.120 um (9,414.2 um2, 55.9%
@@ -127,20 +136,22 @@ loaded half a cycle early and the time holding register loaded in every
 cycle) are taken as equivalent at the ports, or out of reach of a short run,
 by reasoning and not by proof (run record mutants-01).
 
-### Release 1.1 ECO, development run
+### Release 1.1 ECO
 
-The ECO was built on the release build of 1.0 and signed off in both of its
-configurations (run record trc_top_export_peak-01, `signoff run` with
-`--record`). Both gave **SIGNOFF PASS**, the functional one with the eight
-planted faults of the new logic caught, and the project's own scripts pass
-on its database: scan shift through every chain with the stagger active and
-the new flops in chain 7, four-state on the patched RTL and the final
-netlists, the target check, flat timing with the slice and the drop maps.
-`signoff run --release` has not been run on the ECO configurations. Its
-layout picture is `runs/trc_top_export_peak_final.png` and its drop maps are
-`runs/ir/trc_top_export_peak_*.png`.
+The ECO of release 1.1 was built in the release run (run record
+trc_top_export_peak-02). It gave **SIGNOFF PASS** in both of its
+configurations, recorded, and `signoff run --release` passed in both. In the
+functional configuration the eight planted faults of the new logic are
+caught. The project's own scripts pass on its database: scan shift through
+every chain with the stagger active and the new flops in chain 7, four-state
+on the patched RTL and the final netlists, the target check, flat timing
+with the slice and the drop maps. Its layout picture is
+`runs/trc_top_export_peak_final.png` and its drop maps are
+`runs/ir/trc_top_export_peak_*.png`. The development run on release 1.0's
+build (trc_top_export_peak-01) gave the same databases byte for byte, and
+its record gives the ECO's trials.
 
-| figure | release 1.0 (trc_top-19) | ECO (trc_top_export_peak-01) |
+| figure | release 1.0 (trc_top-20) | release 1.1 (trc_top_export_peak-02) |
 | --- | --- | --- |
 | functional setup at SS, TT, FF | +30.9, +237.5, +291.3 ps | +26.4, +185.8, +244.8 ps |
 | functional hold at SS, TT, FF | +30.5, +16.8, +10.0 ps | +30.5, +16.8, +10.0 ps |
@@ -152,7 +163,7 @@ layout picture is `runs/trc_top_export_peak_final.png` and its drop maps are
 | top cells placed, cell area | 14,076, 2,044.8 um2 | 14,181, 2,059.6 um2 |
 | hold buffers, SLVT (target check) | 5.58%, 12.1% | 5.55%, 12.0% |
 | top flops on chains, chain 7 | 2,577, 322 flops | 2,587, 332 flops |
-| mutants (bench), control mutants | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| mutants (bench, current testbench), control mutants | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 | cells added, removed, resized, moved | | 238, 133, 0, 0 (goals at most 325, 133, 0, 0) |
 | nets rerouted | | 1,022 (goal at most 1,600) |
 
@@ -162,19 +173,25 @@ did not change but whose address net gained the new cones' loads. The ECO's
 setup repair before routing sized nothing under its margin but added one
 buffer, and its slew repair buffered the new cones' long wires (12 buffers);
 a setup repair after routing stops with RSZ-0074 in this flow and is not
-run (run record trc_top_export_peak-01).
+run (run record trc_top_export_peak-01). At TT and FF the worst path ends at
+the north-edge output `root_flag[0]` (+185.8 ps at TT and +65.5 ps at SS,
+against +254.4 and +181.4 on the same port in release 1.0): a copied
+read-multiplexer cell, placed 69 um away near the read data register, reads
+the flag from its first inverter, whose load grows from 1.5 to 14.7 fF (run record trc_top_export_peak-02, section
+Where the ECO lost setup).
 
-The ECO of release 1.1 adds its own weaknesses: its release run from a
-clean checkout and `signoff run --release` on its configurations have not
-been made; its setup repair runs only before routing, on the placement
-estimate, because the resizer stops with RSZ-0074 once the incremental
+The ECO of release 1.1 adds its own weaknesses: its setup repair runs
+only before routing, on the placement estimate, because the resizer stops with RSZ-0074 once the incremental
 global route has started; its slew splits follow the flow's 280 ps list
 from a two-corner session and put two buffers on a root-flag net that
 sign-off had under the limit; the worst functional setup at SS falls to
 +26.4 ps on a read-data bit whose address net gained the new cones' loads;
-the ten new flops make chain 7 ten flops longer than the others; and the
+the cone planner reused `root_flag[0]`'s first net for a far load, so that
+output loses 116 ps at SS, and nothing repairs a path with that much slack;
+the ten new flops make chain 7 ten flops longer than the others; the
 testbench does not repeat a read that a register-port reset cuts off while
-the master holds `csr_req` (run record trc_top_export_peak-01).
+the master holds `csr_req`; and `ID` is unchanged, so software cannot
+tell release 1.1 from 1.0 (run records trc_top_export_peak-01 and -02).
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `design_review.rst`, `integration.rst`), the run records, the layout pictures
