@@ -9,11 +9,6 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # levels that use a child's views
 NEEDS.trc_top = views-trc_slice
 
-# Release 1.1's functional ECO on the released top: its synthesis reads a copy of the
-# sources with the patch set applied, and its own stages start from the top's final database
-CONFIG.trc_top_export_peak = eco/export_peak/config.mk
-NEEDS.trc_top_export_peak = views-trc_slice build/trc_top_export_peak/source.done
-
 config = $(or $(CONFIG.$1),flow/$1/config.mk)
 results = build/$1/orfs/results/asap7/$1/base
 
@@ -60,18 +55,6 @@ endef
 .SECONDEXPANSION:
 .PHONY: FORCE
 FORCE:
-
-# a copy of the released sources with an ECO's patch set applied
-ECO_SOURCES = $(shell find rtl model tb -type f)
-
-build/trc_top_export_peak/source.done: $(ECO_SOURCES) $(wildcard eco/export_peak/*.patch)
-	rm -rf $(@D)/source
-	mkdir -p $(@D)/source
-	cp -r rtl model tb $(@D)/source/
-	for patch in $(sort $(wildcard eco/export_peak/*.patch)); do \
-		patch -d $(@D)/source -p0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	touch $@
 
 # synthesis
 .PHONY: synth-%
@@ -183,75 +166,8 @@ build/%/eco.odb: build/%/stamps/eco.sha
 		done; \
 	done
 
-# Release 1.1's ECO on the released top's final database: a plan of the cones that the patch
-# changes, from both synthesized netlists, then one session that patches, places, repairs and
-# routes. Its stages run again when the content of their inputs changes.
-ECO_PEAK = build/trc_top_export_peak
-ECO_PEAK_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
-ECO_PEAK_LEFS = build/trc_slice/views/trc_slice.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
-ECO_PEAK_SPEF = build/signoff/trc_top/parasitics
-ECO_PEAK_PLAN_INPUTS = build/trc_top/synth.v $(ECO_PEAK)/synth.v build/trc_top/final.v eco/export_peak/cones.py
-ECO_PEAK_INPUTS = $(ECO_PEAK)/plan.tcl build/trc_top/final.odb build/trc_top/final.sdc \
-	$(ECO_PEAK_SPEF)/SS.spef $(ECO_PEAK_SPEF)/FF.spef eco/export_peak/eco.tcl eco/export_peak/common.tcl \
-	eco/export_peak/config.mk flow/trc_top/config.mk flow/lib/scan.tcl
-ECO_PEAK_HOLD_INPUTS = $(ECO_PEAK)/patched.odb eco/export_peak/hold.tcl eco/export_peak/common.tcl \
-	flow/lib/eco.tcl sdc/trc_top_shift.sdc
-
-define content_stamp
-	@mkdir -p $(@D)
-	@sha256sum $1 | sed 's| .*/| |' | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
-
-$(ECO_PEAK)/stamps/plan.sha: $(ECO_PEAK)/synth.odb FORCE
-	$(call content_stamp,$(ECO_PEAK_PLAN_INPUTS))
-
-$(ECO_PEAK)/plan.tcl: $(ECO_PEAK)/stamps/plan.sha
-	python3 eco/export_peak/cones.py build/trc_top/synth.v $(ECO_PEAK)/synth.v build/trc_top/final.v $@ \
-		u_register_core $(ECO_PEAK_LIBERTY) -- $(ECO_PEAK_LEFS) | tee $(ECO_PEAK)/plan.log
-
-$(ECO_PEAK)/stamps/patch.sha: $(ECO_PEAK)/plan.tcl FORCE
-	$(call content_stamp,$(ECO_PEAK_INPUTS))
-
-$(ECO_PEAK)/stamps/eco.sha: $(ECO_PEAK)/patched.odb FORCE
-	$(call content_stamp,$(ECO_PEAK_HOLD_INPUTS))
-
-# The patch session writes the routed patch. Each hold round then lists the misses of both
-# modes with the flow's own ECO steps (extraction, and one shift-mode session a corner), and
-# puts delay cells before them; the second round finds what the first one's cells left.
-ECO_PEAK_RUN = $(call orfs,trc_top_export_peak) run \
-	ECO_START=$(CURDIR)/build/trc_top/final.odb ECO_START_SDC=$(CURDIR)/build/trc_top/final.sdc \
-	ECO_PLAN=$(CURDIR)/$(ECO_PEAK)/plan.tcl ECO_REPORTS=$(CURDIR)/$(ECO_PEAK)/reports \
-	ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PEAK_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_PEAK_SPEF)/FF.spef \
-	ECO_LIST=$(CURDIR)/$(ECO_PEAK)/reports/eco_nets.txt
-
-$(ECO_PEAK)/patched.odb: $(ECO_PEAK)/stamps/patch.sha
-	@mkdir -p $(call results,trc_top_export_peak) $(ECO_PEAK)/reports
-	$(ECO_PEAK_RUN) RUN_SCRIPT=$(CURDIR)/eco/export_peak/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_patch \
-		ECO_OUTPUT=$(CURDIR)/$@
-
-$(ECO_PEAK)/eco.odb: $(ECO_PEAK)/stamps/eco.sha
-	cp build/trc_top/final.sdc $(call results,trc_top_export_peak)/5_route.sdc
-	cp $(ECO_PEAK)/patched.odb $(ECO_PEAK)/hold_0.odb
-	for round in 1 2; do \
-		cp $(ECO_PEAK)/hold_$$((round - 1)).odb $(call results,trc_top_export_peak)/5_route.odb || exit 1; \
-		for step in find find_shift:slow find_shift:fast; do \
-			$(ECO_PEAK_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
-				RUN_LOG_NAME_STEM=5_5_hold_$${round}_$$(echo $$step | tr : _) \
-				ECO_STEP=$${step%:*} ECO_SHIFT_CORNER=$${step#*:} \
-				ECO_OUTPUT=$(CURDIR)/$(ECO_PEAK)/hold_$$round.odb || exit 1; \
-		done; \
-		$(ECO_PEAK_RUN) RUN_SCRIPT=$(CURDIR)/eco/export_peak/hold.tcl RUN_LOG_NAME_STEM=5_5_hold_$${round}_fix \
-			ECO_INPUT=$(CURDIR)/$(ECO_PEAK)/hold_$$((round - 1)).odb \
-			ECO_OUTPUT=$(CURDIR)/$(ECO_PEAK)/hold_$$round.odb || exit 1; \
-	done
-	cp $(ECO_PEAK)/hold_2.odb $@
-	cp build/trc_top/final.sdc $(ECO_PEAK)/eco.sdc
-
 # final report and GDS, from the ECO's database at the levels that need one
 ECO.trc_top = 1
-ECO.trc_top_export_peak = 1
 finish_from = $(if $(ECO.$1),eco,route)
 
 .PHONY: finish-%
@@ -364,13 +280,11 @@ script-faults:
 	scripts/check_floorplan_fault.sh
 	! python3 scripts/power/slice_shift_power.py build/no_such_run/report.json build/no_such_table.toml
 	scripts/handoff/fault.sh
-	! RUN=build/no_such_run openroad -no_init -exit eco/export_peak/worst_slew.tcl
-	! ODB=build/trc_top/synth.odb openroad -no_init -exit eco/export_peak/chains.tcl
 
 # static drop of both rails in both modes at both levels, with a map of each, from the
 # sign-off runs of both levels and their shift variants; the maps are drawn even where a
 # drop check fails
-SIGNOFF_RUNS = trc_slice trc_slice_shift trc_top trc_top_shift trc_top_export_peak trc_top_export_peak_shift
+SIGNOFF_RUNS = trc_slice trc_slice_shift trc_top trc_top_shift
 run_dir = build/signoff/$(subst _shift,-shift,$1)
 map_name = $(if $(findstring _shift,$1),$1,$1_func)
 export drop_check = import json, sys; items = [i for i in json.load(open(sys.argv[1]))["checks"]["ir"]["items"] if i["name"].startswith("drop/")]; sys.exit(0 if len(items) == 2 and all(i["status"] == "pass" for i in items) else 1)
@@ -400,8 +314,14 @@ signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record); echo $$? > build/status/signoff_$*
 
 # every level from a clean checkout to GDS, its views and the hand-off, sign-off at each level
-# and its shift variant, then the own scripts. The slice's two sign-off runs go beside the
-# top's build, which needs only the slice's views and GDS.
+# and its shift variant, then the own scripts and the drop maps. The slice's two sign-off runs
+# go beside the top's build, which needs only the slice's views and GDS. With RELEASE=1 the
+# release bars follow on all four configurations, once their recorded runs have ended, beside
+# the own scripts (a release compares its figures with the record, so it cannot be the
+# recorded run itself; signoff refuses --release with --record).
+RELEASE_JOBS ?= 6
+RELEASES = release-trc_slice release-trc_slice_shift release-trc_top release-trc_top_shift
+
 .PHONY: signoff
 signoff:
 	$(MAKE) finish-trc_slice
@@ -413,72 +333,19 @@ signoff:
 	$(MAKE) handoff
 	$(MAKE) flow/trc_top/shift_power.toml
 	$(MAKE) -j2 SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) signoff-trc_top signoff-trc_top_shift
-	$(MAKE) -k SCRIPTS_FROM=final TARGETS_FROM=final scan-shift-trc_slice scan-shift-trc_top \
-		four-state four-state-netlist targets-trc_slice targets-trc_top flat-timing > build/logs/scripts.log 2>&1 \
-		& scripts=$$!; $(MAKE) eco-export-peak; eco=$$?; wait $$scripts; echo $$? > build/status/scripts_released; \
-		cat build/logs/scripts.log; exit $$eco
-	$(MAKE) frozen-export-peak
-	$(MAKE) handoff-export-peak
-	$(MAKE) -j2 SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) signoff-trc_top_export_peak signoff-trc_top_export_peak_shift
-	$(if $(RELEASE),$(MAKE) -j2 $(ECO_PEAK_RELEASES) > build/logs/release_export_peak.log 2>&1 & release=$$!;) \
-		$(MAKE) -k scripts-export-peak chains-export-peak ir-maps; echo $$? > build/status/scripts_export_peak \
-		$(if $(RELEASE),; wait $$release; cat build/logs/release_export_peak.log)
-	for check in scripts_released scripts_export_peak; do test "$$(cat build/status/$$check)" = 0 || exit 1; done
+	$(if $(RELEASE),$(MAKE) -j2 $(RELEASES) > build/logs/release.log 2>&1 & release=$$!;) \
+		$(MAKE) -k SCRIPTS_FROM=final TARGETS_FROM=final scan-shift-trc_slice scan-shift-trc_top \
+		four-state four-state-netlist targets-trc_slice targets-trc_top flat-timing ir-maps \
+		> build/logs/scripts.log 2>&1; echo $$? > build/status/scripts; cat build/logs/scripts.log \
+		$(if $(RELEASE),; wait $$release; cat build/logs/release.log)
+	test "$$(cat build/status/scripts)" = 0
 	for run in $(SIGNOFF_RUNS); do test "$$(cat build/status/signoff_$$run)" = 0 || exit 1; done
-	$(if $(RELEASE),for run in trc_top_export_peak trc_top_export_peak_shift; do \
-		test "$$(cat build/status/release_$$run)" = 0 || exit 1; done)
+	$(if $(RELEASE),for run in $(SIGNOFF_RUNS); do test "$$(cat build/status/release_$$run)" = 0 || exit 1; done)
 
-# release 1.1: with RELEASE=1, make signoff runs the release bars on the ECO's two configurations
-# once their recorded runs have ended, beside the ECO's own scripts (a release compares its
-# figures with the record, so it cannot be the recorded run itself)
-RELEASE_JOBS ?= 6
-ECO_PEAK_RELEASES = release-trc_top_export_peak release-trc_top_export_peak_shift
 .PHONY: release-%
 release-%:
 	@mkdir -p build/status build/release
 	signoff run signoff/$*.toml --release -j $(RELEASE_JOBS) --out build/release/$*; echo $$? > build/status/release_$*
-
-# Release 1.1: the ECO'd top from the released build, its sign-off in both configurations, the
-# project's own scripts on it and its hand-off views. The frozen table of its configurations is
-# committed, and a rebuild must give the same removed cells.
-ECO_PEAK_NETLIST = build/signoff/trc_top_export_peak/layout/final.v
-ECO_PEAK_HANDOFF = build/handoff/export_peak
-ECO_PEAK_HANDOFF_BUILD = build/handoff_build/export_peak
-
-.PHONY: eco-export-peak frozen-export-peak scripts-export-peak handoff-export-peak chains-export-peak
-eco-export-peak: finish-trc_top_export_peak
-
-frozen-export-peak: $(ECO_PEAK)/eco.odb
-	python3 eco/export_peak/frozen.py $(ECO_PEAK)/reports/removed.txt $(ECO_PEAK)/frozen.toml
-	diff eco/export_peak/frozen.toml $(ECO_PEAK)/frozen.toml
-
-chains-export-peak:
-	ODB=$(ECO_PEAK)/final.odb openroad -no_init -exit eco/export_peak/chains.tcl
-
-scripts-export-peak:
-	-LEVEL=trc_top FROM=final TOP_NETLIST=$(ECO_PEAK_NETLIST) WORK=build/scripts/scan_shift/trc_top_export_peak \
-		scripts/scan_shift/run.sh; echo $$? > build/status/scan_shift_export_peak
-	-RTL=$(ECO_PEAK)/source/rtl WORK=build/scripts/four_state/export_peak_rtl scripts/four_state/run.sh; \
-		echo $$? > build/status/four_state_rtl_export_peak
-	-FROM=final TOP_NETLIST=$(ECO_PEAK_NETLIST) WORK=build/scripts/four_state/export_peak_final \
-		scripts/four_state/run.sh; echo $$? > build/status/four_state_final_export_peak
-	-LEVEL=trc_top ODB=$(ECO_PEAK)/final.odb openroad -no_init -exit scripts/check_targets.tcl; \
-		echo $$? > build/status/targets_export_peak
-	-FROM=final TOP_NETLIST=$(ECO_PEAK_NETLIST) TOP_RUN=build/signoff/trc_top_export_peak \
-		WORK=build/scripts/flat_timing_export_peak sta -no_init -exit scripts/flat_timing.tcl; \
-		echo $$? > build/status/flat_timing_export_peak
-	-RUN=build/signoff/trc_top_export_peak openroad -no_init -exit eco/export_peak/worst_slew.tcl; \
-		echo $$? > build/status/worst_slew_export_peak
-	for check in scan_shift four_state_rtl four_state_final targets flat_timing worst_slew; do \
-		test "$$(cat build/status/$${check}_export_peak)" = 0 || { echo "FAIL $$check on the ECO"; exit 1; }; \
-	done
-
-# the hand-off of the ECO'd top, with the slice's views written again beside it
-handoff-export-peak: $(ECO_PEAK)/final.gds
-	mkdir -p $(ECO_PEAK_HANDOFF_BUILD)
-	ln -sfn $(CURDIR)/build/trc_slice $(ECO_PEAK_HANDOFF_BUILD)/trc_slice
-	ln -sfn $(CURDIR)/$(ECO_PEAK) $(ECO_PEAK_HANDOFF_BUILD)/trc_top
-	$(MAKE) handoff HANDOFF_DIR=$(ECO_PEAK_HANDOFF) HANDOFF_BUILD=$(ECO_PEAK_HANDOFF_BUILD)
 
 # hand-off views of each level from its final database in HANDOFF_BUILD, each read back by the
 # tool that consumes it

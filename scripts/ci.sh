@@ -33,13 +33,6 @@ verdict() {
 step lock signoff lock
 step slice-function verdict signoff/trc_slice.toml build/ci/slice-function --only lock,design,bench,coverage,mutants
 step top-function verdict signoff/trc_top.toml build/ci/top-function --only lock,design,bench,coverage,mutants
-# Release 1.1's function checks run beside the slice's placement, on half the cores.
-eco_log=build/ci/export-peak-function.log
-mkdir -p build/ci
-( make build/trc_top_export_peak/source.done \
-    && signoff run signoff/trc_top_export_peak.toml -j "$(( (cores + 1) / 2 ))" --out build/ci/export-peak-function \
-      --only lock,design,bench,coverage,mutants ) >"$eco_log" 2>&1 &
-eco_pid=$!
 step slice-placement make NUM_CORES="$cores" ci-gpl-trc_slice
 step gpl-check-fails-on-bad-input scripts/check_gpl_fault.sh trc_slice
 step slice-early verdict signoff/trc_slice.toml build/ci/slice-early --early build/trc_slice/gpl.odb
@@ -49,14 +42,6 @@ step floorplan-check env LEVEL=trc_slice ODB=build/trc_slice/placed.odb CONFIG=f
 step floorplan-check-fails-on-bad-input scripts/check_floorplan_fault.sh
 step top-synthesis make NUM_CORES="$cores" synth-trc_top
 step top-early verdict signoff/trc_top.toml build/ci/top-early --early build/trc_top/synth.v
-
-eco_function() {
-  wait "$eco_pid"
-  local status=$?
-  cat "$eco_log"
-  return "$status"
-}
-step export-peak-function eco_function
 
 echo "failed steps: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -121,3 +121,46 @@ scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_port_reset_sync.meta_q"]
 reason = "the register-port reset is asserted asynchronously and synchronized in the reg_clk domain before use"
+
+# planted faults of the EXPORT_PEAK register (interface, section Peak FIFO level), each of
+# which the testbench must catch
+
+[[fault]]
+patch = "signoff/faults/restart_from_zero.patch"
+build = "true"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/compare_reversed.patch"
+build = "true"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/read_includes_current.patch"
+build = "true"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/read_one_cycle_old.patch"
+build = "true"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/core_reset_kept.patch"
+build = "true"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/write_restarts.patch"
+build = "true"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/any_read_restarts.patch"
+build = "true"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/read_data_bit_3.patch"
+build = "true"
+fails = "bench"
