@@ -79,7 +79,7 @@ scan_en         1      in   static  south  scan enable
 scan_in         8      in   clk     south  scan chain inputs
 scan_out        8      out  clk     south  scan chain outputs
 clk             1      in           north  clk in functional mode, shift clock in shift mode
-rst_n           1      in   clk     north  synchronous reset, active low, registered by the top
+rst_n           1      in   clk     north  synchronous reset, active low, registered by the top and again inside
 time_now        32     in   clk     north  timestamp bits 31:0, one cycle behind the top's timestamp
 epoch_now       1      in   clk     north  epoch bit, aligned with time_now
 epoch_roll      1      in   clk     north  high in the first cycle of each epoch, aligned with time_now
@@ -97,8 +97,10 @@ cfg_rdata       32     out  clk     north  read data
 slice_id        2      in   static  north  port number P, tied by the top
 ==============  =====  ===  ======  =====  ====================================================
 
-Every slice register that has a reset value takes it at each edge at which
-``rst_n`` is sampled low. Pipeline data registers (the time and key stages,
+``rst_n`` drives only the slice's reset registers, one for each unit group,
+which load it at every edge. Every slice register that has a reset value
+takes it at each edge that follows an edge at which ``rst_n`` was sampled
+low, that is, one edge after the pin (release 1.x: at the same edge). Pipeline data registers (the time and key stages,
 SRAM data, forwarding words, record-queue entries and ``rec_data``) have no
 reset value and reload during reset, and no output or state that they feed
 is used before reset ends.
@@ -134,29 +136,33 @@ Start-up, time and epochs
 
 Let F be the first edge at which ``rst_n`` is sampled low, and R the first
 edge at which it is sampled high again. ``rst_n`` passes a two-flop
-synchronizer and a core reset register, and reaches the slices through one
-more register.
+synchronizer and a core reset register. It reaches the slices through one
+more register above each slice and the slices' own reset registers, so the
+slices enter and leave reset two edges after the top's logic. The register
+core, which serves the register port, is held in reset from the top's first
+reset edge until the slices' last one.
 
 ==============================================  =================
 Event                                           Edge or cycle
 ==============================================  =================
 top logic takes reset values                    edges F+3 to R+2
-slice logic takes reset values                  edges F+4 to R+3
+register core takes reset values                edges F+3 to R+4
+slice logic takes reset values                  edges F+5 to R+4
 ``exp_valid`` and ``root_flag`` low             from cycle F+3
 timestamp, epoch counter and epoch cycle are 0  cycle R+2
-first edge at which the core accepts a request  R+3
-first header accepted                           sampled at R+4
+first edge at which the core accepts a request  R+5
+first header accepted                           sampled at R+5
 ==============================================  =================
 
 The timestamp counts every cycle from then on, so T(c) = c - R - 2 for
 c >= R+2. ``time_now`` at the slice pins is T(c-1) in cycle c, and the
 slice's input register holds T(t-2) in cycle t. A header sampled at the top's
-pins at edge t >= R+4 therefore carries
+pins at edge t >= R+5 therefore carries
 
     time_now = T(t) - 2 = t - R - 4 (modulo 2^32)
 
-and the first accepted header carries 0. Headers sampled at edges F+4 to R+3
-are ignored. A header sampled before F+4 can have partly entered the slice,
+and the first accepted header carries 1. Headers sampled at edges F+5 to R+4
+are ignored. A header sampled before F+5 can have partly entered the slice,
 but its effects are cleared by the reset.
 
 The epoch length is L = max(``EPOCH_LENGTH``, 16). The epoch cycle counts 0
@@ -324,9 +330,20 @@ core is in reset or not. A core reset therefore never withdraws an
 acknowledge, and ``csr_ack`` can rise or stay high during a core reset for a
 transfer that the core completed before it. A request that the core had not
 acknowledged when its reset began is carried out after the reset, because the
-master still holds it. The first such access is accepted at edge A = R+3. A
+master still holds it. The first such access is accepted at edge A = R+5. A
 core reset returns every core register to its reset value, including values
 written by transfers that were acknowledged before it.
+
+A core reset that comes in any cycle of a write is therefore seen as the
+write done once or not at all. The register core enters reset at the same
+edge as the top's units, so a top register write whose write cycle falls on
+or after that edge is lost with the unit's state, and a write before it is
+cleared by the same reset. A slice register write that reaches the slice
+before the slice's reset edges (F+5 on) is cleared by them. In both cases
+the core has not acknowledged the write, and the master's held request is
+carried out again from R+5, so after the reset the register holds the
+written value once. A write that was acknowledged before the reset leaves
+the register at its reset value.
 
 Let B be the first ``reg_clk`` edge at which ``reg_rst_n`` is sampled low and
 Q the first at which it is sampled high again. The register port logic takes
@@ -357,7 +374,8 @@ the value stated, which is also the value in use.
 =======  ===============  ===  ==========  ==============================================================
 Address  Name             Acc  Reset       Content
 =======  ===============  ===  ==========  ==============================================================
-0x0000   ID               RO   0x54524301  constant 0x54524301
+0x0000   ID               RO   0x54524320  [31:8] constant 0x545243, [7:0] revision: [7:4] base release,
+                                           [3:0] metal release (0x20 for release 2.0, 0x01 in 1.x)
 0x0004   EPOCH_LENGTH     RW   65536       [31:0] epoch length in cycles, reads back max(value, 16)
 0x0008   EPOCH_COUNT      RO   0           [31:0] epochs ended since reset, bit 0 equals ``epoch_now``
 0x000C   TIME_LO          RO   0           copies the 48-bit timestamp into the time holding register,
@@ -507,9 +525,9 @@ Peak FIFO level
 Let L(c) be the value that an ``EXPORT_LEVEL`` read accepted at edge c
 returns, which is the FIFO level held in cycle c. An ``EXPORT_PEAK`` read
 accepted at edge A returns the highest L(c) for c from S to A-1. S is the
-accept edge of the previous ``EXPORT_PEAK`` read or R+2 of the last core
+accept edge of the previous ``EXPORT_PEAK`` read or R+4 of the last core
 reset (section Start-up, time and epochs), whichever is later. A read
-accepted at R+3, the first edge at which the core accepts a request,
+accepted at R+5, the first edge at which the core accepts a request,
 therefore returns 0.
 
 L(A) is never part of the value returned at A. It starts the next interval,
@@ -520,7 +538,8 @@ leaves the higher level in the value returned at A, and the next interval
 starts from the lower one. A read that follows another with no change of
 level between them returns that level.
 
-A core reset clears the peak register at the same edges as the FIFO level.
+A core reset clears the peak register at the register core's reset edges,
+F+3 to R+4.
 A read after the reset returns 0 unless a record was written at an edge
 before its accept edge. A register-port reset alone leaves the peak register
 as it is. A read that the core has accepted starts a new interval even when

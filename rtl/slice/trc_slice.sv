@@ -78,10 +78,35 @@ module trc_slice #(
   // chains are stitched in the flow
   assign scan_out = '0;
 
+  // Reset registers, one for each unit group: the pin registers, the flit
+  // pipeline, each sketch row, the minimum, the heavy-hitter table, the
+  // sampler, the record queue, the VC monitor and the slice registers. Every
+  // group leaves reset at the same edge, one edge after the rst_n pin.
+  localparam int PINS = 0;
+  localparam int PIPELINE = 1;
+  localparam int ROW = 2;
+  localparam int MINIMUM = 6;
+  localparam int HEAVY = 7;
+  localparam int SAMPLER = 8;
+  localparam int QUEUE = 9;
+  localparam int MONITOR = 10;
+  localparam int REGISTERS = 11;
+  localparam int GROUPS = 12;
+
+  logic [GROUPS-1:0] group_reset_n;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_reset
+    trc_reset_register u_reset (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .reset_n(group_reset_n[group])
+    );
+  end
+
   // pin registers
   clock_gate u_header_gate (
     .clk        (clk),
-    .enable     (hdr_valid || !rst_n),
+    .enable     (hdr_valid || !group_reset_n[PINS]),
     .test_enable(scan_en),
     .gated_clk  (header_clk)
   );
@@ -92,7 +117,7 @@ module trc_slice #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!group_reset_n[PINS]) begin
       valid_c0 <= 1'b0;
     end else begin
       valid_c0 <= hdr_valid;
@@ -101,7 +126,7 @@ module trc_slice #(
 
   // status sampled during reset must not count in the first filter step
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!group_reset_n[PINS]) begin
       occupancy_c0 <= '0;
       stall_c0 <= '0;
       roll_c0 <= 1'b0;
@@ -119,7 +144,7 @@ module trc_slice #(
 
   // flit pipeline
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!group_reset_n[PIPELINE]) begin
       valid <= '0;
       epoch <= '0;
       sample <= '0;
@@ -132,7 +157,7 @@ module trc_slice #(
 
   clock_gate u_key_gate_1 (
     .clk        (clk),
-    .enable     (valid_c0 || !rst_n),
+    .enable     (valid_c0 || !group_reset_n[PIPELINE]),
     .test_enable(scan_en),
     .gated_clk  (key_clk[1])
   );
@@ -143,7 +168,7 @@ module trc_slice #(
 
   clock_gate u_key_gate_2 (
     .clk        (clk),
-    .enable     (valid[1] || !rst_n),
+    .enable     (valid[1] || !group_reset_n[PIPELINE]),
     .test_enable(scan_en),
     .gated_clk  (key_clk[2])
   );
@@ -154,7 +179,7 @@ module trc_slice #(
 
   clock_gate u_key_gate_3 (
     .clk        (clk),
-    .enable     (valid[2] || !rst_n),
+    .enable     (valid[2] || !group_reset_n[PIPELINE]),
     .test_enable(scan_en),
     .gated_clk  (key_clk[3])
   );
@@ -165,7 +190,7 @@ module trc_slice #(
 
   clock_gate u_key_gate_4 (
     .clk        (clk),
-    .enable     (valid[3] || !rst_n),
+    .enable     (valid[3] || !group_reset_n[PIPELINE]),
     .test_enable(scan_en),
     .gated_clk  (key_clk[4])
   );
@@ -176,7 +201,7 @@ module trc_slice #(
 
   clock_gate u_key_gate_5 (
     .clk        (clk),
-    .enable     (valid[4] || !rst_n),
+    .enable     (valid[4] || !group_reset_n[PIPELINE]),
     .test_enable(scan_en),
     .gated_clk  (key_clk[5])
   );
@@ -196,7 +221,7 @@ module trc_slice #(
 
     trc_sketch_row u_row (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (group_reset_n[ROW + r]),
       .scan_en   (scan_en),
       .epoch_now (epoch_c0),
       .epoch_roll(roll_c0),
@@ -217,7 +242,7 @@ module trc_slice #(
 
   trc_minimum u_minimum (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (group_reset_n[MINIMUM]),
     .scan_en             (scan_en),
     .valid_c4            (valid[4]),
     .count_0             (count_c4[0]),
@@ -233,7 +258,7 @@ module trc_slice #(
     .ENTRIES(HH_ENTRIES)
   ) u_heavy_hitter (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (group_reset_n[HEAVY]),
     .scan_en        (scan_en),
     .epoch_now      (epoch_c0),
     .epoch_roll     (roll_c0),
@@ -255,7 +280,7 @@ module trc_slice #(
   // samples and records
   trc_sampler u_sampler (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (group_reset_n[SAMPLER]),
     .scan_en         (scan_en),
     .sample_limit    (sample_limit),
     .valid_c0        (valid_c0),
@@ -275,7 +300,7 @@ module trc_slice #(
 
   trc_record_queue u_record_queue (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (group_reset_n[QUEUE]),
     .scan_en     (scan_en),
     .record_valid(valid[5] && sample[5]),
     .record      ({record_time, key_c5, slice_id, record_vc, record_occupancy, estimate_c5, record_epoch, record_sequence}),
@@ -289,7 +314,7 @@ module trc_slice #(
   // VC status
   trc_vc_monitor u_vc_monitor (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (group_reset_n[MONITOR]),
     .scan_en      (scan_en),
     .occupancy    (occupancy_c0),
     .stall        (stall_c0),
@@ -304,7 +329,7 @@ module trc_slice #(
     .HH_ENTRIES(HH_ENTRIES)
   ) u_regs (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (group_reset_n[REGISTERS]),
     .scan_en             (scan_en),
     .cfg_req             (cfg_req),
     .cfg_write           (cfg_write),

@@ -36,7 +36,22 @@ module trc_register_core (
   input  logic [3:0][31:0] cfg_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5452_4301;
+  // The ID register reads 0x5452_43 and then the revision number, whose high
+  // nibble counts base releases and whose low nibble counts metal releases.
+  // Each revision bit comes from a tie pair that a metal-only release can
+  // reconnect (release 2.0 reads 0x20).
+  localparam logic [23:0] ID_BASE = 24'h54_5243;
+  localparam logic [7:0] REVISION = 8'h20;
+
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    revision_bit #(
+      .VALUE(REVISION[bit_index])
+    ) u_revision_bit (
+      .value(revision[bit_index])
+    );
+  end
 
   // word addresses of the core's own registers
   localparam logic [3:0] ID = 4'h0;
@@ -146,7 +161,7 @@ module trc_register_core (
     own_read_data = '0;
     if (own_register && !command_write_q) begin
       case (word)
-        ID: own_read_data = ID_VALUE;
+        ID: own_read_data = {ID_BASE, revision};
         EPOCH_LENGTH: own_read_data = epoch_length;
         EPOCH_COUNT: own_read_data = epoch_count;
         TIME_LO: own_read_data = time_low;

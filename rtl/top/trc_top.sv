@@ -105,6 +105,21 @@ module trc_top (
     core_reset_n <= core_reset_sync_n;
   end
 
+  // The register core is held in reset from the edge at which the core reset
+  // register asserts until the edge at which the slices leave reset, two edges
+  // after the core reset register releases (one register above each slice and
+  // the slices' own reset registers), so that it never serves a request while
+  // a top unit or a slice behind it is in reset.
+  logic [1:0] register_release_q;
+  logic       register_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    register_release_q <= {register_release_q[0], core_reset_n};
+  end
+
+  assign register_reset_n = core_reset_n & register_release_q[1];
+
   sync_2ff u_port_reset_sync (
     .clk     (port_clk),
     .data_in (reg_rst_n),
@@ -161,7 +176,7 @@ module trc_top (
 
   trc_register_core u_register_core (
     .clk               (core_clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (register_reset_n),
     .scan_en           (scan_en),
     .port_request      (port_request),
     .port_write        (port_write),
