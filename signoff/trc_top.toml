@@ -126,41 +126,41 @@ reason = "the register-port reset is asserted asynchronously and synchronized in
 # which the testbench must catch
 
 [[fault]]
-patch = "signoff/faults/restart_from_zero.patch"
+patch = "tests/cases/faults/restart_from_zero.patch"
 build = "true"
 fails = "bench"
 
 [[fault]]
-patch = "signoff/faults/compare_reversed.patch"
+patch = "tests/cases/faults/compare_reversed.patch"
 build = "true"
 fails = "bench"
 
 [[fault]]
-patch = "signoff/faults/read_includes_current.patch"
+patch = "tests/cases/faults/read_includes_current.patch"
 build = "true"
 fails = "bench"
 
 [[fault]]
-patch = "signoff/faults/read_one_cycle_old.patch"
+patch = "tests/cases/faults/read_one_cycle_old.patch"
 build = "true"
 fails = "bench"
 
 [[fault]]
-patch = "signoff/faults/core_reset_kept.patch"
+patch = "tests/cases/faults/core_reset_kept.patch"
 build = "true"
 fails = "bench"
 
 [[fault]]
-patch = "signoff/faults/write_restarts.patch"
+patch = "tests/cases/faults/write_restarts.patch"
 build = "true"
 fails = "bench"
 
 [[fault]]
-patch = "signoff/faults/any_read_restarts.patch"
+patch = "tests/cases/faults/any_read_restarts.patch"
 build = "true"
 fails = "bench"
 
 [[fault]]
-patch = "signoff/faults/read_data_bit_3.patch"
+patch = "tests/cases/faults/read_data_bit_3.patch"
 build = "true"
 fails = "bench"
