@@ -319,13 +319,15 @@ high.
 Peak level register
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds ``EXPORT_PEAK`` to the register core, as a functional ECO
-on the routed top of release 1.0. Ten ungated flops hold the peak and load
-the FIFO level whenever it exceeds them or when an ``EXPORT_PEAK`` read is in
-its decode cycle, and the core reset clears them. The read multiplexer takes
-the peak as one more own register, so only bits 9:0 of the read data change.
-Its behaviour at the register port is given in the Nonthra-TRC Interface,
-section Peak FIFO level.
+``EXPORT_PEAK`` is one of the register core's own registers. Release 1.1
+added it as a functional ECO on the routed top of release 1.0, and from
+release 2.0 it is part of the source and built with the rest of the top. Ten
+ungated flops hold the peak and load the FIFO level whenever it exceeds them
+or when an ``EXPORT_PEAK`` read is in its decode cycle. The register core's
+reset clears them. The read multiplexer takes the peak as one more own
+register, so only bits 9:0 of the read data depend on it. Its behaviour at
+the register port is given in the Nonthra-TRC Interface, section Peak FIFO
+level.
 
 Holding registers
 ~~~~~~~~~~~~~~~~~
@@ -334,6 +336,25 @@ An item wider than 32 bits is copied whole into a holding register when its
 first word is read, and its other words are read from the copy. The top has
 a 48-bit time holding register and a 64-bit log holding register, and each
 slice has an 81-bit heavy-hitter holding register.
+
+ID register and revision bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` holds the constant 0x545243 in bits 31:8 and a revision number in bits
+7:0. The high nibble of the revision counts base releases and the low nibble
+metal releases. Release 2.0 reads 0x20 there (``ID`` = 0x54524320), and
+releases 1.0 and 1.1 read 0x01.
+
+Each revision bit is a ``revision_bit`` instance, which holds a ``TIEHIx1``
+and a ``TIELOx1`` cell and connects the one that its ``VALUE`` parameter
+selects. The other cell drives nothing. Synthesis would remove it and tie
+repair would replace or move the connected one, so both cells carry keep in
+synthesis and ``dont_touch`` in the flow, and tie repair leaves them out. The
+flow places the eight pairs as fixed, adjacent pairs before global placement.
+A metal-only release then changes a bit by moving its connection from one
+cell of the pair to the other on M1 and M2, with no change to the base
+layers. The CI floorplan check requires all sixteen cells, fixed and
+adjacent in pairs.
 
 
 Clocks and modes
@@ -462,8 +483,9 @@ Clock gating
 
 Every register group with a common enable is clocked through a
 ``clock_gate`` wrapper (ICGx1 behind it), with its test enable on
-``scan_en``. Every enable includes the reset term, so gated flops are clocked
-while their reset is applied.
+``scan_en``. Every enable includes the reset of its group, so gated flops are
+clocked while their reset is applied. In a slice that term comes from the
+group's reset register (section Core reset).
 
 
 Resets
@@ -479,10 +501,47 @@ sections Start-up, time and epochs and Resets at the register port.
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` passes the synchronizer and a core reset register, which resets
-the top's logic. One more register per slice drives each slice's ``rst_n``,
-so the slices enter and leave reset one edge after the top. While the core
-is in reset:
+``rst_n`` passes the synchronizer and the core reset register, which resets
+the top's units. One more register above each slice drives the slice's
+``rst_n`` pin. Inside the slice the pin drives only twelve reset registers
+(``trc_reset_register``), one for each unit group:
+
+* the pin registers,
+* the flit pipeline,
+* each of the four sketch rows,
+* the minimum,
+* the heavy-hitter table,
+* the sampler,
+* the record queue,
+* the VC monitor,
+* the slice registers.
+
+Each group's synchronous resets and clock-gate enables take their reset from
+the group's own register, which is placed among the group's flops. The
+registers carry keep, because synthesis would otherwise merge them into one.
+The pin therefore reaches no logic across the slice in the cycle in which it
+is sampled. In release 1.x it did, and the slice's worst setup path (+5.3 ps
+at SS) ran from the unregistered ``rst_n`` pin into clock-gate enables
+across the whole slice. That path does not exist in release 2.0.
+
+The slices enter and leave reset two edges after the top's units, one edge
+later than in release 1.x. The register core has a reset of its own. It is
+held in reset from the edge at which the core reset register asserts until
+the edge at which the slices leave reset, so it never serves a request while
+a top unit or a slice behind it is in reset. A copy of the core reset
+register, delayed by two flops on the core clock, holds the register core in
+reset while it or the core reset register is low. The edges of each reset
+are given in the Nonthra-TRC Interface, section Start-up, time and epochs,
+where R is the first edge at which ``rst_n`` is sampled high again.
+
+The window must end with the slices' reset. On the top's reset alone the
+core would accept a request at R+3, the slice would drop it in its request
+register, still in reset at R+4, and a slice write would be acknowledged and
+lost. The window starts with the top's units and not with the slices' later
+copy, so that the core accepts no request once the time base and the other
+units that it writes are in reset.
+
+While the core is in reset:
 
 * headers are ignored and ``exp_valid`` and ``root_flag`` are low,
 * the FIFO, prefetch buffer, record queues and holding registers are empty,
@@ -494,19 +553,32 @@ is in reset:
 * the core gives no new acknowledge, but keeps one that it has already given.
 
 The SRAM contents are not cleared. The register port logic and the two
-crossing synchronizers are not affected.
+crossing synchronizers are not affected. For two edges after the top's units
+enter reset the slices still run. Records and status that they send then are
+lost in the top's units, and the slices' own reset clears them.
 
 ``rst_n`` must be low for at least 16 ``clk`` cycles with ``clk`` running.
 The need is derived as follows. A low level on the asynchronous input may be
 missed by one edge. Every flop with a reset is then cleared by one edge,
-because every clock-gate enable includes the reset. Registers without a reset
-(pipeline data and SRAM input data) must be reloaded from the pins or from
-reset flops while the reset is applied, so that none keeps a value from
-before it. The longest such chain is the slice pipeline of six stages plus
-the SRAM read, seven edges. The reset therefore needs at
-least eight cycles. The latency of the synchronizer and the two distribution
-registers delays the pulse but does not shorten it. The specification
-requires 16 cycles, twice the need.
+because every clock-gate enable includes its group's reset. Registers
+without a reset (pipeline data and SRAM input data) must be reloaded from
+the pins or from reset flops while the reset is applied, so that none keeps
+a value from before it. The longest such chain is the slice pipeline of six
+stages plus the SRAM read, seven edges, so the reset needs at least eight
+cycles.
+
+The synchronizer, the core reset register, the register above each slice,
+the slice's reset registers and the two flops of the register core's delayed
+copy have no reset of their own. Each passes the low level on with its length
+unchanged, so they delay the reset of each level but do not shorten it.
+Every level is therefore reset at as many edges as the synchronizer sampled
+low, and the register core at two more. The two edges by which the slices
+lag the top add one chain across the boundary. The root detector's condition
+register has no reset and reloads at every edge from the slices' congestion
+outputs, and it holds their reset values at the top's last reset edge only if
+the slices entered reset at least one edge before it. That needs four low
+samples, fewer than the pipeline's seven. The need thus stays at eight
+cycles, and the specification requires 16, twice the need.
 
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -755,8 +827,11 @@ every port (shift mode)                     both   3.0 ns
 
 Every slice input except ``rst_n`` and ``rec_ready`` is registered at its
 pin, and every output leaves from a register at its pin, so the slice keeps
-at least 400 ps of each boundary path. The top's own scan and shift-mode port
-budgets are a fifth of the clock period of each port in shift mode (2 ns
+at least 400 ps of each boundary path. ``rst_n`` reaches only the twelve
+reset registers, which stand among their groups, and the rest of the cycle
+after its 300 ps is left for the wires to them.
+
+The top's own scan and shift-mode port budgets are a fifth of the clock period of each port in shift mode (2 ns
 on the shift clocks) and a tenth of it for the scan ports in the functional
 mode (100 ps on ``clk``), because the requirements give none for them.
 Setup uncertainty is 30 ps on ``clk``
@@ -831,6 +906,7 @@ The slice's storage follows from this specification.
 Slice storage                                    Flops
 ===============================================  =====
 input registers (header, VC status, time, bus)   202
+reset registers, one per unit group              12
 payload carried down the pipeline (5 stages)     540
 hash indices, row addresses, read data,          1264
 new word and forwarding registers
