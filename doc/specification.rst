@@ -27,7 +27,7 @@ trc_top    4 x trc_slice, time base, record arbiter and FIFO, export,  16,000 ow
 The tile has about 112,000 cells and 19 SRAMs. Ports, formats, registers and
 the cycle timing seen at the pins are defined in the Nonthra-TRC Interface.
 This document describes how the units produce them, and derives the clocks,
-resets, scan, floorplan, power grid and budgets.
+resets, scan, spare cells, floorplan, power grid and budgets.
 
 The heavy-hitter depth ``HH_ENTRIES`` is the slice's sizing parameter
 (accepted range 8 to 24). It was set after the first synthesis to 18, which
@@ -641,7 +641,7 @@ top, ``scan_top_in[k]`` to     8      ``shift_clk0``, core   chain 7 only: the 8
 ``scan_top_out[k]``                   and register-port      register-port flops first,
                                       trees                  then ``scan_lockup_top`` on
                                                              the last one's clock, then
-                                                             237 core flops
+                                                             core flops
 =============================  =====  =====================  ==========================
 
 The register port's flops open chain 7 rather than close it, because
@@ -660,11 +660,79 @@ as in the RTL through combinational cells only, which the equivalence checks
 prove; the latch, transparent then behind its closed gate, is not on that
 path.
 
-About 5,200 flops per slice (see Sizes and margins) give chains of about
-650 flops, so a full load takes about 6.5 us at 100 MHz. The top's own flops
-(about 2,400) give chains of about 300. The ECO of release 1.1 puts its ten
-flops into one top chain, between two flops of the same clock leaf, so that
-chain holds ten flops more than the others.
+The n function flops of a level are spread over its eight chains so that
+chains 0 to (n mod 8) - 1 hold floor(n / 8) + 1 and the others floor(n / 8).
+Each slice chain then takes three spare flops (section Spare cells), so the
+slice's chains stay within one flop of each other. In the top, n counts the
+function flops and the ten spare flops together, and the same rule spreads
+them. The ten ``EXPORT_PEAK`` flops are stitched with the other top flops.
+The ECO of release 1.1 had put them into chain 7 alone, which then held ten
+flops more than the others, and from release 2.0 the top's chains are
+balanced again.
+
+In release 1.0 a slice had 5,386 flops in chains of 673 and 674, and the
+top's own chains held 322 and 323 flops. Release 2.0 adds the twelve reset
+registers and the three spare flops per chain in a slice, and at the top the
+ten ``EXPORT_PEAK`` flops, the two flops of the register core's delayed reset
+and the ten spare flops. By the release 1.0 counts a slice chain then holds
+677 or 678 flops and a top chain 324 or 325, so a full load takes about
+6.8 us at 100 MHz. The exact lengths are those of the chain map of the
+release 2.0 build.
+
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change of the function can be
+made in metal alone. Each group holds two NAND2, two NOR2, two inverters, one
+buffer, one AOI22, one XOR2 and one ``SDFHx1``, the design's scan flop, and
+one ``TIELOx1`` that ties every input of the group low. At the smallest
+size of each cell a group takes about 1.0 um2.
+
+The count is about 1% of the level's own cells, so with ten spare cells in a
+group a level has one group per thousand cells. The pitch of the grid on
+which the groups stand follows from the level's free standard-cell area A
+and its group count n as
+
+    p = sqrt(A / n),
+
+so that each group serves an equal share of the free area. A is the area of
+the placement rows outside the macros, their halos and the placement
+blockages. It was read with OpenROAD from the floorplan databases of the
+release 1.1 run (trc_slice-16 and trc_top-20) by summing the rows, with every
+row interval under a macro with its halo or under a placement blockage taken
+out. In both levels the flow already cuts the rows around each macro and its
+halo, and no row enters a blockage, so A equals the total row area. The tap
+and end cells placed with the floorplan take 39 um2 of the slice's rows and
+82 um2 of the top's. A includes them, since they change the pitch by only
+about 0.3%. The cell counts are those of the release 1.x synthesis, without
+the SRAMs and the slices.
+
+=========  ==========  ======  =============  =======
+Level      Own cells   Groups  A              Pitch
+=========  ==========  ======  =============  =======
+trc_slice  24,266      24      7,420.2 um2    17.6 um
+trc_top    10,243      10      13,677.3 um2   37.0 um
+=========  ==========  ======  =============  =======
+
+No group stands over a slice or an SRAM. The groups are inserted after
+global placement. Every gate is ``dont_touch``, its inputs are tied low
+through the group's tie cell and its outputs are left open, so that no
+repair step removes or resizes it.
+
+The spare flops follow the scan rule like every other flop. Each has its D
+input tied low, takes its clock from the nearest ungated leaf of its level's
+tree and is stitched into its level's chains. A slice has three per chain,
+so its eight chains stay equal. The top's ten join its chains, which are
+balanced again with the ten ``EXPORT_PEAK`` flops (section Scan). A later
+release that takes a spare flop into the function thus finds it clocked and
+scanned. The spare flops carry no ``dont_touch``, because the tree builder
+stops on a flop that is ``dont_touch``. The scan check, the chain balance
+check and the four-state simulation run on the design with its spares in
+place.
+
+The CI floorplan check counts the groups of each level and checks their
+spacing.
 
 
 Floorplan
@@ -937,6 +1005,24 @@ plan's figure. The hold buffers came out far above the estimate below (about
 were clocked 40 to 75 ps after the registers that feed them. With a clock
 buffer of its own for each regfile pin the slice has 3,140 hold buffers,
 5.28% of its cell area (run trc_slice-10).
+
+The spare cells and the unused tie cell of each revision bit are counted
+apart from the function's cells in every size figure. They carry none of the
+present function. They exist only to carry later changes of it, which a
+tape-out base must allow in metal alone, and their number is set by that
+need and not by a size. At the smallest cell sizes they come to the
+following.
+
+=========  ======================  =====  ========
+Level      Cells                   Count  Area
+=========  ======================  =====  ========
+trc_slice  24 spare groups of 11   264    24.5 um2
+trc_top    10 spare groups of 11   110    10.2 um2
+trc_top    unused revision ties    8      0.35 um2
+=========  ======================  =====  ========
+
+The eight connected revision ties drive the ``ID`` bits and count with the
+top's function.
 
 SRAM timing
 ~~~~~~~~~~~
