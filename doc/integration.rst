@@ -273,9 +273,11 @@ leaves at the scan output inverted once per flop, so a chain of odd length
 returns the complement of the bits shifted in.
 
 The n flops of a level are spread over its eight chains so that chains 0 to
-(n mod 8) - 1 hold floor(n / 8) + 1 flops and the others floor(n / 8). Each
-slice has 5,386 flops (trc_slice-11), and the top has 2,577 of its own, 2,492
-on the core tree and 85 on the register-port tree (trc_top-14).
+(n mod 8) - 1 hold floor(n / 8) + 1 flops and the others floor(n / 8). The
+table gives the chains of release 1.0, in which each slice has 5,386 flops
+(trc_slice-11) and the top 2,577 of its own, 2,492 on the core tree and 85
+on the register-port tree (trc_top-14). The chains of release 2.0 are longer
+(section Release 2.0).
 
 =============================================  ==============  ===============================  ==================================
 Chains                                         Clock           Flops per chain                  Lockup latch
@@ -308,8 +310,8 @@ in the functional mode and leaves from a core flop. Each lockup latch is a
 
 Each scan input is sampled at the rising edge of its phase and each
 scan output changes after it (Nonthra-TRC Interface, section Shift mode).
-At 100 MHz per phase a full load of the 674-flop chains takes 674 periods of
-each phase, or 6.74 us, and ends with ``test_clk`` pulse 2,696.
+At 100 MHz per phase a full load of release 1.0's 674-flop chains takes 674
+periods of each phase, or 6.74 us, and ends with ``test_clk`` pulse 2,696.
 
 
 Power and static drop
@@ -424,6 +426,49 @@ of its budget at SS, against +181.4 in release 1.0, since a new read
 multiplexer cell loads the flag's first inverter (run record
 trc_top_export_peak-02, section Where the ECO lost setup).
 
+Release 2.0
+-----------
+
+Release 2.0 rebuilds both levels from the source as the base for tape-out.
+The outline, the pins with their order and shapes, the bumps and power grid,
+the SRAMs, the clocks, the modes and the port budgets are those of release
+1.x, so the tile keeps its place in the chip's floorplan. Integration sees
+two changes, the ``ID`` value and the start-up latency after a core reset.
+
+==================================  ====================  ====================
+Item                                Release 1.x           Release 2.0
+==================================  ====================  ====================
+``ID``                              0x54524301            0x54524320
+first edge at which the core        R+3                   R+5
+accepts a request
+first header accepted               sampled at R+4        sampled at R+5
+==================================  ====================  ====================
+
+R is the first edge at which ``rst_n`` is sampled high again (Nonthra-TRC
+Interface, section Start-up, time and epochs). Headers are thus ignored for
+one cycle more than in release 1.x, and a register request held through a
+core reset is accepted two edges later. The ``time_now`` that a header
+carries keeps its relation to the timestamp, so the first accepted header
+carries 1 where it carried 0. The low byte of ``ID`` is now a revision
+number, with base releases in bits 7:4 and metal releases in bits 3:0, so
+software can tell release 2.0 and any later metal release apart from
+release 1.x. The minimum reset lengths and the order of the two resets are
+unchanged.
+
+``EXPORT_PEAK`` keeps the address, behaviour and reset of release 1.1, and
+is built from the source instead of an ECO. The hand-off views of the top
+are in ``build/handoff/trc_top/`` again. Release 1.1 stays buildable from its
+release commit da1c28d.
+
+Inside the tile the slice's reset passes through a reset register for each
+unit group, the register core has a reset window of its own, the revision
+bits are tie pairs that a metal release can reconnect, and spare cells are
+placed at both levels (Nonthra-TRC Specification, sections Core reset, ID
+register and revision bits, and Spare cells). None of these changes a port.
+The scan chains grow by the spare flops, the slices' reset registers and the
+top's ``EXPORT_PEAK`` flops, so a test program takes the chain lengths of
+release 2.0 from the chain map of its build.
+
 Sign-off status
 ---------------
 
@@ -445,3 +490,6 @@ Release 1.1 is commit da1c28d: one ``make signoff`` from a clean checkout
 rebuilt release 1.0 unchanged (trc_slice-16 and trc_top-20 equal release
 1.0's build, stage by stage) and built and signed off the ECO
 (trc_top_export_peak-02).
+
+Release 2.0 has not yet been built or signed off. Its rows are added from
+its release run.
