@@ -455,8 +455,10 @@ software can tell release 2.0 and any later metal release apart from
 release 1.x. The minimum reset lengths and the order of the two resets are
 unchanged.
 
-``EXPORT_PEAK`` keeps the address, behaviour and reset of release 1.1, and
-is built from the source instead of an ECO. The hand-off views of the top
+``EXPORT_PEAK`` keeps its address and function of release 1.1 and is built
+from the source instead of an ECO. Like every register-core register it
+follows the later start-up, and its first interval after a core reset starts
+at R+4 (Nonthra-TRC Interface, section Peak FIFO level). The hand-off views of the top
 are in ``build/handoff/trc_top/`` again. Release 1.1 stays buildable from its
 release commit da1c28d.
 
