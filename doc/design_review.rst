@@ -9,7 +9,12 @@ stood, and the fix is part of the Nonthra-TRC Specification and Interface.
 Cases A to C come from later changes to the architecture, reviewed the same
 way, and cases D to F from details that the interface fixes to the cycle.
 Cases P1 to P8 come from the review of release 1.1, which adds
-``EXPORT_PEAK`` to the released top as a functional ECO.
+``EXPORT_PEAK`` to the released top as a functional ECO. Cases D1 to D7 come
+from the review of release 2.0, the tape-out base, which puts
+``EXPORT_PEAK`` into the source and adds the revision bits, the spare cells,
+the slice's reset registers and the register core's reset window. Release
+2.0 has not yet had its release run, so where that run is the cover it is
+named as the release 2.0 run and no result is given.
 
 Tests are runs of the top-level testbench (``+test=NAME``). Physical cases
 are covered by runs of the flow and of ``signoff``.
@@ -260,3 +265,95 @@ are covered by runs of the flow and of ``signoff``.
      - minor
      - The interface states each exactly.
      - backlog, resets, register and shift_load
+   * - D1
+     - With the register core on the slices' later copy of the core reset, it
+       enters reset two edges after the time base and the other top units.
+       An ``EPOCH_LENGTH`` write taken in those edges goes to a time base
+       already in reset, and a log or timestamp read there returns reset
+       data. With the core on the top's reset alone instead, it accepts a
+       request at R+3, which a slice still in reset at R+4 drops, so a slice
+       write is acknowledged and lost.
+     - serious
+     - The register core is held in reset from the core reset register's
+       assertion until the slices leave reset (edges F+3 to R+4), and takes
+       its first request at R+5. With the four-edge access of the register
+       core, an access taken in the first case's two edges is cut off by the
+       core's own reset before its acknowledge and is carried out again
+       after the reset, so of the two cases only the second could be seen at
+       the ports.
+     - resets (a core reset in each ``clk`` cycle of a write to a top
+       register and to a slice register, each done once or not at all, and
+       an access in the first cycle after the reset); release 2.0 run
+   * - D2
+     - One spare flop per group with its clock tied low and off every chain
+       leaves 106 flops in the tile (24 in each slice, 10 in the top) that
+       no shift reaches, against the rule that every flop is scannable. A
+       spare flop that a later metal release takes into the function would
+       be an unscanned function flop. The chain check, run before the spares
+       are inserted, could not see them.
+     - serious
+     - Each spare flop has D tied low, is clocked from the nearest ungated
+       leaf of its level's tree and is stitched into its level's chains,
+       three per slice chain so that the chains stay equal. It carries no
+       ``dont_touch``, since the tree builder stops on such a flop. The
+       scan, chain balance and four-state checks run after spare insertion.
+     - scan shift script through every chain on the final netlists of both
+       levels, CI floorplan and scan check on the database with its spares,
+       four-state script; release 2.0 run
+   * - D3
+     - The unused tie cell of each revision bit drives nothing. Synthesis can
+       remove it, and tie repair can replace or move the used one, so a later
+       revision change would need new base cells or long upper-layer wires.
+     - serious
+     - Both cells of each pair carry keep in synthesis and ``dont_touch`` in
+       the flow, are left out of tie repair and are placed as fixed,
+       adjacent pairs before global placement.
+     - CI floorplan check (sixteen revision cells, fixed and adjacent in
+       pairs), register (``ID`` reads 0x54524320), four-state script;
+       release 2.0 run
+   * - D4
+     - The plan described the shift clocks as a decode of the Johnson
+       counter with 50% duty. Under that decode ``shift_clk2`` and
+       ``shift_clk3`` are high in the cleared state, and slices 2 and 3 see
+       an extra edge when ``test_mode`` rises.
+     - minor
+     - None in the design, which is built as in case C. Each shift clock is
+       a train of single ``test_clk`` pulses through a clock gate and rests
+       low, and every clock is stopped low while ``test_mode`` or
+       ``scan_en`` changes. The plan's text is corrected.
+     - Nonthra-TRC Specification, sections Shift clocks and Clock
+       multiplexers; shift, and the scan shift script, which passed on the
+       final netlists of the release 1.1 run; release 2.0 run
+   * - D5
+     - A 20 um grid puts about 34 groups in the top's 13,677 um2 of free
+       rows, not 10, and 24 groups at 20 um need 9,600 um2, more than the
+       slice's whole core of 8,988 um2 with its regfiles.
+     - minor
+     - The count comes from 1% of each level's own cells (24 groups in a
+       slice, 10 in the top) and the pitch from its free row area as
+       sqrt(area / groups), 17.6 um in a slice and 37.0 um in the top.
+     - Nonthra-TRC Specification, section Spare cells; CI floorplan check
+       (spare groups counted and spaced); release 2.0 run
+   * - D6
+     - The plan said that integration sees changes only inside the outline,
+       but after a core reset headers are ignored for one cycle more and the
+       register core accepts its first request two edges later.
+     - minor
+     - The interface gives the new start-up edges (first request and first
+       header at R+5, the first header carrying ``time_now`` = 1), and the
+       integration notes name the ``ID`` and the start-up latency as the two
+       changes that integration sees.
+     - resets (an access in the first cycle after a core reset), and the
+       record and register checks of every run against the reference
+       model's start-up timing; release 2.0 run
+   * - D7
+     - Spare cells and the unused tie of each revision bit carry none of the
+       present function, and the requirements say that every cell serves the
+       function.
+     - minor
+     - None. They exist only to carry later changes of the function, which
+       a tape-out base must allow in metal alone. Their number is set by
+       that need, about 1% of each level's cells, and not by a size, and
+       every size figure counts them apart from the function's cells.
+     - Nonthra-TRC Specification, section Cells and area; the target
+       check's cell counts in the release 2.0 run
