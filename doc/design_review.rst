@@ -312,7 +312,7 @@ are covered by runs of the flow and of ``signoff``.
        pairs), register (``ID`` reads 0x54524320), four-state script;
        release 2.0 run
    * - D4
-     - The plan described the shift clocks as a decode of the Johnson
+     - The architecture described the shift clocks as a decode of the Johnson
        counter with 50% duty. Under that decode ``shift_clk2`` and
        ``shift_clk3`` are high in the cleared state, and slices 2 and 3 see
        an extra edge when ``test_mode`` rises.
@@ -320,7 +320,7 @@ are covered by runs of the flow and of ``signoff``.
      - None in the design, which is built as in case C. Each shift clock is
        a train of single ``test_clk`` pulses through a clock gate and rests
        low, and every clock is stopped low while ``test_mode`` or
-       ``scan_en`` changes. The plan's text is corrected.
+       ``scan_en`` changes. The architecture's text is corrected.
      - Nonthra-TRC Specification, sections Shift clocks and Clock
        multiplexers; shift, and the scan shift script, which passed on the
        final netlists of the release 1.1 run; release 2.0 run
@@ -335,14 +335,14 @@ are covered by runs of the flow and of ``signoff``.
      - Nonthra-TRC Specification, section Spare cells; CI floorplan check
        (spare groups counted and spaced); release 2.0 run
    * - D6
-     - The plan said that integration sees changes only inside the outline,
-       but after a core reset headers are ignored for one cycle more and the
-       register core accepts its first request two edges later.
+     - The architecture said that integration sees changes only inside the
+       outline, but after a core reset headers are ignored for one cycle more
+       and the register core accepts its first request two edges later.
      - minor
      - The interface gives the new start-up edges (first request and first
        header at R+5, the first header carrying ``time_now`` = 1), and the
-       integration notes name the ``ID`` and the start-up latency as the two
-       changes that integration sees.
+       integration notes and the architecture name the ``ID`` and the
+       start-up latency as the two changes that integration sees.
      - resets (an access in the first cycle after a core reset), and the
        record and register checks of every run against the reference
        model's start-up timing; release 2.0 run
