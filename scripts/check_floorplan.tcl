@@ -211,7 +211,7 @@ proc check_chains {in_pattern out_pattern scan_flops count max_length balance} {
     set ends_at_port 0
     while {$net ne "NULL"} {
       set next "NULL"
-      # breadth first through buffers and inverters to the next scan input
+      # breadth first through buffers, inverters and lockup latches to the next scan input
       set frontier [list $net]
       set visited [dict create]
       while {[llength $frontier] && $next eq "NULL"} {
@@ -238,8 +238,12 @@ proc check_chains {in_pattern out_pattern scan_flops count max_length balance} {
           }
           foreach iterm [$candidate getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
               lappend following [[$inst findITerm Y] getNet]
+            }
+            if {[string match DLL* $master] && [[$iterm getMTerm] getName] eq "D"} {
+              lappend following [[$inst findITerm Q] getNet]
             }
           }
         }
@@ -249,7 +253,7 @@ proc check_chains {in_pattern out_pattern scan_flops count max_length balance} {
         break
       }
       dict set seen [$next getName] 1
-      dict set on_chain [$next getName] 1
+      dict set on_chain [$next getName] [$bterm getName]
       incr length
       set output [$next findITerm QN]
       if {$output eq "NULL"} {
@@ -262,6 +266,7 @@ proc check_chains {in_pattern out_pattern scan_flops count max_length balance} {
       lappend open_chains [$bterm getName]
     }
   }
+  set ::chain_of $on_chain
   set missing 0
   foreach inst $scan_flops {
     if {![dict exists $on_chain [$inst getName]]} {
@@ -304,6 +309,268 @@ proc plain_flops {} {
     }
   }
   return $found
+}
+
+# rows outside macros and placement blockages, in um2
+proc free_row_area {} {
+  set obstacles {}
+  foreach inst $::macros {
+    lappend obstacles [$inst getBBox]
+  }
+  foreach blockage [$::block getBlockages] {
+    lappend obstacles [$blockage getBBox]
+  }
+  set area 0.0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set spans {}
+    foreach other $obstacles {
+      if {[$other yMin] >= [$box yMax] || [$other yMax] <= [$box yMin]} {
+        continue
+      }
+      set low [tcl::mathfunc::max [$other xMin] [$box xMin]]
+      set high [tcl::mathfunc::min [$other xMax] [$box xMax]]
+      if {$low < $high} {
+        lappend spans [list $low $high]
+      }
+    }
+    set width [$box dx]
+    set reach [$box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      set low [tcl::mathfunc::max $low $reach]
+      if {$high > $low} {
+        set width [expr {$width - ($high - $low)}]
+        set reach $high
+      }
+    }
+    set area [expr {$area + [um $width] * [um [$box dy]]}]
+  }
+  return $area
+}
+
+# the port or instance at the root of an input pin, through buffers and inverters only
+proc pin_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# the instance driving a net, and whether it is a tie-low cell
+proc tie_low_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![string match TIELO* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+# Spare groups: their make-up, count, spacing, ties and flops. Groups are named
+# spare_GROUP_ROLE, and a group is whole with exactly this make-up.
+proc check_spares {clock_root equal_per_chain} {
+  set makeup {aoi22 AOI22x1 buffer BUFx2 flop SDF inverter_1 INVx1 inverter_2 INVx1 nand_1 NAND2x1
+    nand_2 NAND2x1 nor_1 NOR2x1 nor_2 NOR2x1 tie TIELOx1 xor XOR2x1}
+  set groups [dict create]
+  foreach inst $::cells {
+    if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group role]} {
+      dict set groups $group $role $inst
+    }
+  }
+  set broken {}
+  dict for {group members} $groups {
+    set roles [lsort [dict keys $members]]
+    set wrong [expr {$roles ne [lsort [dict keys $makeup]]}]
+    foreach {role prefix} $makeup {
+      if {[dict exists $members $role] && ![string match ${prefix}* [[[dict get $members $role] getMaster] getName]]} {
+        set wrong 1
+      }
+    }
+    if {$wrong} {
+      lappend broken $group
+    }
+  }
+  set count [dict size $groups]
+  result spares/makeup [expr {[llength $broken] == 0 && $count > 0}] "groups not whole: $broken"
+
+  # 1% of the level's own cells, ten cells a group, counted when the spares went in and kept
+  # in the database; the resizer only adds cells after that, and up to 15% more are allowed
+  set own 0
+  foreach inst $::cells {
+    if {[[$inst getMaster] getType] eq "CORE" && ![string match spare_* [$inst getName]]} {
+      incr own
+    }
+  }
+  set record [odb::dbIntProperty_find $::block spare_own_cells]
+  if {$record eq "NULL"} {
+    result spares/count 0 "$count groups, and no record of the cell count when they went in"
+  } else {
+    set counted [$record getValue]
+    set expected [expr {round($counted / 1000.0)}]
+    result spares/count [expr {$count == $expected && $counted <= $own && $counted >= $own / 1.15}] \
+      "$count groups for $counted own cells at insertion, expected $expected; $own own cells now"
+  }
+
+  # nearest neighbour of each group against the pitch of the free rows
+  set area [free_row_area]
+  set pitch [expr {$count ? sqrt($area / $count) : 0.0}]
+  set centres {}
+  dict for {group members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    dict for {role inst} $members {
+      lassign [box_of $inst] x0 y0 x1 y1
+      set sum_x [expr {$sum_x + ($x0 + $x1) / 2.0}]
+      set sum_y [expr {$sum_y + ($y0 + $y1) / 2.0}]
+    }
+    lappend centres [list $group [expr {$sum_x / [dict size $members]}] [expr {$sum_y / [dict size $members]}]]
+  }
+  set nearest {}
+  foreach first $centres {
+    set best 1e30
+    foreach second $centres {
+      if {[lindex $first 0] == [lindex $second 0]} {
+        continue
+      }
+      set distance [expr {hypot([lindex $first 1] - [lindex $second 1], [lindex $first 2] - [lindex $second 2])}]
+      set best [tcl::mathfunc::min $best $distance]
+    }
+    lappend nearest $best
+  }
+  if {[llength $nearest] > 1} {
+    set close [tcl::mathfunc::min {*}$nearest]
+    set far [tcl::mathfunc::max {*}$nearest]
+  } else {
+    set close 0.0
+    set far 0.0
+  }
+  result spares/spacing [expr {$count > 1 && $close >= 0.5 * $pitch && $far <= 1.5 * $pitch}] \
+    [format "nearest neighbours %.1f to %.1f um, pitch %.1f um from %.0f um2 of free rows, expected 0.5 to 1.5 pitches" \
+      $close $far $pitch $area]
+
+  # gates: dont_touch, every input on a dont_touch net from a dont_touch tie-low cell, outputs open
+  set loose_inputs {}
+  set touchable {}
+  set driven {}
+  set flops {}
+  dict for {group members} $groups {
+    dict for {role inst} $members {
+      if {$role eq "flop"} {
+        lappend flops $inst
+        continue
+      }
+      if {![$inst isDoNotTouch]} {
+        lappend touchable [$inst getName]
+      }
+      if {$role eq "tie"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+          set tie [tie_low_driver $net]
+          if {$tie eq "" || ![$tie isDoNotTouch] || ![$net isDoNotTouch]} {
+            lappend loose_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+          }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+          lappend driven [$inst getName]
+        }
+      }
+    }
+  }
+  result spares/tied [expr {[llength $loose_inputs] == 0}] \
+    "gate inputs not tied low by a dont_touch tie cell on a dont_touch net: [lrange $loose_inputs 0 9] ([llength $loose_inputs])"
+  result spares/dont_touch [expr {[llength $touchable] == 0}] "gates and ties without dont_touch: [lrange $touchable 0 9] ([llength $touchable])"
+  result spares/outputs_open [expr {[llength $driven] == 0}] "gates driving a load: [lrange $driven 0 9]"
+
+  # flops: D tied low, the ungated clock, scan_en, no dont_touch, and on a chain
+  set wrong {}
+  set off_chain {}
+  set per_chain [dict create]
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[tie_low_driver [[$inst findITerm D] getNet]] eq "" || [pin_source [$inst findITerm CLK]] ne $clock_root
+        || [pin_source [$inst findITerm SE]] ne "scan_en" || [$inst isDoNotTouch]} {
+      lappend wrong $name
+    }
+    if {[dict exists $::chain_of $name]} {
+      dict incr per_chain [dict get $::chain_of $name]
+    } else {
+      lappend off_chain $name
+    }
+  }
+  result spares/flops [expr {[llength $wrong] == 0 && [llength $flops] == $count}] \
+    "flops not tied low, not clocked from $clock_root, off scan_en or dont_touch: [lrange $wrong 0 9] ([llength $wrong])"
+  result spares/on_chains [expr {[llength $off_chain] == 0 && [llength $flops] > 0}] \
+    "spare flops on no chain: [lrange $off_chain 0 9] ([llength $off_chain])"
+  set shares [lsort -integer [dict values $per_chain]]
+  if {$equal_per_chain} {
+    result spares/per_chain [expr {[llength $shares] && [lindex $shares 0] == [lindex $shares end]}] \
+      "spare flops per chain: $shares"
+  } else {
+    puts "INFO spares per chain: $shares"
+  }
+  puts [format "INFO spares: %d groups, pitch %.2f um" $count $pitch]
+}
+
+# the revision number's tie pairs: sixteen cells, fixed and dont_touch, each TIEHI abutting
+# its TIELO in one row
+proc check_revision_ties {} {
+  set pairs [dict create]
+  foreach inst $::cells {
+    if {[regexp {g_revision\\?\[(\d+)\\?\]\.u_revision_bit\.u_tie_(high|low)$} [$inst getName] -> bit side]} {
+      dict set pairs $bit $side $inst
+    }
+  }
+  set found 0
+  set loose {}
+  set apart {}
+  dict for {bit pair} $pairs {
+    dict for {side inst} $pair {
+      incr found
+      # odb names the DEF status FIXED as FIRM
+      if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+        lappend loose "[$inst getName]:[$inst getPlacementStatus]"
+      }
+    }
+    if {[dict size $pair] != 2} {
+      lappend apart $bit
+      continue
+    }
+    set high [[dict get $pair high] getBBox]
+    set low [[dict get $pair low] getBBox]
+    if {![string match TIEHI* [[[dict get $pair high] getMaster] getName]]
+        || ![string match TIELO* [[[dict get $pair low] getMaster] getName]]
+        || [$high yMin] != [$low yMin]
+        || ([$high xMax] != [$low xMin] && [$low xMax] != [$high xMin])} {
+      lappend apart $bit
+    }
+  }
+  result revision/cells [expr {$found == 16 && [dict size $pairs] == 8}] "$found revision tie cells in [dict size $pairs] bits, expected 16 in 8"
+  result revision/fixed [expr {[llength $loose] == 0}] "not fixed or not dont_touch: [lrange $loose 0 9]"
+  result revision/pairs [expr {[llength $apart] == 0}] "bits whose TIEHI and TIELO do not abut in one row: $apart"
 }
 
 set loose 0
@@ -358,6 +625,7 @@ if {$level eq "trc_slice"} {
   check_sides {hdr_* south vc_* south scan_* south * north}
   check_layers M6 M6
   check_chains scan_in* scan_out* [scan_flops] 8 0 1
+  check_spares clk 1
 } else {
   # outline on the bump grid
   result outline/grid [expr {fmod($die_width, 100.0) < 0.01 && fmod($die_height, 50.0) < 0.01}] \
@@ -420,7 +688,9 @@ if {$level eq "trc_slice"} {
   foreach inst [scan_flops] {
     lappend top_flops $inst
   }
-  check_chains scan_top_in* scan_top_out* $top_flops 8 [expr {[info exists ::env(SLICE_CHAIN)] ? $::env(SLICE_CHAIN) : 0}] 0
+  check_chains scan_top_in* scan_top_out* $top_flops 8 [expr {[info exists ::env(SLICE_CHAIN)] ? $::env(SLICE_CHAIN) : 0}] 1
+  check_spares u_core_clock_mux.u_clock_select 0
+  check_revision_ties
 }
 
 puts [format "utilization %.1f%%, die %.2f x %.2f um, %d cells, %d macros" $utilization $die_width $die_height [llength $cells] [llength $macros]]

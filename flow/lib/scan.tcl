@@ -169,7 +169,8 @@ proc order_flops_by_placement {flops start} {
     return $ordered
 }
 
-# relink every chain in the order given, through any port buffers, and drop buffers left without a load
+# relink every chain in the order given, through any port buffers, and drop buffers left without a
+# load (the spare buffers and inverters are dont_touch and stay)
 proc restitch_scan_chains {flops input_ports output_ports} {
     set block [ord::get_db_block]
     set chain_count [llength $input_ports]
@@ -213,7 +214,7 @@ proc restitch_scan_chains {flops input_ports output_ports} {
     while {$found} {
         set found 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
             odb::dbInst_destroy $inst
@@ -268,4 +269,95 @@ proc insert_lockup_latch {name clock_net data_net load_iterm} {
     $load_iterm disconnect
     $load_iterm connect $output
     return $latch
+}
+
+# the flops of a chain in order from its scan input, through port buffers and lockup latches
+proc trace_scan_chain {input_port} {
+    set block [ord::get_db_block]
+    set net [chain_entry_net [$block findBTerm $input_port]]
+    set flops {}
+    set seen [dict create]
+    while {$net ne "NULL"} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" || ($pin eq "D" && [string match DLL* [[$inst getMaster] getName]])} {
+                set next $inst
+                break
+            }
+        }
+        if {$next eq "NULL" || [dict exists $seen [$next getName]]} break
+        dict set seen [$next getName] 1
+        if {[$next findITerm SI] eq "NULL"} {
+            set net [[$next findITerm Q] getNet]
+            continue
+        }
+        lappend flops $next
+        set net [[$next findITerm QN] getNet]
+    }
+    return $flops
+}
+
+# spares for each chain, each to the shortest chain at the time, so the lengths stay within one
+proc spare_quotas {lengths count} {
+    set quotas [lrepeat [llength $lengths] 0]
+    for {set spare 0} {$spare < $count} {incr spare} {
+        set shortest 0
+        for {set chain 1} {$chain < [llength $lengths]} {incr chain} {
+            if {[lindex $lengths $chain] < [lindex $lengths $shortest]} {
+                set shortest $chain
+            }
+        }
+        lset lengths $shortest [expr {[lindex $lengths $shortest] + 1}]
+        lset quotas $shortest [expr {[lindex $quotas $shortest] + 1}]
+    }
+    return $quotas
+}
+
+# Each spare flop joins a chain, its quota at most, nearest pairs first, and is spliced in
+# just ahead of the chain's nearest candidate flop, so that the two share a leaf of the tree.
+proc splice_spare_flops {spares candidates quotas} {
+    set block [ord::get_db_block]
+    set pairs {}
+    foreach spare $spares {
+        lassign [$spare getLocation] spare_x spare_y
+        set chain 0
+        foreach flops $candidates {
+            set best NULL
+            set best_distance 1e30
+            foreach flop $flops {
+                lassign [$flop getLocation] x y
+                set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+                if {$distance < $best_distance} {
+                    set best $flop
+                    set best_distance $distance
+                }
+            }
+            if {$best ne "NULL"} {
+                lappend pairs [list $best_distance $spare $chain $best]
+            }
+            incr chain
+        }
+    }
+
+    set placed [dict create]
+    set taken [lrepeat [llength $quotas] 0]
+    foreach pair [lsort -real -index 0 $pairs] {
+        lassign $pair distance spare chain flop
+        if {[dict exists $placed [$spare getName]] || [lindex $taken $chain] >= [lindex $quotas $chain]} continue
+        set scan_in [$flop findITerm SI]
+        set previous [$scan_in getNet]
+        $scan_in disconnect
+        [$spare findITerm SI] connect $previous
+        set output [odb::dbNet_create $block "[$spare getName]_scan"]
+        [$spare findITerm QN] connect $output
+        $scan_in connect $output
+        dict set placed [$spare getName] $chain
+        lset taken $chain [expr {[lindex $taken $chain] + 1}]
+    }
+    if {[dict size $placed] != [llength $spares]} {
+        error "scan: [expr {[llength $spares] - [dict size $placed]}] spare flops found no chain"
+    }
+    puts "scan: spare flops per chain $taken"
 }
