@@ -36,11 +36,11 @@ package trc_model_pkg;
   localparam logic [9:0] CFG_VC_STATUS = 10'h007;
   localparam logic [9:0] CFG_HH_BASE = 10'h100;
 
-  localparam logic [31:0] ID_VALUE = 32'h5452_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5452_4320;
 
   // edges from rst_n sampled low to reset at each level
   localparam int TOP_RESET_DELAY = 3;
-  localparam int SLICE_RESET_DELAY = 4;
+  localparam int SLICE_RESET_DELAY = 5;
 
   // a header sampled at edge t carries the timestamp of cycle t-2
   localparam int TIME_DELAY = 2;
@@ -653,6 +653,7 @@ package trc_model_pkg;
     bit             reset_line [$];
     bit             top_reset;
     bit             slice_reset;
+    bit             core_reset;
     longint         top_reset_edges;
     longint unsigned time_line [$];
     longint unsigned epoch_line [$];
@@ -685,6 +686,7 @@ package trc_model_pkg;
         reset_line.push_back(1);
       top_reset = 1;
       slice_reset = 1;
+      core_reset = 1;
       top_reset_edges = 0;
       access_pending = 0;
       access_done = 0;
@@ -763,6 +765,12 @@ package trc_model_pkg;
       top_reset = reset_line[TOP_RESET_DELAY];
       slice_reset = reset_line[SLICE_RESET_DELAY];
 
+      // The register core stays in reset from the top's first reset edge to the slices'
+      // last, so it accepts nothing while either level is in reset.
+      core_reset = 0;
+      for (int i = TOP_RESET_DELAY; i <= SLICE_RESET_DELAY; i++)
+        core_reset |= reset_line[i];
+
       // slices
       pending.valid = 0;
       if (access_accept >= 0 && edge_count == access_accept + SLICE_WRITE_EDGE && access.write &&
@@ -785,14 +793,15 @@ package trc_model_pkg;
       end
       condition_line.push_front(condition);
 
+      // an access not yet acknowledged is carried out again after the reset
+      if (core_reset && access_accept >= 0 && !access_done) begin
+        access_accept = -1;
+        access_redone = 1;
+      end
+
       if (top_reset) begin
         top_reset_edges++;
         reset_top();
-        // an access not yet acknowledged is carried out again after the reset
-        if (access_accept >= 0 && !access_done) begin
-          access_accept = -1;
-          access_redone = 1;
-        end
         return;
       end
 
@@ -822,7 +831,8 @@ package trc_model_pkg;
       epoch_line.push_front(time_base.epoch_count);
       void'(epoch_line.pop_back());
 
-      step_access();
+      if (!core_reset)
+        step_access();
     endfunction
 
     function void step_access();

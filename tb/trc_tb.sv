@@ -206,12 +206,14 @@ module trc_tb;
   always @(posedge clk) begin
     if (model != null && !test_mode) begin
       bit was_in_reset;
+      bit core_was_in_reset;
       was_in_reset = model.top_reset;
+      core_was_in_reset = model.core_reset;
       model.clock(rst_n, hdr_valid, hdr_desc, vc_occupancy, vc_stall);
       cycle = model.edge_count;
       if (model.top_reset && !was_in_reset)
         core_resets++;
-      if (!model.top_reset && was_in_reset)
+      if (!model.core_reset && core_was_in_reset)
         core_reset_end = model.edge_count;
       if (model.top_reset || model.slice_reset) begin
         exported_since_reset = 0;
@@ -2258,7 +2260,7 @@ module trc_tb;
     reg_read(ADDR_EXPORT_LEVEL, data);
     check("EXPORT_LEVEL before the reset", data, 512);
     reg_expect(ADDR_EXPORT_PEAK, 512, "EXPORT_PEAK before the reset");
-    // the reset begins before the core accepts the read, which then waits for edge R+3
+    // the reset begins before the core accepts the read, which then waits for edge R+5
     fork
       begin
         bit completed;
