@@ -280,6 +280,8 @@ script-faults:
 	scripts/check_floorplan_fault.sh
 	! python3 scripts/power/slice_shift_power.py build/no_such_run/report.json build/no_such_table.toml
 	scripts/handoff/fault.sh
+	sed '0,/^ *RECT /s/RECT  *\([0-9.]*\)/RECT 0.5/' $(HANDOFF_DIR)/trc_slice/trc_slice.lef > build/damaged_pin.lef
+	! python3 scripts/handoff/lef_pins.py build/damaged_pin.lef tests/cases/lef/trc_slice_release_1.1.txt
 
 # static drop of both rails in both modes at both levels, with a map of each, from the
 # sign-off runs of both levels and their shift variants; the maps are drawn even where a
@@ -335,7 +337,7 @@ signoff:
 	$(MAKE) -j2 SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) signoff-trc_top signoff-trc_top_shift
 	$(if $(RELEASE),$(MAKE) -j2 $(RELEASES) > build/logs/release.log 2>&1 & release=$$!;) \
 		$(MAKE) -k SCRIPTS_FROM=final TARGETS_FROM=final scan-shift-trc_slice scan-shift-trc_top \
-		four-state four-state-netlist targets-trc_slice targets-trc_top flat-timing ir-maps \
+		four-state four-state-netlist targets-trc_slice targets-trc_top flat-timing ir-maps lef-compare \
 		> build/logs/scripts.log 2>&1; echo $$? > build/status/scripts; cat build/logs/scripts.log \
 		$(if $(RELEASE),; wait $$release; cat build/logs/release.log)
 	test "$$(cat build/status/scripts)" = 0
@@ -346,6 +348,13 @@ signoff:
 release-%:
 	@mkdir -p build/status build/release
 	signoff run signoff/$*.toml --release -j $(RELEASE_JOBS) --out build/release/$*; echo $$? > build/status/release_$*
+
+# the hand-off LEFs against release 1.1's outline, pin names, shapes and pin order
+.PHONY: lef-compare
+lef-compare:
+	status=0; for level in trc_slice trc_top; do \
+		python3 scripts/handoff/lef_pins.py $(HANDOFF_DIR)/$$level/$$level.lef tests/cases/lef/$${level}_release_1.1.txt || status=1; \
+	done; exit $$status
 
 # hand-off views of each level from its final database in HANDOFF_BUILD, each read back by the
 # tool that consumes it
