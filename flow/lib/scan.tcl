@@ -271,22 +271,42 @@ proc insert_lockup_latch {name clock_net data_net load_iterm} {
     return $latch
 }
 
-# the flops of a chain in order from its scan input, through port buffers and lockup latches
+# the next scan input or lockup latch input that a net reaches, through the resizer's buffers
+proc next_chain_element {net} {
+    set frontier [list $net]
+    set visited [dict create]
+    while {[llength $frontier]} {
+        set following {}
+        foreach candidate $frontier {
+            if {$candidate eq "NULL" || [dict exists $visited [$candidate getName]]} continue
+            dict set visited [$candidate getName] 1
+            foreach iterm [$candidate getITerms] {
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI" || ($pin eq "D" && [string match DLL* [[$inst getMaster] getName]])} {
+                    return $inst
+                }
+            }
+            foreach iterm [$candidate getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    lappend following [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set frontier $following
+    }
+    return NULL
+}
+
+# the flops of a chain in order from its scan input, through buffers and lockup latches
 proc trace_scan_chain {input_port} {
     set block [ord::get_db_block]
-    set net [chain_entry_net [$block findBTerm $input_port]]
+    set net [[$block findBTerm $input_port] getNet]
     set flops {}
     set seen [dict create]
     while {$net ne "NULL"} {
-        set next NULL
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI" || ($pin eq "D" && [string match DLL* [[$inst getMaster] getName]])} {
-                set next $inst
-                break
-            }
-        }
+        set next [next_chain_element $net]
         if {$next eq "NULL" || [dict exists $seen [$next getName]]} break
         dict set seen [$next getName] 1
         if {[$next findITerm SI] eq "NULL"} {

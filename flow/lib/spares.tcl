@@ -120,25 +120,39 @@ proc spare_row_pairs {rows} {
     return $pairs
 }
 
-# the free place for a group of the given width nearest to x, y: its centre x and two rows
-proc spare_nearest_fit {pairs x y width} {
-    set best {}
-    set best_distance 1e30
+# free places for a group of the given width, about every micron across and up: centre x,
+# the line between the two rows, and the rows
+proc spare_places {pairs width} {
+    set step [spare_dbu 1.08]
+    set places {}
+    set index 0
     foreach pair $pairs {
         lassign $pair lower upper spans
-        set centre_y [expr {[lindex $upper 0]}]
+        if {$index % 4 == 0} {
+            foreach span $spans {
+                lassign $span low high
+                for {set x [expr {$low + $width / 2}]} {$x <= $high - $width / 2} {incr x $step} {
+                    lappend places [list $x [lindex $upper 0] [list $lower $upper]]
+                }
+            }
+        }
+        incr index
+    }
+    return $places
+}
+
+# the rows for a group centred at x, y where it fits as it stands, or an empty list
+proc spare_fit_at {pairs x y width} {
+    foreach pair $pairs {
+        lassign $pair lower upper spans
+        if {$y < [lindex $lower 0] + [lindex $lower 1] / 2 || $y >= [lindex $upper 0] + [lindex $upper 1] / 2} continue
         foreach span $spans {
-            lassign $span low high
-            if {$high - $low < $width} continue
-            set centre_x [tcl::mathfunc::min [tcl::mathfunc::max $x [expr {$low + $width / 2}]] [expr {$high - $width / 2}]]
-            set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best [list $centre_x [list $lower $upper]]
+            if {$x - $width / 2 >= [lindex $span 0] && $x + $width / 2 <= [lindex $span 1]} {
+                return [list $lower $upper]
             }
         }
     }
-    return $best
+    return {}
 }
 
 # Spare groups after global placement: each holds two NAND2, two NOR2, two inverters, a
@@ -194,32 +208,63 @@ proc insert_spare_groups {clock_net enable_net} {
 
     # The grid has as many columns as the pitch gives across the core and as many lines as
     # the count then needs, each point at the centre of its tile. A point on a macro, its halo
-    # or a blockage moves to the nearest place in free rows, so no group is over a macro.
+    # or a blockage moves to the nearest free place that is at least 0.6 pitches from every
+    # other group, after the points that need no move are taken, so no group is over a macro
+    # and moved groups do not bunch up at a macro's edge. The floorplan check wants half a
+    # pitch, and the margin is for detailed placement, which moved a group 0.5 um.
     set core [$block getCoreArea]
     set columns [tcl::mathfunc::max 1 [expr {round([spare_um [$core dx]] / $pitch)}]]
     set lines [expr {($groups + $columns - 1) / $columns}]
     set pairs [spare_row_pairs [spare_free_rows]]
-    set points {}
+    set targets {}
+    set points [dict create]
     for {set index 0} {$index < $groups} {incr index} {
         set line [expr {$index / $columns}]
         set in_line [tcl::mathfunc::min $columns [expr {$groups - $line * $columns}]]
         set x [expr {[$core xMin] + ([$core dx] * (2 * ($index % $columns) + 1)) / (2 * $in_line)}]
         set y [expr {[$core yMin] + ([$core dy] * (2 * $line + 1)) / (2 * $lines)}]
-        set fit [spare_nearest_fit $pairs $x $y $width]
-        if {![llength $fit]} {
-            error "spares: no free rows for group $index"
+        set fit [spare_fit_at $pairs $x $y $width]
+        if {[llength $fit]} {
+            dict set points $index [list $x [lindex $fit 1 0] $fit]
+        } else {
+            lappend targets [list $index $x $y]
         }
-        lappend points $fit
     }
-    puts [format "spares: %d own cells, %d groups on %d by %d, free area %.1f um2, pitch %.2f um" \
-        $own $groups $columns $lines $free_area $pitch]
+    set places [spare_places $pairs $width]
+    set spacing [expr {0.6 * [spare_dbu $pitch]}]
+    foreach target $targets {
+        lassign $target index x y
+        set best {}
+        set best_distance 1e30
+        foreach place $places {
+            lassign $place place_x place_y
+            set distance [expr {hypot($place_x - $x, $place_y - $y)}]
+            if {$distance >= $best_distance} continue
+            set crowded 0
+            foreach other [dict values $points] {
+                if {hypot([lindex $other 0] - $place_x, [lindex $other 1] - $place_y) < $spacing} {
+                    set crowded 1
+                    break
+                }
+            }
+            if {!$crowded} {
+                set best $place
+                set best_distance $distance
+            }
+        }
+        if {![llength $best]} {
+            error "spares: no free place for group $index"
+        }
+        dict set points $index $best
+    }
+    puts [format "spares: %d own cells, %d groups on %d by %d, %d moved off macros, free area %.1f um2, pitch %.2f um" \
+        $own $groups $columns $lines [llength $targets] $free_area $pitch]
 
     # cells of each group side by side in two rows, legalized later by detailed placement
     set site_width [[[lindex $pairs 0 0 3] getSite] getWidth]
     set flops {}
-    set index 0
-    foreach point $points {
-        lassign $point x fit
+    foreach index [lsort -integer [dict keys $points]] {
+        lassign [dict get $points $index] x y fit
         set prefix spare_$index
         set low [odb::dbNet_create $block ${prefix}_low]
         set kept [list $low]
@@ -255,7 +300,6 @@ proc insert_spare_groups {clock_net enable_net} {
         foreach object $kept {
             $object setDoNotTouch 1
         }
-        incr index
     }
     return $flops
 }
