@@ -42,11 +42,13 @@ export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.7
 export MACRO_ROWS_HALO_Y = 0.54
+export POST_TAPCELL_TCL = $(LEVEL_DIR)/revision.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pads.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/spares.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl

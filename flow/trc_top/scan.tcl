@@ -1,4 +1,14 @@
 source $::env(LIB_FLOW_DIR)/scan.tcl
+source $::env(LIB_FLOW_DIR)/revision.tcl
+
+# Both cells of every revision bit are dont_touch before dead-logic removal and tie repair.
+# Tie repair here works only on the platform's L-flavour ties and passes over the R-flavour
+# pairs anyway, but it replaces any tie of its own flavour unless that tie is dont_touch.
+dict for {bit pair} [revision_pairs] {
+    foreach inst $pair {
+        $inst setDoNotTouch 1
+    }
+}
 
 # scan flops for the top's own registers, since the slices bring their own chains
 replace_scan_flops scan_en
