@@ -198,6 +198,7 @@ proc flop_si {inst} {
 }
 
 proc check_chains {in_pattern out_pattern scan_flops count max_length balance} {
+  set ::chain_order [dict create]
   set lengths {}
   set open_chains {}
   set on_chain [dict create]
@@ -254,6 +255,7 @@ proc check_chains {in_pattern out_pattern scan_flops count max_length balance} {
       }
       dict set seen [$next getName] 1
       dict set on_chain [$next getName] [$bterm getName]
+      dict lappend ::chain_order [$bterm getName] $next
       incr length
       set output [$next findITerm QN]
       if {$output eq "NULL"} {
@@ -535,6 +537,78 @@ proc check_spares {clock_root equal_per_chain} {
   puts [format "INFO spares: %d groups, pitch %.2f um" $count $pitch]
 }
 
+# the clock mux or port at the root of a flop's clock, through clock gates and buffers
+proc clock_tree_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      return [$source getName]
+    }
+  }
+  return ""
+}
+
+# whether a scan input is driven by a lockup latch, through buffers
+proc behind_latch {inst} {
+  set net [[$inst findITerm SI] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match DLL* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
+# top chains: one crossing between the clock trees, through a lockup latch, and no chain
+# ending on a synchronizer's first stage
+proc check_top_chain_rules {} {
+  set crossings {}
+  set bad_crossings {}
+  set bad_ends {}
+  dict for {chain flops} $::chain_order {
+    set previous ""
+    foreach inst $flops {
+      set root [clock_tree_root $inst]
+      if {$previous ne "" && $root ne $previous} {
+        lappend crossings "$chain:[$inst getName]"
+        if {![behind_latch $inst]} {
+          lappend bad_crossings "$chain:[$inst getName]"
+        }
+      }
+      set previous $root
+    }
+    if {[string match *meta_q* [[lindex $flops end] getName]]} {
+      lappend bad_ends $chain
+    }
+  }
+  result chains/tree_crossings [expr {[llength $crossings] == 1 && [llength $bad_crossings] == 0}] \
+    "crossings between clock trees: $crossings, without a lockup latch: $bad_crossings"
+  result chains/synchronizer_ends [expr {[llength $bad_ends] == 0}] "chains ending on a synchronizer's first stage: $bad_ends"
+}
+
 # the revision number's tie pairs: sixteen cells, fixed and dont_touch, each TIEHI abutting
 # its TIELO in one row
 proc check_revision_ties {} {
@@ -689,6 +763,7 @@ if {$level eq "trc_slice"} {
     lappend top_flops $inst
   }
   check_chains scan_top_in* scan_top_out* $top_flops 8 [expr {[info exists ::env(SLICE_CHAIN)] ? $::env(SLICE_CHAIN) : 0}] 1
+  check_top_chain_rules
   check_spares u_core_clock_mux.u_clock_select 0
   check_revision_ties
 }
