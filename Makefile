@@ -362,6 +362,8 @@ handoff: handoff-trc_slice handoff-trc_top
 handoff-%: $(HANDOFF_DIR)/%.done
 	cp sdc/$*_*.sdc $(HANDOFF_DIR)/$*/
 	cp -p $(HANDOFF_BUILD)/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds || rm -f $(HANDOFF_DIR)/$*/$*.gds
+	env SPARES_DATABASE=$(HANDOFF_BUILD)/$*/final.odb SPARES_LIST=$(HANDOFF_DIR)/$*/$*_spares.csv \
+		openroad -no_init -exit scripts/handoff/spares.tcl
 	scripts/handoff/readback.sh $* $(HANDOFF_DIR) $(HANDOFF_BUILD)/$*/final.odb
 
 # Each corner is written in a session of its own, because with several corners loaded the fast
