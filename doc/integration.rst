@@ -273,19 +273,21 @@ leaves at the scan output inverted once per flop, so a chain of odd length
 returns the complement of the bits shifted in.
 
 The n flops of a level are spread over its eight chains so that chains 0 to
-(n mod 8) - 1 hold floor(n / 8) + 1 flops and the others floor(n / 8). Each
-slice has 5,386 flops (trc_slice-11), and the top has 2,577 of its own, 2,492
-on the core tree and 85 on the register-port tree (trc_top-14).
+(n mod 8) - 1 hold floor(n / 8) + 1 flops and the others floor(n / 8). In
+release 2.0 each slice has 5,422 flops on its chains, 5,398 of the function
+and 24 spare flops, three on each chain. The top has 2,601 of its own, 2,516
+on the core tree (12 of them spare) and 85 on the register-port tree (run
+record spares-01, from placement).
 
 =============================================  ==============  ===============================  ==================================
 Chains                                         Clock           Flops per chain                  Lockup latch
 =============================================  ==============  ===============================  ==================================
-``scanP_in[0:1]`` to ``scanP_out[0:1]``        ``shift_clkP``  674, slice flops by placement    ``scan_lockup_P_k`` at the input
-``scanP_in[2:7]`` to ``scanP_out[2:7]``        ``shift_clkP``  673, slice flops by placement    ``scan_lockup_P_k`` at the input
-``scan_top_in[0]`` to ``scan_top_out[0]``      ``shift_clk0``  323 of the core tree             none
-``scan_top_in[1:6]`` to ``scan_top_out[1:6]``  ``shift_clk0``  322 of the core tree             none
-``scan_top_in[7]`` to ``scan_top_out[7]``      ``shift_clk0``  322, the 85 of the register      ``scan_lockup_top`` after the last
-                                                               port and then 237 of the core    register-port flop
+``scanP_in[0:5]`` to ``scanP_out[0:5]``        ``shift_clkP``  678, slice flops by placement    ``scan_lockup_P_k`` at the input
+``scanP_in[6:7]`` to ``scanP_out[6:7]``        ``shift_clkP``  677, slice flops by placement    ``scan_lockup_P_k`` at the input
+``scan_top_in[0]`` to ``scan_top_out[0]``      ``shift_clk0``  326 of the core tree             none
+``scan_top_in[1:6]`` to ``scan_top_out[1:6]``  ``shift_clk0``  325 of the core tree             none
+``scan_top_in[7]`` to ``scan_top_out[7]``      ``shift_clk0``  325, the 85 of the register      ``scan_lockup_top`` after the last
+                                                               port and then 240 of the core    register-port flop
                                                                tree
 =============================================  ==============  ===============================  ==================================
 
@@ -308,8 +310,29 @@ in the functional mode and leaves from a core flop. Each lockup latch is a
 
 Each scan input is sampled at the rising edge of its phase and each
 scan output changes after it (Nonthra-TRC Interface, section Shift mode).
-At 100 MHz per phase a full load of the 674-flop chains takes 674 periods of
-each phase, or 6.74 us, and ends with ``test_clk`` pulse 2,696.
+At 100 MHz per phase a full load of the 678-flop chains takes 678 periods of
+each phase, or 6.78 us, and ends with ``test_clk`` pulse 2,712.
+
+Spare cells and revision number
+-------------------------------
+
+Both levels carry spare cells for later changes of the function in metal
+alone, 24 groups in each slice and 12 in the top. A group contains two
+``NAND2x1``, two ``NOR2x1``, two ``INVx1``, one ``BUFx2``, one ``AOI22x1``, one
+``XOR2x1``, one ``SDFHx1`` scan flop and one ``TIELOx1``. The gate inputs are
+tied low by the group's tie cell and their outputs are open. The spare flop
+has D tied low, is clocked from the nearest ungated leaf of its level's tree
+and is on a scan chain, so a spare flop that a metal change puts into the
+function is already scanned. The groups stand on a grid of about 17.6 um in a
+slice and 33.8 um in the top, none over a slice or an SRAM. ``make handoff``
+lists every spare cell with its master and its lower-left corner in
+``build/handoff/LEVEL/LEVEL_spares.csv``.
+
+The low byte of ``ID`` is the revision number (Nonthra-TRC Interface,
+section Register map). Each of its eight bits has a TIEHI and a TIELO cell
+that abut in one row, fixed at x 388.854 um, y 140.670 um (bit 0) to 142.560
+um (bit 7), one bit a row. A metal-only release sets a bit by moving its
+connection on M1 and M2 from one cell of the pair to the other.
 
 
 Power and static drop

@@ -139,3 +139,17 @@ Run           State                                          Level      Mutants,
 mutants-01    b8e98f0, export order and sketch word sweeps   trc_top    29 of 30       19 of 20
 mutants-01    b8e98f0, export order and sketch word sweeps   trc_slice  28 of 30       18 of 20
 ============  =============================================  =========  =============  =================
+
+
+Spare cells
+-----------
+
+Runs of the spare stage and the revision tie placement, each with a record
+beside this file.
+
+============  ============================================  =========  =========  ======  ========  ================
+Run           State                                         Level      Stage      Groups  Pitch     Chains
+============  ============================================  =========  =========  ======  ========  ================
+spares-01     release 2.0 RTL, spares after global place    trc_slice  placement  24      17.58 um  678 (6), 677 (2)
+spares-01     release 2.0 RTL, spares after global place    trc_top    placement  12      33.76 um  326 (1), 325 (7)
+============  ============================================  =========  =========  ======  ========  ================

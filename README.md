@@ -210,11 +210,11 @@ installed.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks with coverage and mutants at both levels and, beside the slice's placement, on release 1.1's patched sources, the slice through placement with its checks, the early constraint runs and the floorplan and scan check (about 21 minutes on eight threads) |
+| `make ci` | the test command: function checks with coverage and mutants at both levels, the top's beside the slice's placement, the slice through placement with its checks, the slice's views from placement, the top through placement, the early constraint runs and the floorplan and scan check at both levels, spares and revision ties included; each step prints its time, and the whole has not yet been timed on eight threads |
 | `make place-trc_slice`, `make place-trc_top` | a level through detailed placement; `synth`, `floorplan`, `gpl`, `cts`, `route`, `eco` (the top's repairs on the routed database) and `finish` name the other stages |
 | `make views-trc_slice` | the slice's abstract LEF, Liberty per corner, netlist, SPEF and SDC for the top (`VIEWS_FROM=final` once routed) |
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level and its shift variant (`RECORD=1` records them; `RELEASE=1` then runs `signoff run --release` on the ECO's two configurations beside its scripts), the project's own scripts (scan shift, four-state, targets, flat timing), then release 1.1's ECO with its hand-off, both ECO configurations and the same scripts on it, and the drop maps of every run; several hours |
-| `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/handoff/`, each read back by the tool that consumes it |
+| `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/handoff/`, each read back by the tool that consumes it, and each level's spare cells with their places (`LEVEL_spares.csv`) |
 | `make ir-maps` | a map of the static drop of both rails from each sign-off run of both levels and both workloads (`build/ir/maps/`) |
 | `make script-faults` | shows each of the project's own checks failing on a damaged input |
 | `make eco-export-peak` | release 1.1's ECO on the released top's final database, to `build/trc_top_export_peak/final.gds` (needs the released top's sign-off run for its extraction) |
