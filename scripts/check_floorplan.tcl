@@ -387,6 +387,25 @@ proc tie_low_driver {net} {
   return $inst
 }
 
+# cells among the given whose power or ground pin is on no net of its kind
+proc unpowered {insts} {
+  set found {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend found [$inst getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # Spare groups: their make-up, count, spacing, ties and flops. Groups are named
 # spare_GROUP_ROLE, and a group is whole with exactly this make-up.
 proc check_spares {clock_root equal_per_chain} {
@@ -506,6 +525,13 @@ proc check_spares {clock_root equal_per_chain} {
     "gate inputs not tied low by a dont_touch tie cell on a dont_touch net: [lrange $loose_inputs 0 9] ([llength $loose_inputs])"
   result spares/dont_touch [expr {[llength $touchable] == 0}] "gates and ties without dont_touch: [lrange $touchable 0 9] ([llength $touchable])"
   result spares/outputs_open [expr {[llength $driven] == 0}] "gates driving a load: [lrange $driven 0 9]"
+  set members {}
+  dict for {group roles} $groups {
+    lappend members {*}[dict values $roles]
+  }
+  set loose_supplies [unpowered $members]
+  result spares/supplies [expr {[llength $loose_supplies] == 0}] \
+    "spare cells with a supply pin on no supply net: [lrange $loose_supplies 0 9] ([llength $loose_supplies])"
 
   # flops: D tied low, the ungated clock, scan_en, no dont_touch, and on a chain
   set wrong {}
@@ -645,6 +671,12 @@ proc check_revision_ties {} {
   result revision/cells [expr {$found == 16 && [dict size $pairs] == 8}] "$found revision tie cells in [dict size $pairs] bits, expected 16 in 8"
   result revision/fixed [expr {[llength $loose] == 0}] "not fixed or not dont_touch: [lrange $loose 0 9]"
   result revision/pairs [expr {[llength $apart] == 0}] "bits whose TIEHI and TIELO do not abut in one row: $apart"
+  set cells {}
+  dict for {bit pair} $pairs {
+    lappend cells {*}[dict values $pair]
+  }
+  set loose_supplies [unpowered $cells]
+  result revision/supplies [expr {[llength $loose_supplies] == 0}] "revision cells with a supply pin on no supply net: $loose_supplies"
 }
 
 set loose 0

@@ -155,6 +155,18 @@ proc spare_fit_at {pairs x y width} {
     return {}
 }
 
+# global_connect passes over dont_touch cells, so their supply pins are joined with the mark
+# lifted for the moment
+proc connect_supplies {insts} {
+    foreach inst $insts {
+        $inst setDoNotTouch 0
+    }
+    global_connect
+    foreach inst $insts {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Spare groups after global placement: each holds two NAND2, two NOR2, two inverters, a
 # buffer, an AOI22, an XOR2 and a scan flop of the design's own type, with one TIELO on every
 # gate input and on the flop's D. The gates and the tie are dont_touch with their nets, and
@@ -263,11 +275,11 @@ proc insert_spare_groups {clock_net enable_net} {
     # cells of each group side by side in two rows, legalized later by detailed placement
     set site_width [[[lindex $pairs 0 0 3] getSite] getWidth]
     set flops {}
+    set kept {}
     foreach index [lsort -integer [dict keys $points]] {
         lassign [dict get $points $index] x y fit
         set prefix spare_$index
         set low [odb::dbNet_create $block ${prefix}_low]
-        set kept [list $low]
         foreach roles $layout entry $fit {
             lassign $entry y height free row
             set place_x [expr {$x - $width / 2}]
@@ -297,9 +309,8 @@ proc insert_spare_groups {clock_net enable_net} {
                 }
             }
         }
-        foreach object $kept {
-            $object setDoNotTouch 1
-        }
+        $low setDoNotTouch 1
     }
+    connect_supplies $kept
     return $flops
 }

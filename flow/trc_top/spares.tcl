@@ -1,5 +1,6 @@
 source $::env(LIB_FLOW_DIR)/scan.tcl
 source $::env(LIB_FLOW_DIR)/spares.tcl
+source $::env(LIB_FLOW_DIR)/revision.tcl
 
 # spares on the core tree's ungated clock
 set block [ord::get_db_block]
@@ -22,3 +23,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend candidates $core_flops
 }
 splice_spare_flops $spares $candidates [spare_quotas $lengths [llength $spares]]
+
+# supplies of the revision ties, which were dont_touch before the grid existed
+connect_supplies [concat {*}[dict values [revision_pairs]]]
