@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# the floorplan check must fail on a slice whose west regfiles are not mirrored and on a slice
-# without one of its spare groups
-# env: SLICE_ODB (the database that CI checks)
+# the floorplan check must fail on a slice whose west regfiles are not mirrored, on a slice
+# without one of its spare groups, and on a top whose revision pairs are broken apart or loose
+# env: SLICE_ODB, TOP_ODB (the databases that CI checks)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 work=build/ci/floorplan_fault
 slice_odb="${SLICE_ODB:-build/trc_slice/placed.odb}"
+top_odb="${TOP_ODB:-build/trc_top/placed.odb}"
 rm -rf "$work"
 mkdir -p "$work"
 missed=0
@@ -77,6 +78,18 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+TCL
+
+damage trc_top "$top_odb" revision_apart "^FAIL revision/pairs" <<'TCL'
+set inst [$block findInst {u_register_core.g_revision\[3\].u_revision_bit.u_tie_low}]
+lassign [$inst getLocation] x y
+$inst setPlacementStatus PLACED
+$inst setLocation [expr {$x + 2160}] $y
+$inst setPlacementStatus FIRM
+TCL
+
+damage trc_top "$top_odb" revision_loose "^FAIL revision/fixed" <<'TCL'
+[$block findInst {u_register_core.g_revision\[5\].u_revision_bit.u_tie_high}] setPlacementStatus PLACED
 TCL
 
 exit $missed

@@ -32,16 +32,37 @@ verdict() {
 
 step lock signoff lock
 step slice-function verdict signoff/trc_slice.toml build/ci/slice-function --only lock,design,bench,coverage,mutants
-step top-function verdict signoff/trc_top.toml build/ci/top-function --only lock,design,bench,coverage,mutants
+
+# The top's function checks run beside the slice's placement, on half the cores.
+mkdir -p build/ci
+top_log=build/ci/top-function.log
+signoff run signoff/trc_top.toml -j "$(( (cores + 1) / 2 ))" --out build/ci/top-function \
+  --only lock,design,bench,coverage,mutants >"$top_log" 2>&1 &
+top_pid=$!
 step slice-placement make NUM_CORES="$cores" ci-gpl-trc_slice
 step gpl-check-fails-on-bad-input scripts/check_gpl_fault.sh trc_slice
 step slice-early verdict signoff/trc_slice.toml build/ci/slice-early --early build/trc_slice/gpl.odb
 step slice-detailed-placement make NUM_CORES="$cores" place-trc_slice
-step floorplan-check env LEVEL=trc_slice ODB=build/trc_slice/placed.odb CONFIG=flow/trc_slice/config.mk \
+step slice-floorplan-check env LEVEL=trc_slice ODB=build/trc_slice/placed.odb CONFIG=flow/trc_slice/config.mk \
   openroad -no_init -exit scripts/check_floorplan.tcl
-step floorplan-check-fails-on-bad-input scripts/check_floorplan_fault.sh
-step top-synthesis make NUM_CORES="$cores" synth-trc_top
-step top-early verdict signoff/trc_top.toml build/ci/top-early --early build/trc_top/synth.v
+
+# The top stands on views of the placed slice. Its own build stops at detailed placement,
+# since global placement leaves repair buffers in the channels between the slices.
+step slice-views make NUM_CORES="$cores" VIEWS_FROM=placed views-trc_slice
+step top-placement make NUM_CORES="$cores" place-trc_top
+step top-floorplan-check env LEVEL=trc_top ODB=build/trc_top/placed.odb CONFIG=flow/trc_top/config.mk \
+  openroad -no_init -exit scripts/check_floorplan.tcl
+step floorplan-check-fails-on-bad-input env SLICE_ODB=build/trc_slice/placed.odb TOP_ODB=build/trc_top/placed.odb \
+  scripts/check_floorplan_fault.sh
+step top-early verdict signoff/trc_top.toml build/ci/top-early --early build/trc_top/placed.odb
+
+top_function() {
+  wait "$top_pid"
+  local status=$?
+  cat "$top_log"
+  return "$status"
+}
+step top-function top_function
 
 echo "failed steps: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"
