@@ -3,8 +3,9 @@ spares-01: spare cells and revision ties through placement
 
 State: the release 2.0 RTL with the spare stage and the revision tie
 placement, both levels built from synthesis through detailed placement at 3
-threads. The top stands on release 1.x's slice views, whose outline and pins
-are unchanged. Neither level was taken past placement, so nothing below says
+threads. The top stood first on release 1.x's slice views, whose outline and
+pins are unchanged, and last on views of this branch's placed slice, as in
+CI. Neither level was taken past placement, so nothing below says
 how the spares affect the clock tree, routing or sign-off.
 
 Tie repair and the revision ties
@@ -58,16 +59,34 @@ them closer than that, and the check failed::
 Moved groups are now kept 0.6 pitches apart, and the check still asks for
 half a pitch.
 
+Supplies of dont_touch cells
+----------------------------
+
+The slice's CI global placement check then failed on the spares::
+
+   FAIL supply pins 480 unconnected: spare_23_xor/VDD spare_23_xor/VSS spare_23_aoi22/VDD spare_23_aoi22/VSS spare_23_buffer/VDD
+
+The 480 pins are those of the 240 dont_touch spare gates and ties, and the
+spare flops, which are not dont_touch, were connected. ``global_connect``
+passes over dont_touch cells, and the same held for the sixteen revision
+ties of the top, whose supply pins were open in its placed database. The
+flow now lifts the mark around a ``global_connect`` for these cells, and the
+floorplan check fails on a spare or revision cell without supplies. On the
+databases built before the fix it reported ``FAIL spares/supplies`` and
+``FAIL revision/supplies``, and on the rebuilt ones both pass, as does the
+slice's global placement check.
+
 =====================================  ==================  ==================
 Figure                                 trc_slice           trc_top
 =====================================  ==================  ==================
-own cells at insertion                 23,832              11,760
+own cells at insertion                 23,832              11,760, and 11,778 on
+                                                           views of this slice
 groups                                 24                  12
 free row area                          7,420.2 um2         13,677.3 um2
 pitch                                  17.58 um            33.76 um
 grid                                   4 by 6, 8 moved     12 by 1, 12 moved
-nearest neighbours, placed             15.8 to 19.2 um     16.8 to 33.8 um,
-                                                           then 20.5 to 33.6 um
+nearest neighbours, placed             15.8 to 19.2 um     16.8 to 33.8 um, then
+                                                           20.5 to 33.3 um
 chains, placed                         678 (6), 677 (2)    326 (1), 325 (7)
 spare flops per chain                  3 on each           1 or 2
 =====================================  ==================  ==================
