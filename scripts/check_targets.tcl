@@ -45,6 +45,12 @@ proc standard_cells {block} {
   return $cells
 }
 
+# Spare cells and the revision tie pairs carry only later changes of the function, so the
+# shares below count the function's cells alone.
+proc reserve_cell {inst} {
+  return [regexp {^spare_|u_revision_bit[./]u_tie_(high|low)$} [$inst getName]]
+}
+
 proc utilization {block} {
   set used 0.0
   foreach inst [standard_cells $block] {
@@ -61,10 +67,24 @@ proc utilization {block} {
 
 read_db $odb_file
 set block [ord::get_db_block]
-set cells [standard_cells $block]
+set cells {}
+set reserve {}
+foreach inst [standard_cells $block] {
+  if {[reserve_cell $inst]} {
+    lappend reserve $inst
+  } else {
+    lappend cells $inst
+  }
+}
 if {[llength $cells] == 0} {
   give_up "no standard cells in $odb_file"
 }
+set reserve_area 0.0
+foreach inst $reserve {
+  set reserve_area [expr {$reserve_area + [area $block [$inst getMaster]]}]
+}
+puts [format "spare and revision cells: %d, %.1f um2, counted apart from the function's cells" \
+  [llength $reserve] $reserve_area]
 
 # SLVT share of cells
 set slvt 0
