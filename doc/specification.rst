@@ -663,21 +663,20 @@ path.
 The n function flops of a level are spread over its eight chains so that
 chains 0 to (n mod 8) - 1 hold floor(n / 8) + 1 and the others floor(n / 8).
 Each slice chain then takes three spare flops (section Spare cells), so the
-slice's chains stay within one flop of each other. In the top, n counts the
-function flops and the ten spare flops together, and the same rule spreads
-them. The ten ``EXPORT_PEAK`` flops are stitched with the other top flops.
-The ECO of release 1.1 had put them into chain 7 alone, which then held ten
-flops more than the others, and from release 2.0 the top's chains are
-balanced again.
+slice's chains stay within one flop of each other. In the top, each spare
+flop joins the shortest chain at the time, ahead of a core-tree flop, so the
+top's chains also end within one flop of each other. The ten
+``EXPORT_PEAK`` flops are stitched with the other top flops. The ECO of
+release 1.1 had put them into chain 7 alone, which then held ten flops more
+than the others, and from release 2.0 the top's chains are balanced again.
 
 In release 1.0 a slice had 5,386 flops in chains of 673 and 674, and the
 top's own chains held 322 and 323 flops. Release 2.0 adds the twelve reset
 registers and the three spare flops per chain in a slice, and at the top the
 ten ``EXPORT_PEAK`` flops, the two flops of the register core's delayed reset
-and the ten spare flops. By the release 1.0 counts a slice chain then holds
-677 or 678 flops and a top chain 324 or 325, so a full load takes about
-6.8 us at 100 MHz. The exact lengths are those of the chain map of the
-release 2.0 build.
+and the twelve spare flops. A slice's 5,422 flops then stand in chains of 678
+(chains 0 to 5) and 677, and the top's 2,601 in chains of 326 (chain 0) and
+325, so a full load takes 6.78 us at 100 MHz.
 
 
 Spare cells
@@ -690,30 +689,34 @@ one ``TIELOx1`` that ties every input of the group low. At the smallest
 size of each cell a group takes about 1.0 um2.
 
 The count is about 1% of the level's own cells, so with ten spare cells in a
-group a level has one group per thousand cells. The pitch of the grid on
-which the groups stand follows from the level's free standard-cell area A
+group a level has one group per thousand cells. The cells are counted when
+the groups are inserted, after global placement, and the count therefore
+includes the buffers that placement has added by then. The pitch of the grid
+on which the groups stand follows from the level's free standard-cell area A
 and its group count n as
 
     p = sqrt(A / n),
 
 so that each group serves an equal share of the free area. A is the area of
 the placement rows outside the macros, their halos and the placement
-blockages. It was read with OpenROAD from the floorplan databases of the
-release 1.1 run (trc_slice-16 and trc_top-20) by summing the rows, with every
-row interval under a macro with its halo or under a placement blockage taken
-out. In both levels the flow already cuts the rows around each macro and its
-halo, and no row enters a blockage, so A equals the total row area. The tap
-and end cells placed with the floorplan take 39 um2 of the slice's rows and
-82 um2 of the top's. A includes them, since they change the pitch by only
-about 0.3%. The cell counts are those of the release 1.x synthesis, without
-the SRAMs and the slices.
+blockages, summed by the spare stage itself. The flow cuts the rows around
+each macro and its halo, and no row enters a blockage, so A equals the total
+row area. The tap and end cells placed with the floorplan take 39 um2 of the
+slice's rows and 82 um2 of the top's. A includes them, since they change the
+pitch by only about 0.3%.
 
-=========  ==========  ======  =============  =======
+=========  ==========  ======  =============  ========
 Level      Own cells   Groups  A              Pitch
-=========  ==========  ======  =============  =======
-trc_slice  24,266      24      7,420.2 um2    17.6 um
-trc_top    10,243      10      13,677.3 um2   37.0 um
-=========  ==========  ======  =============  =======
+=========  ==========  ======  =============  ========
+trc_slice  23,832      24      7,420.2 um2    17.58 um
+trc_top    11,760      12      13,677.3 um2   33.76 um
+=========  ==========  ======  =============  ========
+
+The slice's grid has four columns and six lines over the core. The top's
+free rows lie in a strip about 21 um high north of the slices and in the
+gaps beside and between the SRAMs, so its twelve points stand in one line
+along the core, and each point that falls on a macro moves to the nearest
+free place at least 0.6 pitch from every other group.
 
 No group stands over a slice or an SRAM. The groups are inserted after
 global placement. Every gate is ``dont_touch``, its inputs are tied low
@@ -723,8 +726,8 @@ repair step removes or resizes it.
 The spare flops follow the scan rule like every other flop. Each has its D
 input tied low, takes its clock from the nearest ungated leaf of its level's
 tree and is stitched into its level's chains. A slice has three per chain,
-so its eight chains stay equal. The top's ten join its chains, which are
-balanced again with the ten ``EXPORT_PEAK`` flops (section Scan). A later
+so its eight chains stay equal. The top's twelve join its shortest chains,
+which are balanced again with the ten ``EXPORT_PEAK`` flops (section Scan). A later
 release that takes a spare flop into the function thus finds it clocked and
 scanned. The spare flops carry no ``dont_touch``, because the tree builder
 stops on a flop that is ``dont_touch``. The scan check, the chain balance
