@@ -329,9 +329,10 @@ are covered by runs of the flow and of ``signoff``.
        rows, not 10, and 24 groups at 20 um need 9,600 um2, more than the
        slice's whole core of 8,988 um2 with its regfiles.
      - minor
-     - The count comes from 1% of each level's own cells (24 groups in a
-       slice, 10 in the top) and the pitch from its free row area as
-       sqrt(area / groups), 17.6 um in a slice and 37.0 um in the top.
+     - The count comes from 1% of each level's own cells after global
+       placement (24 groups in a slice, 12 in the top) and the pitch from its
+       free row area as sqrt(area / groups), 17.58 um in a slice and
+       33.76 um in the top.
      - Nonthra-TRC Specification, section Spare cells; CI floorplan check
        (spare groups counted and spaced); release 2.0 run
    * - D6
