@@ -38,6 +38,7 @@
    "+test=roots",
    "+test=register",
    "+test=resets",
+   "+test=reset_transfers",
    "+test=shift",
    "+test=shift_load"
   ]

@@ -53,6 +53,7 @@
    "+test=roots",
    "+test=register",
    "+test=resets",
+   "+test=reset_transfers",
    "+test=shift",
    "+test=shift_load"
   ]

@@ -76,3 +76,15 @@ reason = "no slice register is wider than 16 bits"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# planted faults of the slice's reset registers (interface, section Start-up, time and epochs)
+
+[[fault]]
+patch = "tests/cases/faults/pin_group_reset.patch"
+build = "true"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/reset_registers_bypassed.patch"
+build = "true"
+fails = "bench"

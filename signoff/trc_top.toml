@@ -164,3 +164,36 @@ fails = "bench"
 patch = "tests/cases/faults/read_data_bit_3.patch"
 build = "true"
 fails = "bench"
+
+# planted faults of the release 2.0 reset distribution and revision number (interface,
+# sections Start-up, time and epochs and Resets at the register port)
+
+[[fault]]
+patch = "tests/cases/faults/register_core_without_window.patch"
+build = "true"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/window_one_edge_early.patch"
+build = "true"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/register_core_reset_late.patch"
+build = "true"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/revision_bit_inverted.patch"
+build = "true"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/pin_group_reset.patch"
+build = "true"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/reset_registers_bypassed.patch"
+build = "true"
+fails = "bench"

@@ -203,6 +203,11 @@ module trc_tb;
   int unsigned headers_driven [PORTS];
   longint      core_reset_end = -1;
 
+  // F and R of the last core reset, as sampled at the pin
+  longint      reset_low_edge = -1;
+  longint      reset_high_edge = -1;
+  bit          reset_was_low = 1;
+
   always @(posedge clk) begin
     if (model != null && !test_mode) begin
       bit was_in_reset;
@@ -215,6 +220,11 @@ module trc_tb;
         core_resets++;
       if (!model.core_reset && core_was_in_reset)
         core_reset_end = model.edge_count;
+      if (!rst_n && !reset_was_low)
+        reset_low_edge = model.edge_count;
+      if (rst_n && reset_was_low)
+        reset_high_edge = model.edge_count;
+      reset_was_low = !rst_n;
       if (model.top_reset || model.slice_reset) begin
         exported_since_reset = 0;
         for (int p = 0; p < PORTS; p++) begin
@@ -262,9 +272,12 @@ module trc_tb;
   longint ack_fall_edge = -1;
   bit     ack_seen = 0;
   longint port_reset_last = 0;
+  longint port_release_edge = -1;
 
   always @(posedge reg_clk) begin
     reg_edge++;
+    if (reg_low_1 && reg_rst_n)
+      port_release_edge = reg_edge;
     port_reset = reg_low_2;
     reg_low_2 = reg_low_1;
     reg_low_1 = !reg_rst_n;
@@ -1977,6 +1990,7 @@ module trc_tb;
     logic [15:0] read_only [$];
 
     reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_ID, 32'h5452_4320, "ID of release 2.0");
     reg_expect(ADDR_EXPORT_PEAK, 0, "EXPORT_PEAK reset value");
     for (logic [15:0] address = 0; address <= ADDR_EXPORT_PEAK; address += 4)
       reg_read(address, data);
@@ -2154,6 +2168,7 @@ module trc_tb;
       @(negedge reg_clk);
       wait_count++;
     end while (csr_ack !== 1'b1 && wait_count < 100);
+    check({what, " read first after a register port reset, csr_ack edge"}, reg_edge, port_release_edge + 5);
     check({what, " read first after a register port reset"}, csr_rdata, expected);
     if (model.access_done && model.access_result_known)
       check({what, " read first after a register port reset, model"}, csr_rdata, model.access_result);
@@ -2199,6 +2214,291 @@ module trc_tb;
     if (completed || model.access_accept <= accepted_before)
       fail("EXPORT_PEAK read under a register port reset: expected accepted and not acknowledged");
     reg_expect(ADDR_EXPORT_PEAK, 0, "EXPORT_PEAK after a read that a register port reset cut off");
+  endtask
+
+  // Core and register port resets against register transfers, at the start-up counts of
+  // release 2.0. R is the first edge at which rst_n is sampled high again, and Q the first
+  // reg_clk edge at which reg_rst_n is.
+
+  // A write held across a core reset is done once or not at all. One that the core had
+  // not acknowledged when its reset began is carried out again after it, so the register
+  // holds the written value, and one acknowledged before it is cleared by it.
+  task automatic write_under_core_reset(logic [15:0] address, logic [31:0] value,
+                                        logic [31:0] reset_value, int unsigned offset);
+    logic [31:0] data;
+    bit completed;
+    bit written_after;
+    fork
+      csr_access(1, address, value, data, completed);
+      begin
+        @(posedge csr_req);
+        cycles(offset);
+        rst_n = 0;
+        cycles(16);
+        rst_n = 1;
+      end
+    join
+    cycles(6);
+    written_after = model.access_accept > reset_low_edge;
+    if (written_after)
+      check($sformatf("write of %h carried out after a core reset, accept edge", address),
+            model.access_accept, reset_high_edge + 5);
+    reg_read(address, data);
+    check($sformatf("%h after a core reset %0d cycles into its write", address, offset), data,
+          written_after ? value : reset_value);
+  endtask
+
+  // a read held from before R is accepted at R+5, the first edge at which the core accepts
+  task automatic read_across_core_reset(logic [15:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    bit completed;
+    fork
+      csr_access(0, address, 0, data, completed);
+      begin
+        @(posedge csr_req);
+        rst_n = 0;
+        cycles(16);
+        rst_n = 1;
+      end
+    join
+    check({what, " read first after a core reset, accept edge"}, model.access_accept, reset_high_edge + 5);
+    check({what, " read first after a core reset"}, data, expected);
+  endtask
+
+  // A read that a register port reset cuts off while csr_req stays high is sampled again
+  // from Q+2 as a new transfer, so its acknowledge rises at Q+5 with the core idle.
+  task automatic read_through_register_reset(logic [15:0] address, int unsigned offset);
+    int unsigned wait_count;
+    wait_csr_idle();
+    csr_busy = 1;
+    @(negedge reg_clk);
+    while (csr_ack === 1'b1)
+      @(negedge reg_clk);
+    csr_write = 0;
+    csr_addr = address;
+    csr_wdata = 0;
+    csr_req = 1;
+    repeat (offset) @(negedge reg_clk);
+    reg_rst_n = 0;
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1;
+    wait_count = 0;
+    do begin
+      @(negedge reg_clk);
+      wait_count++;
+    end while (csr_ack !== 1'b1 && wait_count < 100);
+    check($sformatf("read of %h held through a register port reset, csr_ack edge", address),
+          reg_edge, port_release_edge + 5);
+    if (!model.access_done || !model.access_result_known)
+      fail($sformatf("read of %h held through a register port reset: no result", address));
+    else begin
+      check($sformatf("read of %h held through a register port reset", address), csr_rdata,
+            model.access_result);
+      reads_checked++;
+    end
+    if (address == ADDR_ID)
+      check("ID held through a register port reset", csr_rdata, 32'h5452_4320);
+    csr_req = 0;
+    while (csr_ack === 1'b1)
+      @(negedge reg_clk);
+    csr_busy = 0;
+  endtask
+
+  // random configuration, traffic, collector and root state before a reset
+  task automatic random_state();
+    reg_write(ADDR_EPOCH_LENGTH, $urandom_range(16, 300));
+    reg_write(ADDR_ROOT_COUNT, $urandom_range(64, 80));
+    reg_write(ADDR_LOG_INDEX, $urandom);
+    for (int p = 0; p < PORTS; p++) begin
+      slice_write(p, CFG_SAMPLE_INTERVAL, $urandom_range(16, 40));
+      traffic[p] = TRAFFIC_RANDOM;
+      valid_percent[p] = $urandom_range(50, 100);
+    end
+    slice_write($urandom_range(0, PORTS - 1), CFG_ADMIT_THRESHOLD, $urandom_range(1, 8));
+    slice_write($urandom_range(0, PORTS - 1), CFG_OCC_THRESHOLD, $urandom_range(1, 63));
+    slice_write($urandom_range(0, PORTS - 1), CFG_FILTER_CYCLES, $urandom_range(1, 4));
+    ready_mode = READY_RANDOM;
+    ready_percent = $urandom_range(20, 90);
+    vc_random = $urandom_range(0, 1);
+    cycles(1);
+    if (!vc_random)
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < VCS; v++)
+          vc_occupancy[p][6*v +: 6] = $urandom_range(0, 1) ? 6'd63 : 6'd0;
+        vc_stall[p] = 8'($urandom);
+      end
+    cycles($urandom_range(100, 300));
+    for (int p = 0; p < PORTS; p++)
+      valid_percent[p] = 100;
+  endtask
+
+  // Stop the headers and VC status after edge R+3. The header sampled at R+4 is ignored
+  // and none follows, so every counter reads 0.
+  task automatic quiet_after_reset();
+    do
+      @(tick);
+    while (!(reset_high_edge > reset_low_edge && cycle >= reset_high_edge + 3));
+    for (int p = 0; p < PORTS; p++) begin
+      traffic[p] = TRAFFIC_IDLE;
+      header_queue[p].delete();
+    end
+    ready_mode = READY_HIGH;
+
+    // the status drawn at this falling edge is still random, and is sampled at R+4
+    vc_random = 0;
+    @(tick);
+    for (int p = 0; p < PORTS; p++) begin
+      vc_occupancy[p] = '0;
+      vc_stall[p] = '0;
+    end
+  endtask
+
+  // every register at its reset value, except one that a transfer may have written
+  task automatic expect_reset(string what, logic [15:0] address, logic [31:0] value,
+                              logic [15:0] written_address, logic [31:0] written_value);
+    reg_expect(address, address == written_address ? written_value : value, what);
+  endtask
+
+  task automatic expect_reset_values(string what, int p, logic [15:0] written_address = 16'hFFFF,
+                                     logic [31:0] written_value = 0);
+    expect_reset(what, ADDR_ROOT_FLAGS, 0, written_address, written_value);
+    expect_reset(what, ADDR_LOG_STATUS, 0, written_address, written_value);
+    expect_reset(what, ADDR_EXPORT_LEVEL, 0, written_address, written_value);
+    expect_reset(what, ADDR_EXPORT_PEAK, 0, written_address, written_value);
+    expect_reset(what, ADDR_EXPORT_COUNT, 0, written_address, written_value);
+    expect_reset(what, ADDR_ID, 32'h5452_4320, written_address, written_value);
+    expect_reset(what, ADDR_EPOCH_LENGTH, 65536, written_address, written_value);
+    expect_reset(what, ADDR_EPOCH_COUNT, 0, written_address, written_value);
+    expect_reset(what, ADDR_TIME_HI, 0, written_address, written_value);
+    expect_reset(what, ADDR_ROOT_COUNT, 256, written_address, written_value);
+    expect_reset(what, ADDR_LOG_INDEX, 0, written_address, written_value);
+    expect_reset(what, ADDR_LOG_HI, 0, written_address, written_value);
+    expect_reset(what, slice_address(p, CFG_SAMPLE_INTERVAL), 1024, written_address, written_value);
+    expect_reset(what, slice_address(p, CFG_ADMIT_THRESHOLD), 64, written_address, written_value);
+    expect_reset(what, slice_address(p, CFG_OCC_THRESHOLD), 48, written_address, written_value);
+    expect_reset(what, slice_address(p, CFG_FILTER_CYCLES), 32, written_address, written_value);
+    expect_reset(what, slice_address(p, CFG_SAMPLE_COUNT), 0, written_address, written_value);
+    expect_reset(what, slice_address(p, CFG_DROP_COUNT), 0, written_address, written_value);
+    expect_reset(what, slice_address(p, CFG_VC_STATUS), 0, written_address, written_value);
+    expect_reset(what, slice_address(p, CFG_HH_BASE + 1), 0, written_address, written_value);
+    expect_reset(what, slice_address(p, CFG_HH_BASE + 4 * p), 0, written_address, written_value);
+    for (int port = 0; port < PORTS; port++)
+      expect_reset(what, slice_address(port, CFG_FLIT_COUNT), 0, written_address, written_value);
+  endtask
+
+  // Both resets at their minimum lengths with rst_n released last, from a random state,
+  // reg_rst_n asserted offset reg_clk cycles into a transfer. rst_n falls 24 ns plus delay
+  // after reg_rst_n, so its 16 cycles end delay after reg_rst_n rises.
+  task automatic both_resets_in_transfer(int unsigned offset, real delay);
+    logic [31:0] data;
+    bit completed;
+    random_state();
+    fork
+      if (offset % 2)
+        csr_access(1, ADDR_LOG_INDEX, $urandom, data, completed);
+      else
+        csr_access(1, slice_address(offset % PORTS, CFG_FILTER_CYCLES), $urandom_range(2, 9), data,
+                   completed);
+      begin
+        @(posedge csr_req);
+        repeat (offset) @(negedge reg_clk);
+        fork
+          begin
+            reg_rst_n = 0;
+            repeat (4) @(negedge reg_clk);
+            reg_rst_n = 1;
+          end
+          begin
+            #(24.0 + delay);
+            rst_n = 0;
+            #16.0;
+            rst_n = 1;
+          end
+        join
+        quiet_after_reset();
+      end
+    join
+    wait_csr_idle();
+    expect_reset_values($sformatf("after both resets at offset %0d", offset), offset % PORTS);
+  endtask
+
+  // a core reset alone at its minimum length from a random state, offset cycles into a write
+  task automatic core_reset_in_transfer(int unsigned offset);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit completed;
+    bit written_after;
+    random_state();
+    value = 8'($urandom);
+    fork
+      csr_access(1, ADDR_LOG_INDEX, value, data, completed);
+      begin
+        @(posedge csr_req);
+        cycles(offset);
+        rst_n = 0;
+        cycles(16);
+        rst_n = 1;
+        quiet_after_reset();
+      end
+    join
+    wait_csr_idle();
+    written_after = model.access_accept > reset_low_edge;
+    expect_reset_values($sformatf("after a core reset at offset %0d", offset), offset % PORTS,
+                        ADDR_LOG_INDEX, written_after ? value : 0);
+  endtask
+
+  task automatic run_reset_transfers();
+    logic [31:0] data;
+
+    // a core reset in each cycle of a write to a top register and to a slice register
+    for (int p = 0; p < PORTS; p++) begin
+      traffic[p] = TRAFFIC_RANDOM;
+      valid_percent[p] = 80;
+    end
+    vc_random = 1;
+    for (int offset = 0; offset < 80; offset++)
+      write_under_core_reset(ADDR_EPOCH_LENGTH, 1000 + offset, 65536, offset);
+    for (int offset = 0; offset < 16; offset++)
+      write_under_core_reset(ADDR_ROOT_COUNT, 64 + 3 * offset, 256, offset);
+    for (int offset = 0; offset < 80; offset++)
+      write_under_core_reset(slice_address(offset % PORTS, CFG_SAMPLE_INTERVAL), 16 + offset, 1024,
+                             offset);
+
+    // the first access after a core reset, with headers on port 1 in every cycle
+    valid_percent[1] = 100;
+    read_across_core_reset(ADDR_TIME_LO, 3, "TIME_LO");
+    read_across_core_reset(ADDR_ID, 32'h5452_4320, "ID");
+    read_across_core_reset(ADDR_EPOCH_LENGTH, 65536, "EPOCH_LENGTH");
+    read_across_core_reset(ADDR_EXPORT_PEAK, 0, "EXPORT_PEAK");
+    read_across_core_reset(slice_address(1, CFG_FLIT_COUNT), 1, "FLIT_COUNT");
+    read_across_core_reset(slice_address(2, CFG_SAMPLE_INTERVAL), 1024, "SAMPLE_INTERVAL");
+    stop_traffic();
+
+    // reads that a register port reset cuts off with the request held
+    for (int offset = 0; offset < 6; offset++) begin
+      read_through_register_reset(offset % 2 ? ADDR_ID : ADDR_TIME_LO, offset);
+      reg_read(ADDR_TIME_HI, data);
+      read_through_register_reset(slice_address(offset % PORTS, CFG_FLIT_COUNT), offset);
+    end
+    access_after_register_reset();
+
+    // each reset at its minimum length from a random state, alone and together
+    for (int offset = 0; offset < 80; offset += 7)
+      core_reset_in_transfer(offset);
+    for (int offset = 0; offset < 8; offset++) begin
+      random_state();
+      transfer_under_register_reset(offset);
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      both_resets_in_transfer(offset, 0.4);
+      both_resets_in_transfer(offset, 5.4);
+    end
+
+    all_slices_write(CFG_SAMPLE_INTERVAL, 16);
+    for (int p = 0; p < PORTS; p++)
+      traffic[p] = TRAFFIC_RANDOM;
+    cycles(300);
+    finish_traffic();
   endtask
 
   task automatic run_resets();
@@ -2601,6 +2901,7 @@ module trc_tb;
       "roots": run_roots();
       "register": run_register();
       "resets": run_resets();
+      "reset_transfers": run_reset_transfers();
       "shift": run_shift();
       "shift_load": run_shift_load();
       default: fail($sformatf("unknown test %s", test_name));
