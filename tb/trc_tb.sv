@@ -382,8 +382,24 @@ module trc_tb;
     return header;
   endfunction
 
+  // Headers and VC status stop from edge R+5 of a core reset while quiet_after_release
+  // is set. The edge is counted on the model, because in the coverage build another
+  // process reads the module variable cycle one edge late.
+  bit quiet_after_release = 0;
+
   // drive on the falling edge, sampled at the next rising edge
   always @(negedge clk) begin
+    if (quiet_after_release && reset_high_edge > reset_low_edge &&
+        model.edge_count + 1 >= reset_high_edge + 5) begin
+      for (int p = 0; p < PORTS; p++) begin
+        traffic[p] = TRAFFIC_IDLE;
+        header_queue[p].delete();
+        vc_occupancy[p] <= '0;
+        vc_stall[p] <= '0;
+      end
+      vc_random = 0;
+      quiet_after_release = 0;
+    end
     for (int p = 0; p < PORTS; p++) begin
       header_t header;
       header = next_header(p);
@@ -2332,25 +2348,10 @@ module trc_tb;
       valid_percent[p] = 100;
   endtask
 
-  // Stop the headers and VC status after edge R+3. The header sampled at R+4 is ignored
-  // and none follows, so every counter reads 0.
+  // The header sampled at R+4 is ignored and none follows, so every counter reads 0.
   task automatic quiet_after_reset();
-    do
-      @(tick);
-    while (!(reset_high_edge > reset_low_edge && cycle >= reset_high_edge + 3));
-    for (int p = 0; p < PORTS; p++) begin
-      traffic[p] = TRAFFIC_IDLE;
-      header_queue[p].delete();
-    end
+    wait (!quiet_after_release);
     ready_mode = READY_HIGH;
-
-    // the status drawn at this falling edge is still random, and is sampled at R+4
-    vc_random = 0;
-    @(tick);
-    for (int p = 0; p < PORTS; p++) begin
-      vc_occupancy[p] = '0;
-      vc_stall[p] = '0;
-    end
   endtask
 
   // every register at its reset value, except one that a transfer may have written
@@ -2412,6 +2413,7 @@ module trc_tb;
             #(24.0 + delay);
             rst_n = 0;
             #16.0;
+            quiet_after_release = 1;
             rst_n = 1;
           end
         join
@@ -2437,6 +2439,7 @@ module trc_tb;
         cycles(offset);
         rst_n = 0;
         cycles(16);
+        quiet_after_release = 1;
         rst_n = 1;
         quiet_after_reset();
       end
