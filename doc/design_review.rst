@@ -281,9 +281,12 @@ are covered by runs of the flow and of ``signoff``.
        core's own reset before its acknowledge and is carried out again
        after the reset, so of the two cases only the second could be seen at
        the ports.
-     - resets (a core reset in each ``clk`` cycle of a write to a top
-       register and to a slice register, each done once or not at all, and
-       an access in the first cycle after the reset); release 2.0 run
+     - reset_transfers (a core reset at each of 80 ``clk`` offsets into a
+       write to ``EPOCH_LENGTH`` and to ``SAMPLE_INTERVAL`` and 16 into one to
+       ``ROOT_COUNT``, each done once or not at all, and held reads accepted
+       at R+5), resets, and the planted faults
+       ``register_core_without_window``, ``window_one_edge_early`` and
+       ``register_core_reset_late``, each caught; release 2.0 run
    * - D2
      - One spare flop per group with its clock tied low and off every chain
        leaves 106 flops in the tile (24 in each slice, 10 in the top) that
