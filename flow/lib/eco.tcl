@@ -76,9 +76,6 @@ proc route_arguments {} {
 
 # markers of a router report
 proc route_markers {report} {
-    if {![file exists $report]} {
-        return {}
-    }
     set channel [open $report]
     set text [read $channel]
     close $channel
@@ -126,15 +123,9 @@ if {$::env(ECO_STEP) eq "reroute"} {
     dict for {name rule} $rules {
         [$block findNet $name] setNonDefaultRule $rule
     }
-    set before [route_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
-    set new_markers {}
-    foreach marker [route_markers $drc_report] {
-        if {$marker ni $before} {
-            lappend new_markers $marker
-        }
-    }
-    if {[llength $new_markers]} {
-        error "eco: the reroute left [llength $new_markers] new violations, see $drc_report"
+    set markers [route_markers $drc_report]
+    if {[llength $markers]} {
+        error "eco: the reroute left [llength $markers] violations, see $drc_report"
     }
     if {![design_is_routed]} {
         error "eco: nets are left unrouted"
@@ -323,46 +314,6 @@ foreach net [$block getNets] {
     dict set connections [$net getName] [lsort $pins]
 }
 set added [dict create]
-
-# A macro clock pin on a register leaf loads it with tens of fF, which breaks the
-# clock slew limit and delays the registers. Each macro's clock pins get their own
-# buffer, unless they are the only loads of their net already.
-set index 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set groups [dict create]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set library_pin [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]]
-        if {![llength $library_pin] || ![get_property [lindex $library_pin 0] is_clock]} continue
-        dict lappend groups [$net getName] $iterm
-    }
-    dict for {name iterms} $groups {
-        set others 0
-        foreach iterm [[$block findNet $name] getITerms] {
-            if {[$iterm getInst] ne $inst && ![$iterm isOutputSignal]} {
-                incr others
-            }
-        }
-        if {!$others} continue
-        set pins {}
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $iterms {
-            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            lassign [$iterm getAvgXY] found x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set location [list [expr {$sum_x / [llength $iterms] / double($units)}] [expr {$sum_y / [llength $iterms] / double($units)}]]
-        insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location $location \
-            -buffer_name eco_macro_clock -net_name eco_macro_clock_net
-        puts "eco: [$inst getName] clock pins on their own buffer at $location"
-        incr index
-    }
-}
-dict set added "macro clock buffers" $index
 
 # Registers on port paths are to be clocked within 5% of the period (50 ps) of their clock's
 # mean arrival at every corner. ECO_PORT_SKEW gives the part of the period that a port register
@@ -726,21 +677,6 @@ if {[info exists ::env(ECO_BLOCK_INPUT_SLEW)] && $::env(ECO_BLOCK_INPUT_SLEW) ne
 }
 dict set added "repeaters at block inputs" $index
 
-# Setup, where ECO_SETUP_MARGIN (ps) is given, at the flow's constraints, which at the top keep
-# 25 ps more at the slices' clock pins. In the build at commit b0f3419 the routed top came out
-# of detailed routing 27.9 ps short at SS inside the register core (command_address_q[11] to
-# core_read_data[5], the launch clocked 39 ps after the capture), a path that the tree step's
-# estimate had met. repair_timing sizes and buffers on the routed database, with the nets that
-# it changes estimated from placement and every other net on its extraction, before hold is
-# repaired; the hold repair and the delay cells below keep their own setup checks.
-if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
-    set count [llength [$block getInsts]]
-    set before [sta::worst_slack -max]
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-    dict set added "setup buffers" [expr {[llength [$block getInsts]] - $count}]
-    puts [format "eco: setup repair from %.1f ps to %.1f ps" $before [sta::worst_slack -max]]
-}
-
 # The tree step adds 20 ps of hold uncertainty at the SRAM clock pins, against the placement
 # estimate. The extracted database is repaired at the constraints' own 8 ps.
 set sram_clocks {}
@@ -759,30 +695,6 @@ unset_dont_use $::env(ECO_DELAY_CELL)
 set count [llength [$block getInsts]]
 repair_timing -hold -hold_margin $margin -verbose
 dict set added "hold buffers" [expr {[llength [$block getInsts]] - $count}]
-
-# Endpoints that repair_timing leaves under the margin (RSZ-0064) get delay
-# cells before their pin, one at a time. A delay cell costs up to 60 ps of
-# setup at the slow corner, so none goes where less than 100 ps are left.
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
-}
-set index 0
-foreach name [lsort -unique $endpoints] {
-    set pin [sta::find_pin $name]
-    for {set round 0} {$round < 8} {incr round} {
-        set slack [get_property [find_timing_paths -to $pin -path_delay min] slack]
-        if {$slack >= $margin || [get_property [find_timing_paths -to $pin -path_delay max] slack] < 100} break
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [list $pin] \
-            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-            -buffer_name eco_hold -net_name eco_hold_net
-        incr index
-    }
-    puts [format "eco: %s at %.1f ps of hold slack after %d delay cells" $name \
-        [get_property [find_timing_paths -to $pin -path_delay min] slack] $round]
-}
-dict set added "delay cells" $index
 
 # shift-mode hold misses from the shift session, about 15 ps a delay cell at FF, where the
 # functional mode leaves at least 100 ps of setup
@@ -920,21 +832,6 @@ foreach net [$block getNets] {
         dict set rerouted $name 1
     }
 }
-# nets in the markers that the flow's own detailed route left are routed again too
-set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
-set route_markers {}
-if {[file exists $route_report]} {
-    set channel [open $route_report]
-    set text [read $channel]
-    close $channel
-    set route_markers [regexp -all -inline -line {^\s*bbox = .*$} $text]
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        if {[$block findNet $name] ne "NULL"} {
-            dict set rerouted $name 1
-            puts "eco: $name rerouted for a marker of the flow's detailed route"
-        }
-    }
-}
 foreach name [dict keys $rerouted] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -965,28 +862,14 @@ dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule
 }
 
-# The stage fails on any violation that the router leaves, except a marker that the flow's
-# own detailed route left at the same place and that rerouting its nets did not clear. That
-# one is reported, and sign-off's routing check judges it.
-set channel [open $drc_report]
-set markers [regexp -all -inline -line {^\s*bbox = .*$} [read $channel]]
-close $channel
-set new_markers {}
-foreach marker $markers {
-    if {$marker in $route_markers} {
-        puts "eco: marker left from the flow's detailed route: [string trim $marker]"
-    } else {
-        lappend new_markers $marker
-    }
-}
-puts "eco: [llength $markers] routing violations after detailed_route, [llength $new_markers] of them new"
-if {[llength $new_markers]} {
-    error "eco: detailed_route left [llength $new_markers] new violations, see $drc_report"
+set markers [route_markers $drc_report]
+puts "eco: [llength $markers] routing violations after detailed_route"
+if {[llength $markers]} {
+    error "eco: detailed_route left [llength $markers] violations, see $drc_report"
 }
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
 }
-puts "eco: [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log] nets over the antenna ratio"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
