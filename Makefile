@@ -157,7 +157,7 @@ build/%/eco.odb: build/%/stamps/eco.sha
 	for round in $$(seq 1 $(or $(ECO_ROUNDS.$*),1)); do \
 		if [ $$round -gt 1 ]; then cp $@ $(call results,$*)/5_route.odb || exit 1; fi; \
 		rm -f build/$*/reports/eco_nets_shift*.txt build/$*/reports/eco_nets_open.txt; \
-		for step in find $(if $(SHIFT_HOLD.$*),find_shift:slow find_shift:fast) fix reroute; do \
+		for step in find $(if $(SHIFT_HOLD.$*),find_shift:slow find_shift:fast) fix reroute check; do \
 			$(call orfs,$*) run RUN_SCRIPT='$$(ECO_TCL)' \
 				RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$(echo $$step | tr : _) \
 				ECO_STEP=$${step%:*} ECO_SHIFT_CORNER=$${step#*:} \

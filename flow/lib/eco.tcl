@@ -82,6 +82,34 @@ proc route_markers {report} {
     return [regexp -all -inline -line {^\s*bbox = .*$} $text]
 }
 
+# Signal pins over the ECO's limit at SS on the extraction in memory, as pin and slew pairs.
+# Clock pins are the tree's, and block inputs with a lower limit in their views fall under
+# the limit here and have a section of their own.
+proc extracted_slews {} {
+    set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+    set report [file rootname $::env(ECO_LIST)]_slew.rpt
+    report_check_types -scenes slow -max_slew -violators -max_count 100000 -digits 1 > $report
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set slews {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name slew]} continue
+        if {$slew <= $::env(ECO_MAX_SLEW)} continue
+        set pin [sta::find_pin $name]
+        if {$pin ne "NULL" && $pin ne ""} {
+            if {[get_property $pin is_clock]} continue
+        } else {
+            set pin [get_ports -quiet $name]
+            if {![llength $pin]} {
+                error "eco: no pin $name in the slew report"
+            }
+        }
+        lappend slews [list $pin $slew]
+    }
+    return $slews
+}
+
 # The nets that the fix step's extraction found open are routed again from the written
 # database: their wires go, the incremental global route gives them new guides, and the
 # detailed route connects them. Nets that keep their wires lose their non-default rules while
@@ -136,6 +164,32 @@ if {$::env(ECO_STEP) eq "reroute"} {
         error "eco: [llength $left] nets still open after the reroute: $left"
     }
     puts "eco: [llength $nets] nets open after the fix step routed again, none open now: $nets"
+    exit
+}
+
+# The last step of a round reads the round's database on a fresh extraction. Sign-off holds
+# every signal pin to the libraries' 320 ps, so the step fails on a pin over it, and a pin
+# between the ECO's limit and 320 ps is left to the next round's find step.
+if {$::env(ECO_STEP) eq "check"} {
+    source $::env(SCRIPTS_DIR)/load.tcl
+    file copy -force $::env(ECO_OUTPUT) $::env(RESULTS_DIR)/5_4_eco.odb
+    load_design 5_4_eco.odb 5_route.sdc
+    set_propagated_clock [all_clocks]
+    set open_nets [partial_nets]
+    puts "eco: [llength $open_nets] nets open: $open_nets"
+    set over {}
+    set failed {}
+    foreach entry [extracted_slews] {
+        lassign $entry pin slew
+        lappend over [format "%s %.1f" [get_full_name $pin] $slew]
+        if {$slew > 320} {
+            lappend failed [format "%s %.1f" [get_full_name $pin] $slew]
+        }
+    }
+    puts "eco: [llength $over] signal pins over $::env(ECO_MAX_SLEW) ps at SS on the extraction: [join $over ", "]"
+    if {[llength $failed] || [llength $open_nets]} {
+        error "eco: [llength $failed] signal pins over 320 ps at SS and [llength $open_nets] nets open"
+    }
     exit
 }
 set margin $::env(HOLD_SLACK_MARGIN)
@@ -258,23 +312,25 @@ if {$::env(ECO_STEP) eq "find"} {
     }
     report_corners before $margin
 
-    # Nets held at a constant by case analysis, such as the test clock's in
-    # the functional mode, are left alone: their slew is not timed here.
+    # Nets held at a constant by case analysis, such as the test clock's in the functional
+    # mode, have a rule of their own in the fix step.
     set nets {}
-    foreach pin [violators] {
+    set over {}
+    foreach entry [extracted_slews] {
+        lassign $entry pin slew
         if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
         if {$net eq "NULL"} {
-            puts "eco: [get_full_name $pin] is over its limit on a net without a database net, left to repair_design"
-            continue
+            error "eco: [get_full_name $pin] is over the limit on a net without a database net"
         }
         lappend nets [$net getName]
+        lappend over [format "%s %.1f" [get_full_name $pin] $slew]
     }
     set nets [lsort -unique $nets]
     set channel [open $list_file w]
     puts $channel [join $nets \n]
     close $channel
-    puts "eco: [llength $nets] nets over their slew limit: $nets"
+    puts "eco: [llength $nets] nets over $::env(ECO_MAX_SLEW) ps at SS on the extraction: $nets ([join $over ", "])"
     exit
 }
 
@@ -457,10 +513,6 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
 
-# Slew and capacitance go to repair_design. Its 5% margin covers the placement
-# estimate of the nets that the repairs change: without it, three pins brought
-# under 280 ps came out of extraction at 281 to 282 ps on top07. Nets that case
-# analysis holds constant are kept as they are.
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Nets that case analysis holds constant, such as test_mode's distribution and the shift
@@ -480,6 +532,31 @@ proc outside_blocks {block units x y} {
     }
     return 1
 }
+
+# halfway from one point to another (um), across first and then along unless that point lies
+# in a block and the other L-shaped path's does not
+proc halfway {block units from_x from_y to_x to_y} {
+    set dx [expr {$to_x - $from_x}]
+    set dy [expr {$to_y - $from_y}]
+    set half [expr {(abs($dx) + abs($dy)) / 2.0}]
+    set sx [expr {$dx < 0 ? -1 : 1}]
+    set sy [expr {$dy < 0 ? -1 : 1}]
+    if {$half <= abs($dx)} {
+        set first [list [expr {$from_x + $sx * $half}] $from_y]
+    } else {
+        set first [list $to_x [expr {$from_y + $sy * ($half - abs($dx))}]]
+    }
+    if {$half <= abs($dy)} {
+        set second [list $from_x [expr {$from_y + $sy * $half}]]
+    } else {
+        set second [list [expr {$from_x + $sx * ($half - abs($dy))}] $to_y]
+    }
+    if {![outside_blocks $block $units {*}$first] && [outside_blocks $block $units {*}$second]} {
+        return $second
+    }
+    return $first
+}
+
 set groups [dict create]
 foreach pin [violators] {
     if {[sta::pin_sim_logic_value $pin] ni {0 1}} continue
@@ -525,28 +602,7 @@ dict for {net_name over} $groups {
     if {![llength $pins]} continue
     set centre_x [expr {$sum_x / [llength $pins] / $units}]
     set centre_y [expr {$sum_y / [llength $pins] / $units}]
-    set from_x [expr {$driver_x / double($units)}]
-    set from_y [expr {$driver_y / double($units)}]
-    set dx [expr {$centre_x - $from_x}]
-    set dy [expr {$centre_y - $from_y}]
-    set half [expr {(abs($dx) + abs($dy)) / 2.0}]
-    set sx [expr {$dx < 0 ? -1 : 1}]
-    set sy [expr {$dy < 0 ? -1 : 1}]
-    # across first, then along; and along first, then across
-    if {$half <= abs($dx)} {
-        set first [list [expr {$from_x + $sx * $half}] $from_y]
-    } else {
-        set first [list $centre_x [expr {$from_y + $sy * ($half - abs($dx))}]]
-    }
-    if {$half <= abs($dy)} {
-        set second [list $from_x [expr {$from_y + $sy * $half}]]
-    } else {
-        set second [list [expr {$from_x + $sx * ($half - abs($dy))}] $centre_y]
-    }
-    set location $first
-    if {![outside_blocks $block $units {*}$first] && [outside_blocks $block $units {*}$second]} {
-        set location $second
-    }
+    set location [halfway $block $units [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}] $centre_x $centre_y]
     insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $pins -location $location \
         -buffer_name eco_held -net_name eco_held_net
     puts [format "eco: held net %s: %d loads on a repeater at %.1f %.1f, halfway to %.1f %.1f" \
@@ -555,6 +611,63 @@ dict for {net_name over} $groups {
 }
 dict set added "repeaters on held nets" $index
 
+# The nets that the find step listed over the ECO's limit at SS are split here, whatever the
+# placement estimate says of them. repair_design judges the nets that it changes from that
+# estimate, which in trc_top-19 kept net1622 (a 155 um wire from a BUFx16f to one load along
+# the south edge) under the limit while its extraction read 316 ps after both rounds. The half
+# of the loads farthest from the driver moves to a buffer at their centre, and a lone load to
+# a repeater halfway along the wire.
+set index 0
+foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: listed net $name is not in the database"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+    } else {
+        set bterms [$net getBTerms]
+        if {![llength $bterms]} {
+            error "eco: listed net $name has no driver"
+        }
+        set box [lindex [[lindex [[lindex $bterms 0] getBPins] 0] getBoxes] 0]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set ranked {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+    }
+    if {![llength $ranked]} {
+        error "eco: listed net $name has no cell among its loads"
+    }
+    set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {max(1, [llength $ranked] / 2) - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+        lassign $entry distance x y iterm
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set location [list [expr {$sum_x / [llength $far] / double($units)}] [expr {$sum_y / [llength $far] / double($units)}]]
+    if {[llength $ranked] == 1} {
+        set location [halfway $block $units [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}] {*}$location]
+    }
+    insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $pins -location $location \
+        -buffer_name eco_slew -net_name eco_slew_net
+    puts [format "eco: %s split, %d of its %d loads on a buffer at %.1f %.1f" $name [llength $far] [llength $ranked] {*}$location]
+    incr index
+}
+dict set added "slew splits" $index
+
+# The rest of slew and capacitance goes to repair_design. Its 5% margin covers the placement
+# estimate of the nets that it changes: without it, three pins brought under 280 ps came out
+# of extraction at 281 to 282 ps on top07.
 set held {}
 foreach pin [violators] {
     if {[sta::pin_sim_logic_value $pin] in {0 1}} {
@@ -567,55 +680,6 @@ if {[llength $held]} {
 set count [llength [$block getInsts]]
 repair_design -slew_margin 5
 dict set added "repair_design buffers" [expr {[llength [$block getInsts]] - $count}]
-
-# A listed net still over the limit: the half of the loads farthest from the
-# driver moves to a new buffer.
-set remaining {}
-foreach pin [violators] {
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net ne "NULL"} {
-        lappend remaining [$net getName]
-    }
-}
-set index 0
-foreach name $nets {
-    if {$name ni $remaining} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        puts "eco: $name is over its slew limit but not found in the database, left as it is"
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [$iterm getAvgXY] found driver_x driver_y
-        } else {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] < 2} continue
-    set ranked {}
-    foreach iterm $loads {
-        lassign [$iterm getAvgXY] found x y
-        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
-    }
-    set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-        lassign $entry distance x y iterm
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set location [list [expr {$sum_x / [llength $far] / double($units)}] [expr {$sum_y / [llength $far] / double($units)}]]
-    insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $pins -location $location \
-        -buffer_name eco_slew -net_name eco_slew_net
-    puts "eco: $name split, [llength $far] loads on a buffer at $location"
-    incr index
-}
-dict set added "slew splits" $index
 
 # A block's input pin carries the limit of the block's view (the slice's views hold each data
 # input to 40 ps). repair_design aims 5% under it from the placement estimate, and in a trial
