@@ -30,7 +30,7 @@ orfs_stages.eco = route
 orfs_stages.finish = final
 
 # variables that no ORFS stage lists
-stage_variables.eco = ECO_TCL ECO_BUFFER ECO_CLOCK_BUFFER ECO_MAX_SLEW ECO_DELAY_CELL HOLD_SLACK_MARGIN ECO_PORT_SKEW ECO_SHIFT_MARGIN ECO_BLOCK_INPUT_SLEW
+stage_variables.eco = ECO_TCL ECO_BUFFER ECO_CLOCK_BUFFER ECO_MAX_SLEW ECO_DELAY_CELL HOLD_SLACK_MARGIN ECO_PORT_SKEW ECO_SHIFT_MARGIN ECO_BLOCK_INPUT_SLEW ECO_SETUP_MARGIN
 
 # the ECO delays shift-mode hold paths to this slack, in ps
 export ECO_SHIFT_MARGIN = 30

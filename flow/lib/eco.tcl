@@ -741,6 +741,21 @@ if {[info exists ::env(ECO_BLOCK_INPUT_SLEW)] && $::env(ECO_BLOCK_INPUT_SLEW) ne
 }
 dict set added "repeaters at block inputs" $index
 
+# Setup, where ECO_SETUP_MARGIN (ps) is given, at the flow's constraints, which at the top keep
+# 25 ps more at the slices' clock pins. In the build at commit b0f3419 the routed top came out
+# of detailed routing 27.9 ps short at SS inside the register core (command_address_q[11] to
+# core_read_data[5], the launch clocked 39 ps after the capture), a path that the tree step's
+# estimate had met. repair_timing sizes and buffers on the routed database, with the nets that
+# it changes estimated from placement and every other net on its extraction, before hold is
+# repaired; the hold repair and the delay cells below keep their own setup checks.
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+    set count [llength [$block getInsts]]
+    set before [sta::worst_slack -max]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    dict set added "setup buffers" [expr {[llength [$block getInsts]] - $count}]
+    puts [format "eco: setup repair from %.1f ps to %.1f ps" $before [sta::worst_slack -max]]
+}
+
 # The tree step adds 20 ps of hold uncertainty at the SRAM clock pins, against the placement
 # estimate. The extracted database is repaired at the constraints' own 8 ps.
 set sram_clocks {}
@@ -934,6 +949,11 @@ if {[llength $markers]} {
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
 }
+# The kit has no antenna rules, so the count is always 0, but check_antennas also orders the
+# router's wires before they are written, as the flow's route stage does. In a trial without
+# it the database came out 7.7 MB larger, and the reroute step's detailed route found 542 of
+# its nets broken.
+puts "eco: [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log] nets over the antenna ratio"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

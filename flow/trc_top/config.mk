@@ -71,6 +71,8 @@ export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
 # the slices' data inputs over 34 ps after repair get a repeater beside the pin, 15% under the
 # 40 ps of the slices' views
 export ECO_BLOCK_INPUT_SLEW = trc_slice 34
+# setup repair on the routed database, to this margin over the flow's constraints
+export ECO_SETUP_MARGIN = 5
 # Port registers clocked more than 3.5% of the period before the clock's mean at SS get a clock
 # buffer, and those more than 4.6% after it move up their branch (the specification allows 5%
 # either way). The first ECO round reads the routed database, whose mean comes about 25 ps
