@@ -71,6 +71,7 @@ trc_top-17    f2e2918 empty build, ECO 1c19bed, rec.    SIGNOFF FAIL     +19.6  
 trc_top-18    release build, ECO 4acfcf3, recorded      SIGNOFF PASS     +30.9     0       +10.0     0         0      2,044.8 um2, 5.58% hold buf.
 trc_top-19    262d8f4 release build, recorded           SIGNOFF PASS     +30.9     0       +10.0     0         0      2,044.8 um2, 5.58% hold buf.
 trc_top-20    da1c28d release 1.1 run, recorded         SIGNOFF PASS     +30.9     0       +10.0     0         0      2,044.8 um2, 5.58% hold buf.
+eco_slew-01   ECO round 1 of c2a5a80 on trc_top-19      ECO, one round   +19.5     0       +5.1      0         0      worst signal slew 272.8 ps at SS
 ============  ========================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The WNS and hold of trc_top-06 and trc_top-08 are the worst over both modes
@@ -97,7 +98,9 @@ release build: the same make on a fresh clone of commit 262d8f4, with
 nothing landing while it ran, which gave the same layout and figures.
 trc_slice-16 and trc_top-20 are release 1.0 built again in release 1.1's
 run (commit da1c28d), the same as trc_slice-15 and trc_top-19 stage by
-stage, and signed off with the current testbench.
+stage, and signed off with the current testbench. eco_slew-01 is one round
+of the ECO with the slew repair on extraction, run on a copy of
+trc_top-19's routed database and not signed off. Its figures are the flow's.
 
 Release 1.1 ECO
 ---------------

@@ -118,7 +118,9 @@ skew; the ECO's setup repair found nothing under its margin in trc_top-17
 to trc_top-19, so that repair has not yet been seen at work; the worst
 signal slew of the top is 316 ps at SS against 320, on a long single-load
 net (`net1622`) that the ECO's slew repair leaves, since the resizer's wire
-estimate sees it under the limit; the tree step's shift-mode sessions do not
+estimate sees it under the limit (the ECO now splits every net that its
+extraction reads over 280 ps at SS, which gave 272.8 ps after one round on
+trc_top-19's routed database, run record eco_slew-01); the tree step's shift-mode sessions do not
 time the registers behind clock gates (OpenSTA passes no edge through an ICG
 whose test enable is held at 1), so the routed ECO adds their shift-mode
 delay cells (329 in trc_top-19); the ECO's delay-cell estimate is rough and
