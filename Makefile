@@ -166,8 +166,11 @@ build/%/eco.odb: build/%/stamps/eco.sha
 		done; \
 	done
 
-# final report and GDS, from the ECO's database at the levels that need one
+# Final report and GDS, from the ECO's database. The slice takes the ECO as well since release
+# 2.0: its routed database (trc_slice-17) read 335 ps of slew at SS on an 85-load scan-enable
+# net that placement had sized from its estimate, and -1.0 ps of hold at FF on an input pin.
 ECO.trc_top = 1
+ECO.trc_slice = 1
 finish_from = $(if $(ECO.$1),eco,route)
 
 .PHONY: finish-%
