@@ -1,18 +1,18 @@
 name,figure,value
 trc_slice,bench_export_records_per_cycle,0.5
 trc_slice,bench_headers_per_cycle,4
-trc_slice,cell_area_um2,4362.6
+trc_slice,cell_area_um2,4423.16
 trc_slice,core_area_um2,8987.81
 trc_slice,die_area_um2,9414.25
 trc_slice,excepted_endpoints,0
 trc_slice,exceptions,2
-trc_slice,hold_slack_ns,0.003866
+trc_slice,hold_slack_ns,-0.00103
 trc_slice,period_ns,1
-trc_slice,power_mw,32.2172
-trc_slice,setup_slack_ns,0.005269
-trc_slice,synth_cells,24266
-trc_slice,timed_endpoints,22540
-trc_slice,wire_length_um,152610
+trc_slice,power_mw,32.4433
+trc_slice,setup_slack_ns,0.025634
+trc_slice,synth_cells,24319
+trc_slice,timed_endpoints,22636
+trc_slice,wire_length_um,156649
 trc_slice-shift,bench_export_records_per_cycle,0.5
 trc_slice-shift,bench_headers_per_cycle,4
 trc_slice-shift,cell_area_um2,4362.6
