@@ -50,9 +50,13 @@ Failures
   on ``net2974``, one ``BUFx5`` driving 85 loads. In trc_slice-15 the same
   part of the scan-enable tree was a ``BUFx6f`` on 58 loads. Placement sized
   the tree from its estimate and nothing after routing judges its slew.
-* slack: hold at FF is -1.0 ps on ``vc_occupancy[23]`` to
-  ``occupancy_c0[23]`` (the boundary hold margin of -25 ps), against +3.9 ps
+* slack: hold at FF is -1.0 ps on ``epoch_roll`` to ``roll_c0`` (one of
+  11,228 endpoints, with the boundary hold margin of -25 ps), against +3.9 ps
   in trc_slice-15.
+
+The shift variant failed on the same two items::
+
+    SIGNOFF FAIL trc_slice-shift (not signed off): 26 passed; failed: slack, electrical
 
 Everything else passed, among it equivalence, LVS, DRC (no judged marker),
 the bench, coverage (100% lines and branches), mutants (28 of 30 and 18 of
