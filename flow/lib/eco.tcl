@@ -96,15 +96,19 @@ proc extracted_slews {} {
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name slew]} continue
         if {$slew <= $::env(ECO_MAX_SLEW)} continue
-        set pin [sta::find_pin $name]
-        if {$pin ne "NULL" && $pin ne ""} {
-            if {[get_property $pin is_clock]} continue
-        } else {
+        # A port's name passed to sta::find_pin and then to get_property crashed the session
+        # (signal 11 on scan_top_out[4] in the first 2.0 build), so ports are looked up as
+        # ports, and clock pins are told by their database net.
+        if {[string first / $name] < 0} {
             set pin [get_ports -quiet $name]
-            if {![llength $pin]} {
-                error "eco: no pin $name in the slew report"
-            }
+        } else {
+            set pin [get_pins -quiet $name]
         }
+        if {![llength $pin]} {
+            error "eco: no pin $name in the slew report"
+        }
+        set net [sta::sta_to_db_net [get_nets -quiet -of_objects $pin]]
+        if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "CLOCK"} continue
         lappend slews [list $pin $slew]
     }
     return $slews
