@@ -82,7 +82,8 @@ proc route_markers {report} {
     return [regexp -all -inline -line {^\s*bbox = .*$} $text]
 }
 
-# Signal pins over the ECO's limit at SS on the extraction in memory, as pin and slew pairs.
+# Signal pins over the ECO's limit at SS on the extraction in memory, each as its name, slew,
+# database net and whether case analysis holds it constant.
 # Clock pins are the tree's, and block inputs with a lower limit in their views fall under
 # the limit here and have a section of their own.
 proc extracted_slews {} {
@@ -96,20 +97,27 @@ proc extracted_slews {} {
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name slew]} continue
         if {$slew <= $::env(ECO_MAX_SLEW)} continue
-        # A port's name passed to sta::find_pin and then to get_property crashed the session
-        # (signal 11 on scan_top_out[4] in the first 2.0 build), so ports are looked up as
-        # ports, and clock pins are told by their database net.
+        # A port is looked up in the database, since sta::find_pin with get_property crashed
+        # the session on scan_top_out[4] in the first 2.0 build and the STA commands used
+        # below take no ports. A port is never held constant here, and clock pins are told by
+        # their database net.
         if {[string first / $name] < 0} {
-            set pin [get_ports -quiet $name]
+            set bterm [[ord::get_db_block] findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "eco: no port $name in the slew report"
+            }
+            set net [$bterm getNet]
+            set held 0
         } else {
             set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                error "eco: no pin $name in the slew report"
+            }
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            set held [expr {[sta::pin_sim_logic_value $pin] in {0 1}}]
         }
-        if {![llength $pin]} {
-            error "eco: no pin $name in the slew report"
-        }
-        set net [sta::sta_to_db_net [get_nets -quiet -of_objects $pin]]
-        if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "CLOCK"} continue
-        lappend slews [list $pin $slew]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+        lappend slews [list $name $slew $net $held]
     }
     return $slews
 }
@@ -184,10 +192,10 @@ if {$::env(ECO_STEP) eq "check"} {
     set over {}
     set failed {}
     foreach entry [extracted_slews] {
-        lassign $entry pin slew
-        lappend over [format "%s %.1f" [get_full_name $pin] $slew]
+        lassign $entry name slew
+        lappend over [format "%s %.1f" $name $slew]
         if {$slew > 320} {
-            lappend failed [format "%s %.1f" [get_full_name $pin] $slew]
+            lappend failed [format "%s %.1f" $name $slew]
         }
     }
     puts "eco: [llength $over] signal pins over $::env(ECO_MAX_SLEW) ps at SS on the extraction: [join $over ", "]"
@@ -321,14 +329,13 @@ if {$::env(ECO_STEP) eq "find"} {
     set nets {}
     set over {}
     foreach entry [extracted_slews] {
-        lassign $entry pin slew
-        if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
-        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        lassign $entry name slew net held
+        if {$held} continue
         if {$net eq "NULL"} {
-            error "eco: [get_full_name $pin] is over the limit on a net without a database net"
+            error "eco: $name is over the limit on a net without a database net"
         }
         lappend nets [$net getName]
-        lappend over [format "%s %.1f" [get_full_name $pin] $slew]
+        lappend over [format "%s %.1f" $name $slew]
     }
     set nets [lsort -unique $nets]
     set channel [open $list_file w]
@@ -646,7 +653,8 @@ foreach name $nets {
         lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
     }
     if {![llength $ranked]} {
-        error "eco: listed net $name has no cell among its loads"
+        puts "eco: $name drives only ports, left to repair_design"
+        continue
     }
     set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {max(1, [llength $ranked] / 2) - 1}]]
     set pins {}
