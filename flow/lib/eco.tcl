@@ -897,17 +897,27 @@ foreach inst [$block getInsts] {
     }
     dict lappend rows [[$inst getBBox] yMin] $inst
 }
-set reach [expr {round(0.5 * $units)}]
+# The nets of every cell within 2 um of a changed cell, in its row and the rows above and
+# below, are routed again with it. With only the same row's cells within 0.5 um, the slice's
+# first ECO (trc_slice-18) stopped with DRT-1231 on a flop's scan enable pin whose access the
+# kept wires blocked, and a second detailed_route in the same session then kept all of its
+# 1,175 violations through 64 iterations.
+set reach_x [expr {round(2.0 * $units)}]
+set reach_y [expr {round(0.3 * $units)}]
 set rerouted [dict create]
 foreach inst $changed {
     set box [$inst getBBox]
-    foreach neighbour [dict get $rows [$box yMin]] {
-        set neighbour_box [$neighbour getBBox]
-        if {[$neighbour_box xMax] < [$box xMin] - $reach || [$neighbour_box xMin] > [$box xMax] + $reach} continue
-        foreach iterm [$neighbour getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set rerouted [$net getName] 1
+    dict for {row_y members} $rows {
+        if {$row_y < [$box yMin] - $reach_y - [$box dy] || $row_y > [$box yMax] + $reach_y} continue
+        foreach neighbour $members {
+            set neighbour_box [$neighbour getBBox]
+            if {[$neighbour_box xMax] < [$box xMin] - $reach_x || [$neighbour_box xMin] > [$box xMax] + $reach_x
+                || [$neighbour_box yMax] < [$box yMin] - $reach_y || [$neighbour_box yMin] > [$box yMax] + $reach_y} continue
+            foreach iterm [$neighbour getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set rerouted [$net getName] 1
+                }
             }
         }
     }
@@ -947,46 +957,7 @@ foreach net [$block getNets] {
 
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-
-# A pin whose access the kept wires around it block stops the router with DRT-1231, as on
-# g_row[0].u_row.new_word_c6[58]/SE in the slice's first ECO (trc_slice-18). The wires of
-# every net within 3 um of such a pin go too, and the route is run again, at most twice more.
-set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -verbose 1 {*}[route_arguments]} message]} break
-    if {$attempt > 2 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
-        error $message
-    }
-    set channel [open $log_file]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    set reach [expr {round(3.0 * $units)}]
-    set cleared 0
-    global_route -start_incremental
-    foreach {line pin} $pins {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco: no instance for pin $pin"
-        }
-        set box [$inst getBBox]
-        foreach other [$block getInsts] {
-            set other_box [$other getBBox]
-            if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
-                || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                    incr cleared
-                }
-            }
-        }
-    }
-    global_route -end_incremental
-    puts "eco: detailed_route stopped on a pin without access ([expr {[llength $pins] / 2}] reported), $cleared more nets cleared, attempt [expr {$attempt + 1}]"
-}
+detailed_route -output_drc $drc_report -verbose 1 {*}[route_arguments]
 
 dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule
