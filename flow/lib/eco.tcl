@@ -908,7 +908,7 @@ set rerouted [dict create]
 foreach inst $changed {
     set box [$inst getBBox]
     dict for {row_y members} $rows {
-        if {$row_y < [$box yMin] - $reach_y - [$box dy] || $row_y > [$box yMax] + $reach_y} continue
+        if {$row_y < 2 * [$box yMin] - [$box yMax] - $reach_y || $row_y > [$box yMax] + $reach_y} continue
         foreach neighbour $members {
             set neighbour_box [$neighbour getBBox]
             if {[$neighbour_box xMax] < [$box xMin] - $reach_x || [$neighbour_box xMin] > [$box xMax] + $reach_x
