@@ -933,6 +933,16 @@ foreach net [$block getNets] {
         dict set rerouted $name 1
     }
 }
+# ECO_REROUTE_ALL = 1 routes every signal net again. In the slice the reroute set of the nets
+# near the changed cells still met DRT-1231 in a later iteration, on a pin of an untouched net
+# (trc_slice-18).
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set rerouted [$net getName] 1
+        }
+    }
+}
 foreach name [dict keys $rerouted] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {

@@ -52,6 +52,7 @@ export ECO_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export ECO_MAX_SLEW = 280
 export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
+export ECO_REROUTE_ALL = 1
 
 # timing views: every data input is held to 40 ps of slew at the top (specification, section
 # Boundary input slew)
