@@ -28,8 +28,12 @@ c3b6dae    the slice finishes through the ECO               detailed_route stopp
 a3e5726    reroute the nets of every cell within 2 um of    the step stopped in the new code
            a changed cell, in its row and the rows next     (``dy`` is no method of a database box)
            to it, and drop the retry
-d0646eb    the same, with the box height read from its      see Result
-           corners
+d0646eb    the same, with the box height read from its      5,752 nets rerouted; the first iteration
+           corners                                          passed (8,710 violations), and the third
+                                                            stopped with DRT-1231 on
+                                                            ``g_row[1].u_row.read_counts_c3[50]/D``
+d4f920f    ``ECO_REROUTE_ALL = 1`` for the slice: every     see Result
+           signal net is routed again after the repairs
 =========  ===============================================  ==========================================
 
 The same-session retry was removed, since the router's state after DRT-1231
@@ -42,9 +46,9 @@ changes are scattered.
 Result
 ------
 
-With commit d0646eb the fix step rerouted 5,752 nets around the 157 changed
-cells, and its detailed route passed the first iteration without DRT-1231
-(8,710 violations after it, 950 in the third). The run was still routing
-when this record was written, so it has no routed database, no sign-off and
-no figures yet. The slice's release 2.0 figures therefore still come from
+Commit d4f920f was still in its fix step when this record was written, so
+the slice's ECO has not yet written a routed database, and it has no
+sign-off and no figures. With ``ECO.trc_slice`` set, the slice's build stops
+in the ECO until a reroute passes, so a release run cannot start from this
+commit without it. The slice's release 2.0 figures still come from
 trc_slice-17.
