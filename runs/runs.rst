@@ -26,7 +26,7 @@ trc_slice-14  9d5ee26 release build, recorded          SIGNOFF PASS     +5.3    
 trc_slice-15  262d8f4 release build, recorded          SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
 trc_slice-16  da1c28d release 1.1 run, recorded        SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
 trc_slice-17  f897b1f release 2.0, first build        SIGNOFF FAIL     +25.6     0       -1.0      0         0      4,423.2 um2, 62.2%
-trc_slice-18  d4f920f ECO on trc_slice-17's route     ECO routing      ``-``     ``-``   ``-``     0         ``-``  157 cells changed, 5,752 nets
+trc_slice-18  d4f920f ECO on trc_slice-17's route     ECO, stopped     ``-``     ``-``   ``-``     0         ``-``  157 cells changed, 5,752 nets
 ============  ======================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The DRC column counts markers that sign-off judges. The 14,195 markers in rules

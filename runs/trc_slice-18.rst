@@ -32,8 +32,8 @@ d0646eb    the same, with the box height read from its      5,752 nets rerouted;
            corners                                          passed (8,710 violations), and the third
                                                             stopped with DRT-1231 on
                                                             ``g_row[1].u_row.read_counts_c3[50]/D``
-d4f920f    ``ECO_REROUTE_ALL = 1`` for the slice: every     see Result
-           signal net is routed again after the repairs
+d4f920f    ``ECO_REROUTE_ALL = 1`` for the slice: every     stopped in the fix step, not run to the
+           signal net is routed again after the repairs     end (see Result)
 =========  ===============================================  ==========================================
 
 The same-session retry was removed, since the router's state after DRT-1231
@@ -46,9 +46,10 @@ changes are scattered.
 Result
 ------
 
-Commit d4f920f was still in its fix step when this record was written, so
-the slice's ECO has not yet written a routed database, and it has no
-sign-off and no figures. With ``ECO.trc_slice`` set, the slice's build stops
+The trial of commit d4f920f was stopped in its fix step, before it routed,
+because a full reroute of the slice takes about an hour and would not have
+ended in the time left. It is the next run. The slice's ECO has therefore
+not yet written a routed database, and it has no sign-off and no figures. With ``ECO.trc_slice`` set, the slice's build stops
 in the ECO until a reroute passes, so a release run cannot start from this
 commit without it. The slice's release 2.0 figures still come from
 trc_slice-17.

@@ -62,8 +62,8 @@ Known weaknesses:
 
 * The slice's ECO is new in release 2.0 and has not yet written a routed
   database: its detailed route stopped twice with DRT-1231, and the trial
-  that routes every net again had not ended at this commit (run record
-  trc_slice-18). Until one passes, the slice's build stops in its ECO.
+  that routes every net again (commit d4f920f) was stopped before it routed
+  (run record trc_slice-18). Until one passes, the slice's build stops in its ECO.
 * The routed ECO's setup repair and the antenna count are kept although
   they changed nothing in release 1.x, because the reroute failed without
   them (run record eco_slew-01).
