@@ -60,6 +60,9 @@ Result
 
 With commit d0646eb the first round's fix step rerouted 3,415 nets around
 the 480 changed cells, and its detailed route passed the point of the
-earlier stop with 12 violations left in the second iteration. The run was
-still routing when this record was written: the second ECO round, the GDS,
-the views and sign-off of this top have not run.
+earlier stop without DRT-1231. From the fifth iteration on it held three
+violations, and it was still in its nineteenth (stubborn tiles) iteration
+with those three when this record was written. The step fails on any
+violation that the router leaves, so this round would not pass as it
+stands. The second ECO round, the GDS, the views and sign-off of this top
+have not run.

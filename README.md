@@ -34,8 +34,8 @@ Development runs of release 2.0 so far:
 * trc_top-21 built the top on trc_slice-17's views through routing (setup
   +81.8 ps at SS and hold -9.7 ps at FF on the flow's extraction before the
   ECO). Its ECO and sign-off are in run record trc_top-21.
-* CI (`.ci/run` on a clean clone of commit ad90cf5, four threads beside
-  other runs): 13 of 13 steps passed in 30 minutes.
+* CI (`.ci/run` on a clean clone of commit 6690e79, eight threads beside
+  one 7-thread run): 13 of 13 steps passed in 17 min 44 s.
 
 ## Targets
 
@@ -93,7 +93,7 @@ installed.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks with coverage and mutants at both levels, the top's beside the slice's placement, the slice through placement with its checks, the slice's views from placement, the top through placement, the early constraint runs and the floorplan and scan check at both levels, spares and revision ties included (30 minutes on four threads beside other runs, local run of `.ci/run` on a clean clone of commit ad90cf5) |
+| `make ci` | the test command: function checks with coverage and mutants at both levels, the top's beside the slice's placement, the slice through placement with its checks, the slice's views from placement, the top through placement, the early constraint runs and the floorplan and scan check at both levels, spares and revision ties included (17 min 44 s on eight threads, local run of `.ci/run` on a clean clone of commit 6690e79) |
 | `make place-trc_slice`, `make place-trc_top` | a level through detailed placement; `synth`, `floorplan`, `gpl`, `cts`, `route`, `eco` (repairs on the routed database) and `finish` name the other stages |
 | `make views-trc_slice` | the slice's abstract LEF, Liberty per corner, netlist, SPEF and SDC for the top (`VIEWS_FROM=final` once routed) |
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level and its shift variant (`RECORD=1` records them, and `RELEASE=1` then runs `signoff run --release` on all four), the project's own scripts (scan shift, four-state, targets, flat timing, the hand-off LEFs against release 1.1's) and the drop maps; several hours |
