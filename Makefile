@@ -161,6 +161,7 @@ build/%/eco.odb: build/%/stamps/eco.sha
 			$(call orfs,$*) run RUN_SCRIPT='$$(ECO_TCL)' \
 				RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$(echo $$step | tr : _) \
 				ECO_STEP=$${step%:*} ECO_SHIFT_CORNER=$${step#*:} \
+				ECO_LAST_ROUND=$$([ $$round -eq $(or $(ECO_ROUNDS.$*),1) ] && echo 1 || echo 0) \
 				ECO_LIST=$(CURDIR)/build/$*/reports/eco_nets.txt \
 				ECO_OUTPUT=$(CURDIR)/$@ || exit 1; \
 		done; \

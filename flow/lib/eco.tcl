@@ -180,8 +180,12 @@ if {$::env(ECO_STEP) eq "reroute"} {
 }
 
 # The last step of a round reads the round's database on a fresh extraction. Sign-off holds
-# every signal pin to the libraries' 320 ps, so the step fails on a pin over it, and a pin
-# between the ECO's limit and 320 ps is left to the next round's find step.
+# every signal pin to the libraries' 320 ps, so the last round (ECO_LAST_ROUND = 1) fails on a
+# pin over it, and a pin between the ECO's limit and 320 ps is left to the next round's find
+# step. An earlier round leaves every slew to the next one: in the first 2.0 top, the first
+# round's repeaters left five pins of held test-mode nets at 433 to 449 ps, which the second
+# round's section for held nets is there to repair, as it did in release 1.x. An open net
+# fails every round.
 if {$::env(ECO_STEP) eq "check"} {
     source $::env(SCRIPTS_DIR)/load.tcl
     file copy -force $::env(ECO_OUTPUT) $::env(RESULTS_DIR)/5_4_eco.odb
@@ -199,8 +203,15 @@ if {$::env(ECO_STEP) eq "check"} {
         }
     }
     puts "eco: [llength $over] signal pins over $::env(ECO_MAX_SLEW) ps at SS on the extraction: [join $over ", "]"
-    if {[llength $failed] || [llength $open_nets]} {
-        error "eco: [llength $failed] signal pins over 320 ps at SS and [llength $open_nets] nets open"
+    if {[llength $open_nets]} {
+        error "eco: [llength $open_nets] nets open"
+    }
+    if {[llength $failed]} {
+        if {$::env(ECO_LAST_ROUND) ne "1"} {
+            puts "eco: [llength $failed] signal pins over 320 ps at SS, left to the next round"
+            exit
+        }
+        error "eco: [llength $failed] signal pins over 320 ps at SS after the last round"
     }
     exit
 }
