@@ -203,6 +203,12 @@ if {$::env(ECO_STEP) eq "check"} {
         }
     }
     puts "eco: [llength $over] signal pins over $::env(ECO_MAX_SLEW) ps at SS on the extraction: [join $over ", "]"
+    # worst slacks of the two-corner session on the same extraction, for the log only: sign-off
+    # times one corner a session
+    foreach corner $::env(CORNERS) {
+        puts [format "eco: check, %s corner: setup %.1f ps, hold %.1f ps" $corner \
+            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    }
     if {[llength $open_nets]} {
         error "eco: [llength $open_nets] nets open"
     }
@@ -944,12 +950,20 @@ foreach net [$block getNets] {
         dict set rerouted $name 1
     }
 }
-# ECO_REROUTE_ALL = 1 routes every signal net again. In the slice the reroute set of the nets
-# near the changed cells still met DRT-1231 in a later iteration, on a pin of an untouched net
-# (trc_slice-18).
-if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"} {
+# ECO_REROUTE_ALL = 1 routes every signal net again, clock nets included. In the slice the
+# reroute set of the nets near the changed cells still met DRT-1231 in a later iteration, on a
+# pin of an untouched net (trc_slice-18). ECO_REROUTE_ALL = data keeps the wires of the clock
+# nets that the repairs left unchanged: at the top, whose ECO has two rounds, the first round's
+# reroute with the clock nets (trc_top-21) moved 234 endpoints under the 10 ps hold margin at
+# FF on the second round's extraction, where the first round's own estimate had left one.
+set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] ? $::env(ECO_REROUTE_ALL) : ""}]
+if {$reroute_all ni {"" 0 1 data}} {
+    error "eco: ECO_REROUTE_ALL is '$reroute_all', not 0, 1 or data"
+}
+if {$reroute_all in {1 data}} {
+    set kept_types [expr {$reroute_all eq "data" ? {POWER GROUND CLOCK} : {POWER GROUND}}]
     foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
+        if {[$net getSigType] ni $kept_types} {
             dict set rerouted [$net getName] 1
         }
     }
