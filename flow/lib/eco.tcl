@@ -952,18 +952,12 @@ foreach net [$block getNets] {
 }
 # ECO_REROUTE_ALL = 1 routes every signal net again, clock nets included. In the slice the
 # reroute set of the nets near the changed cells still met DRT-1231 in a later iteration, on a
-# pin of an untouched net (trc_slice-18). ECO_REROUTE_ALL = data keeps the wires of the clock
-# nets that the repairs left unchanged: at the top, whose ECO has two rounds, the first round's
-# reroute with the clock nets (trc_top-21) moved 234 endpoints under the 10 ps hold margin at
-# FF on the second round's extraction, where the first round's own estimate had left one.
-set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] ? $::env(ECO_REROUTE_ALL) : ""}]
-if {$reroute_all ni {"" 0 1 data}} {
-    error "eco: ECO_REROUTE_ALL is '$reroute_all', not 0, 1 or data"
-}
-if {$reroute_all in {1 data}} {
-    set kept_types [expr {$reroute_all eq "data" ? {POWER GROUND CLOCK} : {POWER GROUND}}]
+# pin of an untouched net (trc_slice-18); at the top it held three shorts from its fifth
+# iteration on, and with the unchanged clock nets' wires kept, six shorts against the edge of
+# slice 3 (trc_top-21). Every net routed again ended with no violation at both levels.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"} {
     foreach net [$block getNets] {
-        if {[$net getSigType] ni $kept_types} {
+        if {[$net getSigType] ni {POWER GROUND}} {
             dict set rerouted [$net getName] 1
         }
     }

@@ -70,12 +70,12 @@ export ECO_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export ECO_MAX_SLEW = 280
 export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
-# Every signal net but the unchanged clock nets is routed again after the repairs. On trc_top-21
-# the reroute of the nets near the 480 changed cells held three shorts on M4 to M6 from its fifth
-# iteration on; with every net routed again the first round ended with no violation after about
-# 15 minutes of detailed route, but its new clock wires moved 234 endpoints under the hold
-# margin at FF for the second round.
-export ECO_REROUTE_ALL = data
+# Every signal net is routed again after the repairs. On trc_top-21 the reroute of the nets near
+# the 480 changed cells held three shorts on M4 to M6 from its fifth iteration on, and a trial
+# that kept the unchanged clock nets' wires held six against the east edge of slice 3; with
+# every net routed again the first round ended with no violation after about 15 minutes of
+# detailed route.
+export ECO_REROUTE_ALL = 1
 # the slices' data inputs over 34 ps after repair get a repeater beside the pin, 15% under the
 # 40 ps of the slices' views
 export ECO_BLOCK_INPUT_SLEW = trc_slice 34
