@@ -61,6 +61,21 @@ proc write_open_nets {} {
     return $nets
 }
 
+# The tree step adds 20 ps of hold uncertainty at the SRAM clock pins, against the placement
+# estimate, and the routed database's SDC keeps it. The extracted database is repaired and
+# checked at the constraints' own 8 ps.
+proc sram_hold_uncertainty {} {
+    set sram_clocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match fakeram* [[$inst getMaster] getName]]} {
+            lappend sram_clocks [get_pins [get_full_name [sta::find_instance [$inst getName]]]/clk]
+        }
+    }
+    if {[llength $sram_clocks]} {
+        set_clock_uncertainty -hold 8 $sram_clocks
+    }
+}
+
 proc route_arguments {} {
     set arguments {}
     append_env_var arguments dbProcessNode -db_process_node 1
@@ -205,6 +220,7 @@ if {$::env(ECO_STEP) eq "check"} {
     puts "eco: [llength $over] signal pins over $::env(ECO_MAX_SLEW) ps at SS on the extraction: [join $over ", "]"
     # worst slacks of the two-corner session on the same extraction, for the log only: sign-off
     # times one corner a session
+    sram_hold_uncertainty
     foreach corner $::env(CORNERS) {
         puts [format "eco: check, %s corner: setup %.1f ps, hold %.1f ps" $corner \
             [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
@@ -785,17 +801,7 @@ if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
     puts [format "eco: setup repair from %.1f ps to %.1f ps" $before [sta::worst_slack -max]]
 }
 
-# The tree step adds 20 ps of hold uncertainty at the SRAM clock pins, against the placement
-# estimate. The extracted database is repaired at the constraints' own 8 ps.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {[string match fakeram* [[$inst getMaster] getName]]} {
-        lappend sram_clocks [get_pins [get_full_name [sta::find_instance [$inst getName]]]/clk]
-    }
-}
-if {[llength $sram_clocks]} {
-    set_clock_uncertainty -hold 8 $sram_clocks
-}
+sram_hold_uncertainty
 
 # hold, with the delay cell freed for the repair: it gives about twice a BUFx2's delay for
 # less area
