@@ -48,7 +48,19 @@ a4c88e2    find, ports read from the database; fix             found 2 nets over
                                                                and its detailed_route stopped with
                                                                DRT-1231 on
                                                                ``u_root_detector.g_pair[18].run_q[3]/D``
-d0646eb    the wider reroute set of trc_slice-18               see Result
+d0646eb    the wider reroute set of trc_slice-18               held three shorts on M4 to M6 from the
+                                                               fifth iteration on, not run to the end
+5c0d6bc    round 1 with every signal net routed again          0 routing violations, 0 open nets; the
+           (``ECO_REROUTE_ALL = 1`` given on the command       check step failed on five pins of held
+           line)                                               test-mode nets at 433 to 449 ps, so only
+                                                               the last round now fails on slew
+af69222    both rounds, keeping the wires of the unchanged     round 1 held six shorts against the
+           clock nets (``ECO_REROUTE_ALL = data``)             obstruction at slice 3's east edge
+                                                               (``net3255``, ``rec_data[24]``) through
+                                                               all iterations; the variant is removed
+af69222    round 2 on 5c0d6bc's first round, every signal      0 routing violations, 0 open nets, one
+           net routed again (``ECO_REROUTE_ALL = 1`` given     pin over 280 ps (``scan_top_out[4]``,
+           on the command line)                                284.2 ps); see Result
 =========  ==================================================  ==========================================
 
 The ``root_flag[0]`` far load of release 1.1's ECO does not exist in this
@@ -58,11 +70,35 @@ core.
 Result
 ------
 
-With commit d0646eb the first round's fix step rerouted 3,415 nets around
-the 480 changed cells, and its detailed route passed the point of the
-earlier stop without DRT-1231. From the fifth iteration on it held three
-violations, and it was still in its nineteenth (stubborn tiles) iteration
-with those three when this record was written. The step fails on any
-violation that the router leaves, so this round would not pass as it
-stands. The second ECO round, the GDS, the views and sign-off of this top
-have not run.
+The first round (commit 5c0d6bc's ``flow/lib/eco.tcl``, every signal net
+routed again) changed 480 cells and routed 16,085 nets with no violation
+left. Its check step then read five pins of held test-mode nets at 433 to
+449 ps (``test_mode_buffer_13695/A`` the worst), which the first round's
+section for held nets had not brought down and which the second round's is
+there to repair, as in release 1.x. The check step has since failed on slew
+only in the last round.
+
+A trial that kept the unchanged clock nets' wires was started because the
+second round's find step read 234 endpoints under the 10 ps hold margin at
+FF (worst -7.9 ps). Those figures were read against the routed SDC, which
+keeps the tree step's 20 ps of extra hold uncertainty on the SRAM clock
+pins, so they were no sign of the new clock wires: the worst of them runs
+into a record SRAM's write data and is 20 ps better at the constraints'
+8 ps (+12.1 ps). The trial's round 1
+held six shorts and the variant was removed (61c41c3).
+
+The second round, run by hand with the Makefile's steps on the first
+round's database, changed 14 cells (two repeaters on held nets, two slew
+splits, two repair_design buffers, one repeater at a slice input, one hold
+buffer and one shift-mode delay cell) and routed 16,099 nets again with no
+violation. Its check step, with the SRAM pins at 8 ps (93c46fa's code, run
+on the written database)::
+
+    eco: 0 nets open:
+    eco: 1 signal pins over 280 ps at SS on the extraction: scan_top_out[4] 284.2
+    eco: check, slow corner: setup 77.5 ps, hold 32.0 ps
+    eco: check, fast corner: setup 279.5 ps, hold 9.0 ps
+
+The top of this build stands on trc_slice-17's views, which did not pass
+sign-off, so its GDS and sign-off figures are recorded only as development
+figures below, and the rebuild of the top on the ECO'd slice is trc_top-22.
