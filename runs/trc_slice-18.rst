@@ -95,3 +95,7 @@ slew is 271.8 ps on ``g_row[2].u_row.new_word_c5[62]``'s scan enable pin.
 Both misses of trc_slice-17 are closed by the routed ECO. These are
 development figures of a build folder that was carried across sessions,
 not of a release run.
+
+``trc_slice-18_final.png`` beside this record is the routed slice of this
+run, drawn by ``make image-trc_slice IMAGE_FROM=final`` from its final
+database.

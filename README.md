@@ -23,47 +23,58 @@ been made. The last signed-off state is release 1.1, commit da1c28d, which
 builds again from its own commit (runs trc_slice-16, trc_top-20 and
 trc_top_export_peak-02, status kept in `runs/releases.rst`).
 
-Development runs of release 2.0 so far:
+Development runs of release 2.0 so far (records in `runs/`):
 
-* trc_slice-17 (commit f897b1f) built the slice to GDS. Sign-off failed on
-  two items: 335 ps of slew at SS on an 85-load scan-enable net, and -1.0 ps
-  of hold at FF on `epoch_roll`. Its worst setup path moved from `rst_n`
-  into the VC monitor's clock-gate enables (+5.3 ps in release 1.x) to
-  `rec_ready` into the record queue (+25.6 ps). The slice now finishes
-  through the routed ECO, whose first trials are in run record trc_slice-18.
-* trc_top-21 built the top on trc_slice-17's views through routing (setup
-  +81.8 ps at SS and hold -9.7 ps at FF on the flow's extraction before the
-  ECO). Its ECO and sign-off are in run record trc_top-21.
-* CI (`.ci/run` on a clean clone of commit 6690e79, eight threads beside
-  one 7-thread run): 13 of 13 steps passed in 17 min 44 s.
+* trc_slice-18: the slice's routed ECO, which routes every signal net again
+  after its repairs, on trc_slice-17's routed database. SIGNOFF PASS in the
+  functional configuration; the shift configuration passed every item but
+  `record`, which still holds release 1.x's figures. Setup +26.4 ps at SS,
+  hold +14.4 ps at FF, worst signal slew 271.8 ps.
+* trc_top-21: the top on trc_slice-17's views, through both ECO rounds
+  (every net routed again, no violation) and a GDS. The timing, electrical,
+  clock, power and drop groups of `signoff run` passed in both
+  configurations (setup +99.6 ps at SS, hold +9.0 ps at FF).
+* trc_top-22: the top rebuilt on trc_slice-18's views, the release run's
+  order. Its route stage left one short, and its first ECO round three,
+  against the blocked strip at slice 3's east edge, and two trials on the
+  routed database did not clear them; see Known weaknesses.
+* CI (`.ci/run` on a clean clone of commit d50cf65, eight threads beside
+  one 7-thread run): 13 of 13 steps passed in 18 min 23 s.
 
 ## Targets
 
 Release 1.x is signed off (trc_slice-15 and trc_top-19, the top's ECO of
 release 1.1 in trc_top_export_peak-02). The release 2.0 column holds the
-development figures named in each row, and stays open until the release run.
+development figures of trc_slice-18 (slice) and trc_top-21 (top, on the
+views of trc_slice-17, sign-off groups of timing, clocks, electrical, power
+and drop only), and stays open until the release run.
 
 | target (specification) | release 1.x | release 2.0 (development) |
 | --- | --- | --- |
-| 1.0 GHz at SS with 5% OCV and 3% setup uncertainty | slice +5.3 ps; top +30.9 ps (1.0), +26.4 ps (1.1) | slice +25.6 ps (trc_slice-17); top not signed off |
-| hold at SS and FF, both modes, 8 ps uncertainty | slice +3.9 ps (FF), shift +10.9 ps; top +10.0 ps (FF) in both modes | slice -1.0 ps at FF, a miss (trc_slice-17) |
-| slew at SS (320 ps) | slice pass; top 316.3 ps (1.0), 288.4 ps (1.1) | slice 335.0 ps, a miss (trc_slice-17) |
-| clock slew at TT (60 ps), port skew (50 ps) | slice 46.3, 44.2 ps; top 41.6, 41.6 ps | slice 55.3, 32.6 ps (trc_slice-17) |
-| power, functional and shift | slice 32.2 and 6.2 mW; top 139.5 and 28.1 mW | slice 32.4 mW (trc_slice-17) |
-| static IR drop within the shares (slice 0.4%, top 2.0%) | slice 0.329%; top 1.827% (functional, worst rail) | slice 0.298% (trc_slice-17) |
-| cells (planned 24,000 and 16,000) | slice 24,266; top 10,243 own | slice 24,319 after synthesis |
+| 1.0 GHz at SS with 5% OCV and 3% setup uncertainty | slice +5.3 ps; top +30.9 ps (1.0), +26.4 ps (1.1) | slice +26.4 ps; top +99.6 ps |
+| hold at SS and FF, both modes, 8 ps uncertainty | slice +3.9 ps (FF), shift +10.9 ps; top +10.0 ps (FF) in both modes | slice +14.4 ps (FF) in both modes; top +9.0 ps (FF) in both modes |
+| slew at SS (320 ps) | slice pass; top 316.3 ps (1.0), 288.4 ps (1.1) | slice 271.8 ps; top pass, 284.2 ps on `scan_top_out[4]` in the ECO's last extraction |
+| clock slew at TT (60 ps), port skew (50 ps) | slice 46.3, 44.2 ps; top 41.6, 41.6 ps | slice 56.2, 32.2 ps; top 32.0 ps, port skew check passed |
+| power, functional and shift | slice 32.2 and 6.2 mW; top 139.5 and 28.1 mW | slice 32.5 and 6.3 mW; top 140.5 and 28.2 mW |
+| static IR drop within the shares (slice 0.4%, top 2.0%) | slice 0.329%; top 1.827% (functional, worst rail) | slice 0.298%; top 1.840% (functional) |
+| cells (planned 24,000 and 16,000) | slice 24,266; top 10,243 own | slice 24,319; top 10,468 own, after synthesis |
 | spare cells, apart from the function's | none | slice 24 groups (264 cells), top 12 groups and 16 revision ties (148 cells) |
 | hold buffers under 8% of cell area, SLVT at most 32% | slice 5.93%, 11.1%; top 5.58%, 12.1% | measured by the target check on the final databases of the release run |
 | slice utilization 56%, channels at most 10 um | 55.9%; 5.184 um | 56.1% at the floorplan; 5.184 um |
 | scan: equal slice chains, every flop on a chain | 673 and 674 per slice chain, top 322 and 323 | 678 and 677, top 326 and 325, spares included (floorplan check) |
-| DRC and LVS | pass | slice pass (trc_slice-17) |
+| DRC and LVS | pass | slice pass (trc_slice-18); top not run |
 
 Known weaknesses:
 
-* The slice's ECO is new in release 2.0 and has not yet written a routed
-  database: its detailed route stopped twice with DRT-1231, and the trial
-  that routes every net again (commit d4f920f) was stopped before it routed
-  (run record trc_slice-18). Until one passes, the slice's build stops in its ECO.
+* The routed ECO routes every signal net again (about 50 minutes of
+  detailed route in the slice), since narrower reroute sets met DRT-1231 or
+  held shorts (trc_slice-18, trc_top-21). From these runs' stage times a
+  release run is estimated at about 5.5 hours at 7 threads.
+* On the slice views of trc_slice-18 the top does not route clean: one net
+  (`net3234`) from north of slice 3 to a hold buffer east of it drops from
+  M7 into the blocked strip along slice 3's east edge, in the route stage
+  and in every ECO trial (trc_top-22). Until that is fixed at its cause the
+  release run stops in the top's ECO.
 * The routed ECO's setup repair and the antenna count are kept although
   they changed nothing in release 1.x, because the reroute failed without
   them (run record eco_slew-01).
@@ -93,7 +104,7 @@ installed.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks with coverage and mutants at both levels, the top's beside the slice's placement, the slice through placement with its checks, the slice's views from placement, the top through placement, the early constraint runs and the floorplan and scan check at both levels, spares and revision ties included (17 min 44 s on eight threads, local run of `.ci/run` on a clean clone of commit 6690e79) |
+| `make ci` | the test command: function checks with coverage and mutants at both levels, the top's beside the slice's placement, the slice through placement with its checks, the slice's views from placement, the top through placement, the early constraint runs and the floorplan and scan check at both levels, spares and revision ties included (18 min 23 s on eight threads beside one 7-thread run, local run of `.ci/run` on a clean clone of commit d50cf65) |
 | `make place-trc_slice`, `make place-trc_top` | a level through detailed placement; `synth`, `floorplan`, `gpl`, `cts`, `route`, `eco` (repairs on the routed database) and `finish` name the other stages |
 | `make views-trc_slice` | the slice's abstract LEF, Liberty per corner, netlist, SPEF and SDC for the top (`VIEWS_FROM=final` once routed) |
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level and its shift variant (`RECORD=1` records them, and `RELEASE=1` then runs `signoff run --release` on all four), the project's own scripts (scan shift, four-state, targets, flat timing, the hand-off LEFs against release 1.1's) and the drop maps; several hours |
