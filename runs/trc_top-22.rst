@@ -79,7 +79,12 @@ along the slice's east edge and drops it to M6 and M4 in the blocked strip,
 each time at another height (y 109.1, 117.2, 121.3). Taking away M6 from
 global routing beside the edge (E1) or the M7 tracks at the edge (E2) moved
 the drop but did not remove it, so the cause lies in how this net reaches
-the crowded corner north-east of slice 3, not in the strip's width. The
-next step is to read the global-route congestion around that corner and
-the placement of ``hold4358`` and of the loads above the ``rec_data`` pins,
-at global route, before any further detailed route.
+the crowded corner north-east of slice 3, not in the strip's width. A query of
+the routed database shows that the long branch is a scan hop: ``place3243``
+buffers a functional signal north of slice 3, and ``hold4358``, a hold
+buffer of the global-route repair, passes it on to
+``u_export.exp_data[0]$_DFF_P_/SI`` at (374.3, 88.4), the first flop of the
+export block's part of the chain, about 70 um away. The next step is to
+look at that stitch (a chain that leaves the corner north-east of slice 3
+for the export block) and at the global-route congestion of the corner, at
+global route, before any further detailed route.
