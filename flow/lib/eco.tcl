@@ -137,6 +137,15 @@ proc extracted_slews {} {
     return $slews
 }
 
+# A level's own global route setup, which its route stage ran before its global route
+# (ECO_GLOBAL_ROUTE_TCL, empty for a level without one): the incremental global route of an
+# ECO session gives new guides under the same capacities as the route stage did.
+proc global_route_setup {} {
+    if {[info exists ::env(ECO_GLOBAL_ROUTE_TCL)] && $::env(ECO_GLOBAL_ROUTE_TCL) ne ""} {
+        source $::env(ECO_GLOBAL_ROUTE_TCL)
+    }
+}
+
 # The nets that the fix step's extraction found open are routed again from the written
 # database: their wires go, the incremental global route gives them new guides, and the
 # detailed route connects them. Nets that keep their wires lose their non-default rules while
@@ -153,6 +162,7 @@ if {$::env(ECO_STEP) eq "reroute"} {
     file copy -force $::env(ECO_OUTPUT) $::env(RESULTS_DIR)/5_4_eco.odb
     load_design 5_4_eco.odb 5_route.sdc
     set block [ord::get_db_block]
+    global_route_setup
     global_route -start_incremental
     foreach name $nets {
         set net [$block findNet $name]
@@ -393,6 +403,7 @@ report_corners before $margin
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 remove_fillers
+global_route_setup
 global_route -start_incremental
 
 # state before the edits

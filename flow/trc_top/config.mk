@@ -66,6 +66,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 
 export ECO_TCL = $(LIB_FLOW_DIR)/eco.tcl
+# the ECO's incremental global route keeps the slice strips closed, as the route stage did
+export ECO_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 export ECO_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export ECO_MAX_SLEW = 280
