@@ -205,7 +205,7 @@ module four_state_tb;
     register_access(1'b1, 16'h0014, 32'd64, read_data);
     register_access(1'b1, 16'h4000, 32'd16, read_data);
     register_access(1'b1, 16'h6000, 32'd16, read_data);
-    expect_read(16'h0000, 32'h54524301);
+    expect_read(16'h0000, 32'h54524320);
     expect_read(16'h4000, 32'd16);
 
     // each reset alone in mid-traffic, at its minimum length
@@ -214,7 +214,7 @@ module four_state_tb;
     #200 reg_rst_n = 1'b0;
     #40 reg_rst_n = 1'b1;
     register_access(1'b1, 16'h0014, 32'd64, read_data);
-    expect_read(16'h0000, 32'h54524301);
+    expect_read(16'h0000, 32'h54524320);
     #600;
 
     checking = 0;
