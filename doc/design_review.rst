@@ -12,9 +12,12 @@ Cases P1 to P8 come from the review of release 1.1, which adds
 ``EXPORT_PEAK`` to the released top as a functional ECO. Cases D1 to D7 come
 from the review of release 2.0, the tape-out base, which puts
 ``EXPORT_PEAK`` into the source and adds the revision bits, the spare cells,
-the slice's reset registers and the register core's reset window. Release
-2.0 has not yet had its release run, so where that run is the cover it is
-named as the release 2.0 run and no result is given.
+the slice's reset registers and the register core's reset window. Where
+the cover is named as the release 2.0 run, it is the release run of runs
+trc_slice-19 and trc_top-24 (commit 5954e2b), in which every configuration
+gave SIGNOFF PASS and every own script passed on the final databases, the
+four-state script after its expected ``ID`` was corrected (commit 37a9442;
+see the release record in ``runs/``).
 
 Tests are runs of the top-level testbench (``+test=NAME``). Physical cases
 are covered by runs of the flow and of ``signoff``.

@@ -573,5 +573,17 @@ rebuilt release 1.0 unchanged (trc_slice-16 and trc_top-20 equal release
 1.0's build, stage by stage) and built and signed off the ECO
 (trc_top_export_peak-02).
 
-Release 2.0 has not yet been built or signed off. Its rows are added from
-its release run.
+Release 2.0 at commit 5954e2b (runs trc_slice-19 and trc_top-24):
+
+===========================  ======================  ==============  ======================================================
+Level                        Run                     Verdict         Open items
+===========================  ======================  ==============  ======================================================
+trc_slice                    trc_slice-19            SIGNOFF PASS    none, in the functional configuration and the shift
+                                                                     variant; ``signoff run --release``: SIGNOFF PASS in both
+trc_top                      trc_top-24              SIGNOFF PASS    none, in both configurations; ``signoff run
+                                                                     --release``: SIGNOFF PASS in both; flat timing across both
+                                                                     levels passes
+===========================  ======================  ==============  ======================================================
+
+The hand-off LEFs of release 2.0 equal release 1.1's in outline, pin names,
+pin shapes and pin order (337 slice pins, 883 top pins; run trc_top-24).

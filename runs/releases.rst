@@ -1,5 +1,93 @@
+Releases
+========
+
+Release 2.0
+-----------
+
+Release 2.0, the tape-out base, was built and signed off by the release run
+of runs trc_slice-19 and trc_top-24, at commit 5954e2b for the sign-off and
+the top (the slice's stages at 8b4e801 and b0098de, with the same build
+inputs; see below), with the four-state script of commit 37a9442.
+
+**Verdicts (recorded runs, ``signoff run --record``):** trc_slice SIGNOFF
+PASS, trc_slice-shift SIGNOFF PASS, trc_top SIGNOFF PASS, trc_top-shift
+SIGNOFF PASS. **``signoff run --release``:** PASS on all four (trc_slice 30 passed, trc_slice-shift 29, trc_top 31, trc_top-shift 30).
+
+How it ran. A fresh clone of the repository with an empty build/ folder,
+bind-mounted on the checkout's path, in one folder throughout:
+
+1. ``make finish-trc_slice NUM_CORES=7`` at commit 8b4e801 (19:56 UTC),
+   synthesis to the slice's route stage. The top did not yet route clean
+   (trc_top-22), and its fix (commit b0098de) changed the ECO's script,
+   which the slice's ECO stage reads, so this make was stopped as the ECO
+   began (21:00).
+2. At commit b0098de, ``make finish-trc_slice`` and ``make VIEWS_FROM=final
+   views-trc_slice`` at 7 threads. The stage digests kept synthesis to the
+   route stage, whose inputs no commit between the two changes, and ran the
+   slice's ECO, finish and final views (21:58).
+3. At commit 5954e2b, which changes no build input of the slice,
+   ``make signoff NUM_CORES=12 SIGNOFF_JOBS=4 RECORD=1 RELEASE=1`` (21:58 to
+   01:02, where it exited non-zero only on the four-state script): every slice stage current, the top built from nothing,
+   four recorded sign-off runs, the project's scripts and the four release
+   runs.
+4. The four-state simulations of that make failed on a stale expected
+   ``ID`` value in the script (0x54524301, release 1.x's); every other
+   script passed. Commit 37a9442 changes only that script. In a second
+   clone of that commit whose build/ folder was a link to the release
+   folder, ``make four-state`` and ``make SCRIPTS_FROM=final
+   four-state-netlist`` then ran on the same databases: FOUR STATE PASS on
+   the RTL and on the final netlists of both levels (39 records exported,
+   ``root_flag[0]`` rose twice, no unknown on any checked control).
+
+So the release is not one ``make signoff`` from an empty build/ folder, as
+planned, but three makes and a rerun of one script in one folder, with a
+fix to the top's flow and one to a script between them. The slice's
+databases are byte for byte those of the development run trc_slice-18, and
+the top's netlist that of trc_top-23. Thread counts: 7 for every slice
+stage, 12 for the top's stages, 4 jobs for each slice sign-off run, 7 for
+each top sign-off run and 6 for each release run.
+
+Release 1.x against 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.x: trc_slice-15 and trc_top-19 (release 1.0's build), the top's
+ECO of release 1.1 in trc_top_export_peak-02. Release 2.0: trc_slice-19 and
+trc_top-24. Slack is the worst over register and output paths.
+
+=======================================  ==================================  ==================================
+figure                                   release 1.x                         release 2.0
+=======================================  ==================================  ==================================
+slice setup, func, SS / TT / FF          +5.3 / +156.0 / +229.0 ps           +26.4 / +199.3 / +255.4 ps
+slice hold, func, SS / TT / FF           +22.0 / +13.4 / +3.9 ps             +37.9 / +22.7 / +14.4 ps
+slice hold, shift, SS / TT / FF          +38.5 / +22.3 / +10.9 ps            +37.9 / +22.7 / +14.4 ps
+slice worst setup path (SS)              ``rst_n`` to a VC-monitor clock-    ``rec_ready`` to
+                                         gate enable, +5.3 ps                ``u_record_queue.rec_data[29]``,
+                                                                             +26.4 ps
+top setup, func, SS / TT / FF            +30.9 / +237.5 / +291.3 ps          +41.7 / +229.2 / +287.5 ps
+                                         (1.1: +26.4 / +185.8 / +244.8)
+top hold, func and shift, SS / TT / FF   +30.5 / +16.8 / +10.0 ps            +30.3 / +16.9 / +9.0 ps
+top setup, shift                         0.0 ps (lockup latches borrow)      0.0 ps (lockup latches borrow)
+worst signal slew at SS (320 ps)         slice pass; top 316.3 ps (1.0),     slice 271.8 ps; top: no pin over
+                                         288.4 ps (1.1)                      280 ps in the ECO's last
+                                                                             extraction
+clock slew at TT (60 ps)                 slice 46.3, top 41.6 ps             slice 56.2, top 34.1 ps
+port skew at SS (50 ps)                  slice 44.2, top 41.6 ps             slice 32.2, top 39.4 ps
+power, func / shift (TT)                 slice 32.2 / 6.2 mW;                slice 32.5 / 6.3 mW;
+                                         top 139.5 / 28.1 mW                 top 140.5 / 28.4 mW
+static drop, func, worst rail            slice 0.329%, top 1.827%            slice 0.298%, top 1.840%
+static drop, shift, worst rail           slice 0.042%, top 0.352%            slice 0.042%, top 0.356%
+cells after synthesis                    slice 24,266; top 10,243            slice 24,319; top 10,461
+spare cells, apart from the function's   none                                slice 24 groups, 264 cells;
+                                                                             top 12 groups, 132 cells, and
+                                                                             16 revision ties
+hold buffers (share of cell area)        slice 5.93%, top 5.58%              slice 6.31%, top 5.86%
+SLVT share of cells (32%)                slice 11.1%, top 12.1%              slice 11.5%, top 11.1%
+flat timing across both levels           pass                                pass; setup +5.7 ps at SS,
+                                                                             hold +9.0 ps at FF
+=======================================  ==================================  ==================================
+
 Releases 1.0 and 1.1
-====================
+--------------------
 
 This record keeps the status of releases 1.0 and 1.1 as the project's
 README gave it at release 1.1 (commit e08620d). Release 1.0 was built at
@@ -9,7 +97,7 @@ the source and the ECO's stages and configurations are no longer in the
 build.
 
 Status at release 1.1
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 **Status: release 1.1, at commit da1c28d. Release 1.0's two levels and
 the top's ``EXPORT_PEAK`` ECO are signed off, each in the functional
@@ -201,7 +289,7 @@ cycle) are taken as equivalent at the ports, or out of reach of a short run,
 by reasoning and not by proof (run record mutants-01).
 
 Release 1.1 ECO
----------------
+~~~~~~~~~~~~~~~
 
 The ECO of release 1.1 was built in the release run (run record
 trc_top_export_peak-02). It gave **SIGNOFF PASS** in both of its

@@ -27,6 +27,7 @@ trc_slice-15  262d8f4 release build, recorded          SIGNOFF PASS     +5.3    
 trc_slice-16  da1c28d release 1.1 run, recorded        SIGNOFF PASS     +5.3      0       +3.9      0         0      4,362.6 um2, 61.5%
 trc_slice-17  f897b1f release 2.0, first build        SIGNOFF FAIL     +25.6     0       -1.0      0         0      4,423.2 um2, 62.2%
 trc_slice-18  d4f920f ECO on trc_slice-17, dev.      SIGNOFF PASS     +26.4     0       +14.4     0         0      4,432.9 um2, 62.3%
+trc_slice-19  5954e2b release 2.0 run, recorded      SIGNOFF PASS     +26.4     0       +14.4     0         0      4,432.9 um2, 62.3%
 ============  ======================================  ===============  ========  ======  ========  ========  =====  ================================
 
 The DRC column counts markers that sign-off judges. The 14,195 markers in rules
@@ -75,6 +76,8 @@ trc_top-19    262d8f4 release build, recorded           SIGNOFF PASS     +30.9  
 trc_top-20    da1c28d release 1.1 run, recorded         SIGNOFF PASS     +30.9     0       +10.0     0         0      2,044.8 um2, 5.58% hold buf.
 trc_top-21    e487bc6 on trc_slice-17, ECO all nets     sign-off groups  +99.6     0       +9.0      0         ``-``  494 cells changed, all nets rerouted
 trc_top-22    af69222 on trc_slice-18, rehearsal       ECO, failed      ``-``     ``-``   ``-``     0         3      route left 1 short, ECO 3
+trc_top-23    b0098de, strips closed to global route   sign-off, dev.   +41.7     0       +9.0      0         0      2,088.4 um2, 73.8%
+trc_top-24    5954e2b release 2.0 run, recorded        SIGNOFF PASS     +41.7     0       +9.0      0         0      2,088.4 um2, 73.8%
 eco_slew-01   ECO round 1 of c2a5a80 on trc_top-19      ECO, one round   +19.5     0       +5.1      0         0      worst signal slew 272.8 ps at SS
 ============  ========================================  ===============  ========  ======  ========  ========  =====  ================================
 

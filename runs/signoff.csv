@@ -1,62 +1,62 @@
 name,figure,value
 trc_slice,bench_export_records_per_cycle,0.5
 trc_slice,bench_headers_per_cycle,4
-trc_slice,cell_area_um2,4423.16
+trc_slice,cell_area_um2,4432.95
 trc_slice,core_area_um2,8987.81
 trc_slice,die_area_um2,9414.25
 trc_slice,excepted_endpoints,0
 trc_slice,exceptions,2
-trc_slice,hold_slack_ns,-0.00103
+trc_slice,hold_slack_ns,0.014421
 trc_slice,period_ns,1
-trc_slice,power_mw,32.4433
-trc_slice,setup_slack_ns,0.025634
+trc_slice,power_mw,32.451
+trc_slice,setup_slack_ns,0.026382
 trc_slice,synth_cells,24319
 trc_slice,timed_endpoints,22636
-trc_slice,wire_length_um,156649
+trc_slice,wire_length_um,156808
 trc_slice-shift,bench_export_records_per_cycle,0.5
 trc_slice-shift,bench_headers_per_cycle,4
-trc_slice-shift,cell_area_um2,4362.6
+trc_slice-shift,cell_area_um2,4432.95
 trc_slice-shift,core_area_um2,8987.81
 trc_slice-shift,die_area_um2,9414.25
 trc_slice-shift,excepted_endpoints,0
 trc_slice-shift,exceptions,2
-trc_slice-shift,hold_slack_ns,0.003866
+trc_slice-shift,hold_slack_ns,0.014421
 trc_slice-shift,period_ns,1
-trc_slice-shift,power_mw,6.21081
-trc_slice-shift,setup_slack_ns,0.005269
-trc_slice-shift,synth_cells,24266
-trc_slice-shift,timed_endpoints,22540
-trc_slice-shift,wire_length_um,152610
+trc_slice-shift,power_mw,6.27645
+trc_slice-shift,setup_slack_ns,0.026382
+trc_slice-shift,synth_cells,24319
+trc_slice-shift,timed_endpoints,22636
+trc_slice-shift,wire_length_um,156808
 trc_top,bench_export_records_per_cycle,0.5
 trc_top,bench_headers_per_cycle,4
-trc_top,cell_area_um2,2044.8
+trc_top,cell_area_um2,2088.38
 trc_top,core_area_um2,58753.7
 trc_top,die_area_um2,60000
 trc_top,excepted_endpoints,1758
 trc_top,exceptions,17
-trc_top,hold_slack_ns,0.010046
+trc_top,hold_slack_ns,0.008998
 trc_top,max_delays_ns,13.5
 trc_top,period_ns,1
-trc_top,power_mw,139.475
+trc_top,power_mw,140.485
 trc_top,setup_slack_ns,0
-trc_top,synth_cells,10243
-trc_top,timed_endpoints,13206
-trc_top,wire_length_um,168168
+trc_top,synth_cells,10461
+trc_top,timed_endpoints,13278
+trc_top,wire_length_um,171086
 trc_top-shift,bench_export_records_per_cycle,0.5
 trc_top-shift,bench_headers_per_cycle,4
-trc_top-shift,cell_area_um2,2044.8
+trc_top-shift,cell_area_um2,2088.38
 trc_top-shift,core_area_um2,58753.7
 trc_top-shift,die_area_um2,60000
 trc_top-shift,excepted_endpoints,1758
 trc_top-shift,exceptions,17
-trc_top-shift,hold_slack_ns,0.010046
+trc_top-shift,hold_slack_ns,0.008998
 trc_top-shift,max_delays_ns,13.5
 trc_top-shift,period_ns,1
-trc_top-shift,power_mw,28.117
+trc_top-shift,power_mw,28.3982
 trc_top-shift,setup_slack_ns,0
-trc_top-shift,synth_cells,10243
-trc_top-shift,timed_endpoints,13206
-trc_top-shift,wire_length_um,168168
+trc_top-shift,synth_cells,10461
+trc_top-shift,timed_endpoints,13278
+trc_top-shift,wire_length_um,171086
 trc_top_export_peak,bench_export_records_per_cycle,0.5
 trc_top_export_peak,bench_headers_per_cycle,4
 trc_top_export_peak,cell_area_um2,2059.57

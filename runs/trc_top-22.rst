@@ -88,3 +88,11 @@ export block's part of the chain, about 70 um away. The next step is to
 look at that stitch (a chain that leaves the corner north-east of slice 3
 for the export block) and at the global-route congestion of the corner, at
 global route, before any further detailed route.
+
+Later reading
+-------------
+
+The guides of ``net3234`` in this run's routed database show the cause that
+this record did not find: global route put the net's turn from M7 onto M4 in
+the gcell column over slice 3's blocked strip. See trc_top-23, where the
+strips are closed to global route on M2 to M6 and the top routes clean.

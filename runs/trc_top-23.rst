@@ -58,4 +58,48 @@ The first round's find step on the routed database read::
     eco: before, slow corner: setup 42.4 ps, hold 17.0 ps, 0 hold endpoints under 10 ps, 32 slew and capacitance violations (7 held constant)
     eco: before, fast corner: setup 266.5 ps, hold -5.5 ps, 82 hold endpoints under 10 ps, 19 slew and capacitance violations (7 held constant)
 
-The fix step changed 603 cells and routed all 15,577 signal nets again.
+The fix step changed 603 cells (30 early port registers behind clock
+buffers, 2 late ones moved up their branch, 61 hold buffers, 520 shift-mode
+delay cells, 4 slew splits, 3 repeaters at slice inputs) and routed all
+15,577 signal nets again; detailed route went from 5,053 violations after
+the first iteration to **none**, and the step took 35 minutes. Its check
+step read setup +27.9 ps at SS and hold +9.0 ps at FF, no net open, and
+seven test-mode pins over 320 ps (``test_mode`` buffers and the phase gates'
+resets, 347 to 354 ps), which the first round leaves to the second.
+
+The second round changed 40 cells (two repeaters on held nets, two at slice
+inputs, 14 hold buffers, 19 shift-mode delay cells) and routed all 15,617
+signal nets again with **no violation** in 41 minutes. Its check step read::
+
+    eco: 0 nets open:
+    eco: 0 signal pins over 280 ps at SS on the extraction:
+    eco: check, slow corner: setup 16.7 ps, hold 30.3 ps
+    eco: check, fast corner: setup 266.1 ps, hold 9.0 ps
+
+The finish stage wrote the GDS at 22:20, 2 h 15 min after the run's start
+(route stage 55 minutes, ECO 78 minutes, both beside another run).
+
+Outcome
+-------
+
+The top routes clean on the slice's ECO'd views, in the route stage and in
+both ECO rounds, so the row of ``signoff/pending`` for the top's routing was
+removed and the release run was started at commit 5954e2b. The release run
+builds the top again on its own slice; this run is the development check of
+the change.
+
+Development sign-off
+--------------------
+
+``signoff run signoff/trc_top.toml -j 3`` (functional configuration, not
+recorded) on this run's final database, in the worktree of commit b0098de,
+beside the release run::
+
+    SIGNOFF FAIL trc_top (not signed off): 29 passed; failed: routing, record; not applicable: frozen, antenna, rebuilt
+
+The two failures are not the design's: ``routing`` failed only on the
+``signoff/pending`` row of the short, which that commit still held (nothing
+failed under it, so the row had to go), and ``record`` compared with the
+recorded figures of release 1.x. Setup +41.7 ps at SS, hold +9.0 ps at FF,
+clock slew 34.1 ps, power 140.5 mW, drop 1.840%, cell area 2,088.4 um2.
+The shift configuration was not run here.

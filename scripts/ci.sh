@@ -31,6 +31,8 @@ verdict() {
 }
 
 step lock signoff lock
+# the four-state simulation of the RTL (about 10 s), so that a stale expected value shows here
+step four-state make four-state
 step slice-function verdict signoff/trc_slice.toml build/ci/slice-function --only lock,design,bench,coverage,mutants
 
 # The top's function checks run beside the slice's placement, on half the cores.

@@ -11,70 +11,53 @@ telemetry collector, and holds the time base and the register port. The tile
 has about 112,000 cells and 19 SRAMs, and runs in a functional and a
 staggered scan-shift mode.
 
-![routed top of run trc_top-19, 400 x 150 um, four port slices in a row on the south edge and the record and log SRAMs at the east end](runs/trc_top_final.png)
-**Status: release 2.0 is in development and not signed off.** The source at
-this commit holds release 2.0: the `EXPORT_PEAK` register of release 1.1
-in the RTL, an ID of 0x5452_4320 whose low byte is a revision number built
-from eight fixed tie pairs, a slice reset redistributed through twelve reset
-registers, spare cells at both levels, and the flow's routed ECO with slew
-repair on extraction, now run at both levels. The release run (one
-`make signoff NUM_CORES=7 RECORD=1 RELEASE=1` from a clean checkout) has not
-been made. The last signed-off state is release 1.1, commit da1c28d, which
-builds again from its own commit (runs trc_slice-16, trc_top-20 and
-trc_top_export_peak-02, status kept in `runs/releases.rst`).
+![routed top of run trc_top-24 (release 2.0), 400 x 150 um, four port slices in a row on the south edge and the record and log SRAMs at the east end](runs/trc_top_final.png)
 
-Development runs of release 2.0 so far (records in `runs/`):
-
-* trc_slice-18: the slice's routed ECO, which routes every signal net again
-  after its repairs, on trc_slice-17's routed database. SIGNOFF PASS in the
-  functional configuration; the shift configuration passed every item but
-  `record`, which still holds release 1.x's figures. Setup +26.4 ps at SS,
-  hold +14.4 ps at FF, worst signal slew 271.8 ps.
-* trc_top-21: the top on trc_slice-17's views, through both ECO rounds
-  (every net routed again, no violation) and a GDS. The timing, electrical,
-  clock, power and drop groups of `signoff run` passed in both
-  configurations (setup +99.6 ps at SS, hold +9.0 ps at FF).
-* trc_top-22: the top rebuilt on trc_slice-18's views, the release run's
-  order. Its route stage left one short, and its first ECO round three,
-  against the blocked strip at slice 3's east edge, and two trials on the
-  routed database did not clear them; see Known weaknesses.
-* CI (`.ci/run` on a clean clone of commit d50cf65, eight threads beside
-  one 7-thread run): 13 of 13 steps passed in 18 min 23 s.
+**Status: release 2.0, the tape-out base, is signed off: SIGNOFF PASS for
+`trc_slice`, `trc_slice-shift`, `trc_top` and `trc_top-shift` in the
+recorded runs, and `signoff run --release` passes on all four.** Sign-off and the
+top ran at commit 5954e2b (runs trc_slice-19 and trc_top-24). The release
+was not one `make signoff` from an empty build/ folder: in one fresh clone,
+the slice's stages ran first at commits 8b4e801 and b0098de (the same build
+inputs), then `make signoff NUM_CORES=12 SIGNOFF_JOBS=4 RECORD=1 RELEASE=1`
+at 5954e2b, and the four-state script, whose expected `ID` was stale, was
+corrected (37a9442) and run again on the same databases. Each step is in
+`runs/releases.rst`. The source holds the `EXPORT_PEAK` register of release
+1.1, an `ID` of 0x5452_4320 whose low byte is a revision number built from
+eight fixed tie pairs, the slice reset through twelve reset registers, spare
+cells at both levels, and the routed ECO at both levels. Release 1.1 stays
+buildable from its commit da1c28d.
 
 ## Targets
 
-Release 1.x is signed off (trc_slice-15 and trc_top-19, the top's ECO of
-release 1.1 in trc_top_export_peak-02). The release 2.0 column holds the
-development figures of trc_slice-18 (slice) and trc_top-21 (top, on the
-views of trc_slice-17, sign-off groups of timing, clocks, electrical, power
-and drop only), and stays open until the release run.
+Release 1.x: trc_slice-15 and trc_top-19 (release 1.0), the top's ECO of
+release 1.1 in trc_top_export_peak-02. Release 2.0: trc_slice-19 and
+trc_top-24, the release run. Setup and hold per corner are in
+`runs/releases.rst`.
 
-| target (specification) | release 1.x | release 2.0 (development) |
+| target (specification) | release 1.x | release 2.0 |
 | --- | --- | --- |
-| 1.0 GHz at SS with 5% OCV and 3% setup uncertainty | slice +5.3 ps; top +30.9 ps (1.0), +26.4 ps (1.1) | slice +26.4 ps; top +99.6 ps |
+| 1.0 GHz at SS with 5% OCV and 3% setup uncertainty | slice +5.3 ps; top +30.9 ps (1.0), +26.4 ps (1.1) | slice +26.4 ps; top +41.7 ps; flat across both levels +5.7 ps |
 | hold at SS and FF, both modes, 8 ps uncertainty | slice +3.9 ps (FF), shift +10.9 ps; top +10.0 ps (FF) in both modes | slice +14.4 ps (FF) in both modes; top +9.0 ps (FF) in both modes |
-| slew at SS (320 ps) | slice pass; top 316.3 ps (1.0), 288.4 ps (1.1) | slice 271.8 ps; top pass, 284.2 ps on `scan_top_out[4]` in the ECO's last extraction |
-| clock slew at TT (60 ps), port skew (50 ps) | slice 46.3, 44.2 ps; top 41.6, 41.6 ps | slice 56.2, 32.2 ps; top 32.0 ps, port skew check passed |
-| power, functional and shift | slice 32.2 and 6.2 mW; top 139.5 and 28.1 mW | slice 32.5 and 6.3 mW; top 140.5 and 28.2 mW |
-| static IR drop within the shares (slice 0.4%, top 2.0%) | slice 0.329%; top 1.827% (functional, worst rail) | slice 0.298%; top 1.840% (functional) |
-| cells (planned 24,000 and 16,000) | slice 24,266; top 10,243 own | slice 24,319; top 10,468 own, after synthesis |
-| spare cells, apart from the function's | none | slice 24 groups (264 cells), top 12 groups and 16 revision ties (148 cells) |
-| hold buffers under 8% of cell area, SLVT at most 32% | slice 5.93%, 11.1%; top 5.58%, 12.1% | measured by the target check on the final databases of the release run |
+| slew at SS (320 ps) | slice pass; top 316.3 ps (1.0), 288.4 ps (1.1) | slice 271.8 ps; top: no pin over 280 ps in the ECO's last extraction |
+| clock slew at TT (60 ps), port skew (50 ps) | slice 46.3, 44.2 ps; top 41.6, 41.6 ps | slice 56.2, 32.2 ps; top 34.1, 39.4 ps |
+| power, functional and shift | slice 32.2 and 6.2 mW; top 139.5 and 28.1 mW | slice 32.5 and 6.3 mW; top 140.5 and 28.4 mW |
+| static IR drop within the shares (slice 0.4%, top 2.0%) | slice 0.329%; top 1.827% (functional, worst rail) | slice 0.298%; top 1.840% (functional, worst rail) |
+| cells (planned 24,000 and 16,000) | slice 24,266; top 10,243 own | slice 24,319; top 10,461 own |
+| spare cells, apart from the function's | none | slice 24 groups (264 cells); top 12 groups (132 cells) and 16 revision ties |
+| hold buffers under 8% of cell area, SLVT at most 32% | slice 5.93%, 11.1%; top 5.58%, 12.1% | slice 6.31%, 11.5%; top 5.86%, 11.1% |
 | slice utilization 56%, channels at most 10 um | 55.9%; 5.184 um | 56.1% at the floorplan; 5.184 um |
-| scan: equal slice chains, every flop on a chain | 673 and 674 per slice chain, top 322 and 323 | 678 and 677, top 326 and 325, spares included (floorplan check) |
-| DRC and LVS | pass | slice pass (trc_slice-18); top not run |
+| scan: equal slice chains, every flop on a chain | 673 and 674 per slice chain, top 322 and 323 | 677 and 678, top 325 and 326, spares included (scan shift on the final netlists) |
+| DRC and LVS | pass | pass |
 
 Known weaknesses:
 
-* The routed ECO routes every signal net again (about 50 minutes of
-  detailed route in the slice), since narrower reroute sets met DRT-1231 or
-  held shorts (trc_slice-18, trc_top-21). From these runs' stage times a
-  release run is estimated at about 5.5 hours at 7 threads.
-* On the slice views of trc_slice-18 the top does not route clean: one net
-  (`net3234`) from north of slice 3 to a hold buffer east of it drops from
-  M7 into the blocked strip along slice 3's east edge, in the route stage
-  and in every ECO trial (trc_top-22). Until that is fixed at its cause the
-  release run stops in the top's ECO.
+* The routed ECO routes every signal net again, since narrower reroute sets
+  met DRT-1231 or held shorts (trc_slice-18, trc_top-21); it took 52
+  minutes in the slice and 45 in the top in the release run.
+* The top routes clean only because global route is given no capacity on
+  M2 to M6 over the slices' edge strips (trc_top-23); without it a net was
+  sent down from M7 onto the strip at slice 3's east edge (trc_top-22).
 * The routed ECO's setup repair and the antenna count are kept although
   they changed nothing in release 1.x, because the reroute failed without
   them (run record eco_slew-01).
@@ -86,6 +69,8 @@ Known weaknesses:
   as equivalent at the ports by reasoning, not proof.
 * A build folder serves only the checkout path that built it, because the
   stage digests hold absolute paths.
+* The four-state script still expected release 1.x's `ID` until the release
+  run; no check runs it before that run, so CI did not see it.
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `design_review.rst`, `integration.rst`), the run records, the layout
@@ -104,7 +89,7 @@ installed.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks with coverage and mutants at both levels, the top's beside the slice's placement, the slice through placement with its checks, the slice's views from placement, the top through placement, the early constraint runs and the floorplan and scan check at both levels, spares and revision ties included (18 min 23 s on eight threads beside one 7-thread run, local run of `.ci/run` on a clean clone of commit d50cf65) |
+| `make ci` | the test command: the four-state simulation of the RTL, function checks with coverage and mutants at both levels, the top's beside the slice's placement, the slice through placement with its checks, the slice's views from placement, the top through placement, the early constraint runs and the floorplan and scan check at both levels, spares and revision ties included (18 min 23 s on eight threads beside one 7-thread run, local run of `.ci/run` on a clean clone of commit d50cf65) |
 | `make place-trc_slice`, `make place-trc_top` | a level through detailed placement; `synth`, `floorplan`, `gpl`, `cts`, `route`, `eco` (repairs on the routed database) and `finish` name the other stages |
 | `make views-trc_slice` | the slice's abstract LEF, Liberty per corner, netlist, SPEF and SDC for the top (`VIEWS_FROM=final` once routed) |
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level and its shift variant (`RECORD=1` records them, and `RELEASE=1` then runs `signoff run --release` on all four), the project's own scripts (scan shift, four-state, targets, flat timing, the hand-off LEFs against release 1.1's) and the drop maps; several hours |
