@@ -9,6 +9,12 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # levels that use a child's views
 NEEDS.trc_top = views-trc_slice
 
+# Release 2.1's metal-only change on the released top: its reference synthesis reads a copy
+# of the sources with the patch set applied, and its own stages start from the top's final
+# database
+CONFIG.trc_top_log_wrap_clear = eco/log_wrap_clear/config.mk
+NEEDS.trc_top_log_wrap_clear = views-trc_slice build/trc_top_log_wrap_clear/source.done
+
 config = $(or $(CONFIG.$1),flow/$1/config.mk)
 results = build/$1/orfs/results/asap7/$1/base
 
@@ -55,6 +61,21 @@ endef
 .SECONDEXPANSION:
 .PHONY: FORCE
 FORCE:
+
+# the patch set, applied to a copy of the sources
+LOG_WRAP_SOURCES = $(shell find rtl model tb -type f)
+
+build/trc_top_log_wrap_clear/source.done: $(LOG_WRAP_SOURCES) $(wildcard eco/log_wrap_clear/*.patch)
+	rm -rf $(@D)/source
+	mkdir -p $(@D)/source
+	cp -r rtl model tb $(@D)/source/
+	for patch in $(sort $(wildcard eco/log_wrap_clear/*.patch)); do \
+		patch -d $(@D)/source -p0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: source-log-wrap-clear
+source-log-wrap-clear: build/trc_top_log_wrap_clear/source.done
 
 # synthesis
 .PHONY: synth-%
