@@ -53,6 +53,14 @@ define stamp
 	@tclsh flow/lib/digest.tcl $1 "$(orfs_stages.$1)" build/$*/stamps/$1.variables $@ $2
 endef
 
+# a digest of files' content and of a text, renewed only when it changes, for stages that no
+# ORFS stage lists
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $1 | sed 's| .*/| |'; echo '$2'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 define keep
 	cp $(call results,$*)/$1 build/$*/$2
 endef
@@ -208,6 +216,90 @@ build/%/final.gds: build/%/stamps/finish.sha
 	$(call keep,6_final.odb,final.odb)
 	$(call keep,6_final.v,final.v)
 	$(call keep,6_final.gds,final.gds)
+
+# Release 2.1's metal-only change on release 2.0's final top. The plan compares the patched
+# RTL's synthesis with the released one and proves the spare gates' function; the patch
+# reconnects spares and the revision tie on a copy of the final database; pre-route timing
+# gives each changed net's slack before and after; the route lays only the changed nets, with
+# every other wire held, and the splice puts them into the patched database. Each stage runs
+# again when the content of its inputs changes.
+LOG_WRAP = build/trc_top_log_wrap_clear
+ECO.trc_top_log_wrap_clear = 1
+LOG_WRAP_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+LOG_WRAP_MACRO_LEFS = build/trc_slice/views/trc_slice.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+LOG_WRAP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(LOG_WRAP_MACRO_LEFS)
+LOG_WRAP_SPEF = build/signoff/trc_top/parasitics/SS.spef
+
+# The new paths into the spare flop missed hold at FF by 2.5 ps on the pre-route estimate (the
+# spare's ungated leaf reaches it 80 ps after the write index's gated leaf), so its D takes
+# the group's buffer and its XOR2, whose other input stays on the tie.
+LOG_WRAP_HOLD_DELAY = buffer xor
+
+$(LOG_WRAP)/stamps/plan.sha: $(LOG_WRAP)/synth.odb FORCE
+	$(call content_stamp,build/trc_top/synth.v $(LOG_WRAP)/synth.v build/trc_top/final.v eco/log_wrap_clear/plan.py)
+
+$(LOG_WRAP)/plan.tcl: $(LOG_WRAP)/stamps/plan.sha
+	@mkdir -p $(LOG_WRAP)/reports
+	python3 eco/log_wrap_clear/plan.py build/trc_top/synth.v $(LOG_WRAP)/synth.v build/trc_top/final.v $@ \
+		$(LOG_WRAP_LIBERTY) -- $(LOG_WRAP_MACRO_LEFS) | tee $(LOG_WRAP)/reports/plan.log
+
+$(LOG_WRAP)/stamps/patch.sha: $(LOG_WRAP)/plan.tcl FORCE
+	$(call content_stamp,$(LOG_WRAP)/plan.tcl build/trc_top/final.odb eco/log_wrap_clear/patch.tcl,$(LOG_WRAP_HOLD_DELAY) / $(LOG_WRAP_BUFFERED_TAPS))
+
+$(LOG_WRAP)/patched.odb: $(LOG_WRAP)/stamps/patch.sha
+	env ECO_PLAN=$(LOG_WRAP)/plan.tcl ECO_START=build/trc_top/final.odb ECO_REPORTS=$(LOG_WRAP)/reports \
+		ECO_CHANGED=$(LOG_WRAP)/changed_nets.txt ECO_SPARE_FLOP=$(LOG_WRAP)/spare_flop.txt ECO_OUTPUT=$@ \
+		ECO_HOLD_DELAY='$(LOG_WRAP_HOLD_DELAY)' ECO_BUFFERED_TAPS='$(LOG_WRAP_BUFFERED_TAPS)' \
+		openroad -no_init -exit eco/log_wrap_clear/patch.tcl 2>&1 | tee $(LOG_WRAP)/reports/patch.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+# the equivalence reference: the patched RTL's synthesis, with its flag named as the spare flop
+$(LOG_WRAP)/reference.v: $(LOG_WRAP)/patched.odb
+	python3 eco/log_wrap_clear/reference.py $(LOG_WRAP)/synth.v $$(cat $(LOG_WRAP)/spare_flop.txt) $@
+
+# pre-route timing, one corner and mode a session, before and after the change
+LOG_WRAP_TIMING = $(foreach state,before after,$(foreach corner,slow fast,$(foreach mode,func shift,$(state):$(corner):$(mode))))
+
+$(LOG_WRAP)/stamps/timing.sha: $(LOG_WRAP)/patched.odb FORCE
+	$(call content_stamp,$(LOG_WRAP)/patched.odb $(LOG_WRAP_SPEF) eco/log_wrap_clear/timing.tcl eco/log_wrap_clear/timing_table.py sdc/trc_top_func.sdc sdc/trc_top_shift.sdc)
+
+$(LOG_WRAP)/reports/pre_route_timing.txt: $(LOG_WRAP)/stamps/timing.sha
+	rm -rf $(LOG_WRAP)/timing
+	mkdir -p $(LOG_WRAP)/timing
+	for session in $(LOG_WRAP_TIMING); do \
+		set -- $$(echo $$session | tr : ' '); \
+		env ECO_STATE=$$1 ECO_CORNER=$$2 ECO_MODE=$$3 ECO_START=$(CURDIR)/build/trc_top/final.odb \
+			ECO_PATCHED=$(CURDIR)/$(LOG_WRAP)/patched.odb ECO_CHANGED=$(CURDIR)/$(LOG_WRAP)/changed_nets.txt \
+			ECO_SPEF=$(CURDIR)/$(LOG_WRAP_SPEF) ECO_WORK=$(CURDIR)/$(LOG_WRAP)/timing ECO_PLAN=$(CURDIR)/$(LOG_WRAP)/plan.tcl \
+			ECO_SPARE_FLOP=$(CURDIR)/$(LOG_WRAP)/spare_flop.txt \
+			$(call orfs,trc_top_log_wrap_clear) run RUN_SCRIPT=$(CURDIR)/eco/log_wrap_clear/timing.tcl \
+			RUN_LOG_NAME_STEM=timing_$$1_$$2_$$3 > $(LOG_WRAP)/timing/$$1_$$2_$$3.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	test $$status -eq 0 || { echo "FAIL a timing session, see $(LOG_WRAP)/timing"; exit 1; }
+	python3 eco/log_wrap_clear/timing_table.py $(LOG_WRAP)/timing $@
+
+# the route of the changed nets, and the splice into the patched database
+$(LOG_WRAP)/stamps/route.sha: $(LOG_WRAP)/reports/pre_route_timing.txt FORCE
+	$(call content_stamp,$(LOG_WRAP)/patched.odb $(LOG_WRAP)/changed_nets.txt eco/log_wrap_clear/route.py eco/log_wrap_clear/splice.py flow/trc_top/route.tcl)
+
+$(LOG_WRAP)/eco.odb: $(LOG_WRAP)/stamps/route.sha
+	env ECO_LEFS='$(LOG_WRAP_LEFS)' ECO_DEF=$(LOG_WRAP)/patched.def ECO_CHANGED=$(LOG_WRAP)/changed_nets.txt \
+		ECO_WIRES=$(LOG_WRAP)/wires.json ECO_REPORT=$(LOG_WRAP)/reports/route_drc.rpt \
+		ECO_ROUTE_TCL=flow/trc_top/route.tcl ECO_THREADS=$(NUM_CORES) \
+		openroad -python -no_init -exit eco/log_wrap_clear/route.py > $(LOG_WRAP)/reports/route.log 2>&1; \
+		status=$$?; grep "^route:" $(LOG_WRAP)/reports/route.log; test $$status -eq 0
+	env ECO_PATCHED=$(LOG_WRAP)/patched.odb ECO_WIRES=$(LOG_WRAP)/wires.json ECO_START=build/trc_top/final.odb \
+		ECO_SUMMARY=$(LOG_WRAP)/reports/rerouted.txt ECO_OUTPUT=$@ \
+		openroad -python -no_init -exit eco/log_wrap_clear/splice.py
+	@mkdir -p $(call results,trc_top_log_wrap_clear)
+	cp build/trc_top/final.sdc $(call results,trc_top_log_wrap_clear)/5_route.sdc
+	cp build/trc_top/final.sdc $(LOG_WRAP)/eco.sdc
+
+.PHONY: eco-log-wrap-clear
+eco-log-wrap-clear: $(LOG_WRAP)/final.gds $(LOG_WRAP)/reference.v
 
 # reports and views of a built stage
 VIEWS_FROM ?= placed

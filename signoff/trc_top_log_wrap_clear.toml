@@ -3,7 +3,7 @@ design = "designs/trc_top_log_wrap_clear.json"
 patience = 4
 
 [files]
-synth = "build/trc_top_log_wrap_clear/synth.v"
+synth = "build/trc_top_log_wrap_clear/reference.v"
 odb = "build/trc_top_log_wrap_clear/final.odb"
 gds = "build/trc_top_log_wrap_clear/final.gds"
 
@@ -121,6 +121,32 @@ scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_port_reset_sync.meta_q"]
 reason = "the register-port reset is asserted asynchronously and synchronized in the reg_clk domain before use"
+
+# planted faults of the metal-only change, each written into the change's final database
+[[fault]]
+name = "revision_on_tielo"
+build = "env FAULT=revision_on_tielo openroad -no_init -exit eco/log_wrap_clear/fault.tcl"
+fails = "equiv"
+
+[[fault]]
+name = "spare_d_tied_low"
+build = "env FAULT=spare_d_tied_low openroad -no_init -exit eco/log_wrap_clear/fault.tcl"
+fails = "equiv"
+
+[[fault]]
+name = "clear_term_lost"
+build = "env FAULT=clear_term_lost openroad -no_init -exit eco/log_wrap_clear/fault.tcl"
+fails = "equiv"
+
+[[fault]]
+name = "base_cell_moved"
+build = "env FAULT=base_cell_moved openroad -no_init -exit eco/log_wrap_clear/fault.tcl"
+fails = "frozen"
+
+[[fault]]
+name = "old_flag_at_multiplexer"
+build = "env FAULT=old_flag_at_multiplexer openroad -no_init -exit eco/log_wrap_clear/fault.tcl"
+fails = "equiv"
 
 # The change's own figures: a metal-only change adds, removes, moves and resizes no cell, and
 # reroutes the planned nets (about twenty) with room for the neighbours that detailed routing

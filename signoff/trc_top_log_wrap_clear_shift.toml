@@ -4,7 +4,7 @@ name = "trc_top_log_wrap_clear-shift"
 patience = 4
 
 [files]
-synth = "build/trc_top_log_wrap_clear/synth.v"
+synth = "build/trc_top_log_wrap_clear/reference.v"
 odb = "build/trc_top_log_wrap_clear/final.odb"
 gds = "build/trc_top_log_wrap_clear/final.gds"
 
