@@ -551,6 +551,34 @@ The scan chains grow by the spare flops, the slices' reset registers and the
 top's ``EXPORT_PEAK`` flops, so a test program takes the chain lengths of
 release 2.0 from the chain map of its build.
 
+Release 2.1
+-----------
+
+Release 2.1 changes the top in metal alone on the final top database of
+release 2.0. The slice and its views are those of release 2.0, and so are
+the top's pins, their order and shapes, the outline, the bumps, the LEF and
+the timing views. Integration sees two changes, both at the registers.
+
+==================  ===============================  ===============================
+Item                Release 2.0                      Release 2.1
+==================  ===============================  ===============================
+``ID``              0x54524320                       0x54524321
+``LOG_STATUS[8]``   set by the first wrap of the     set by a wrap, cleared by a
+                    event log, cleared only by a     ``LOG_STATUS`` read or a core
+                    core reset                       reset
+==================  ===============================  ===============================
+
+The revision byte 0x21 is base release 2 with its first metal release.
+Software can now see each wrap of the event log, where release 2.0
+reported only the first after a core reset. A read clears the flag only
+when the register core serves it, and a wrap in the cycle of the read keeps
+it set. A register-port reset that cuts off a served ``LOG_STATUS`` read
+loses the wrap that it reported, as it loses the value of an
+``EXPORT_PEAK`` read (Nonthra-TRC Interface, sections Log wrap flag and
+Peak FIFO level). Software written for release 2.0 that reads
+``LOG_STATUS`` more than once and relies on the flag staying set must keep
+its own copy of the flag.
+
 Sign-off status
 ---------------
 

@@ -282,8 +282,10 @@ request only after ``csr_ack`` is low. ``csr_rdata`` is valid while
 ``csr_ack`` is high, and carries zero after a write. Addresses are byte
 addresses and ``csr_addr[1:0]`` are ignored. An unmapped read returns 0 and
 an unmapped write is ignored. A read changes nothing but the holding
-register named in the map, and from release 1.1 the peak register that an
-``EXPORT_PEAK`` read restarts. Every write is idempotent.
+register named in the map, except for two reads with side effects: an
+``EXPORT_PEAK`` read restarts the peak register (release 1.1 and later), and
+a ``LOG_STATUS`` read clears the log wrap flag (release 2.1 and later). Every
+write is idempotent.
 
 The master must not lower ``csr_req`` before ``csr_ack`` has risen, except
 when ``reg_rst_n`` is asserted. A testbench checks with an assertion that
@@ -350,9 +352,11 @@ Q the first at which it is sampled high again. The register port logic takes
 reset values at ``reg_clk`` edges B+2 to Q+1: ``csr_ack`` and ``csr_rdata``
 are low and the request register is clear. The core sees the request fall and
 completes its side of the handshake. A transfer in progress is carried out
-once or not at all. A request that is still high when the reset ends is
-sampled from edge Q+2 as a new transfer, so its ``csr_ack`` rises at edge Q+5
-at the earliest.
+once or not at all. A read with a side effect that the core has accepted
+keeps that effect when the reset discards its acknowledge, and the value
+that it returned is lost (sections Peak FIFO level and Log wrap flag). A
+request that is still high when the reset ends is sampled from edge Q+2 as a
+new transfer, so its ``csr_ack`` rises at edge Q+5 at the earliest.
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles with ``clk``
 running. ``reg_rst_n`` must be held low for at least 4 ``reg_clk`` cycles
@@ -374,8 +378,9 @@ the value stated, which is also the value in use.
 =======  ===============  ===  ==========  ==============================================================
 Address  Name             Acc  Reset       Content
 =======  ===============  ===  ==========  ==============================================================
-0x0000   ID               RO   0x54524320  [31:8] constant 0x545243, [7:0] revision: [7:4] base release,
-                                           [3:0] metal release (0x20 for release 2.0, 0x01 in 1.x)
+0x0000   ID               RO   0x54524321  [31:8] constant 0x545243, [7:0] revision: [7:4] base release,
+                                           [3:0] metal release (0x21 for release 2.1, 0x20 for 2.0,
+                                           0x01 in 1.x)
 0x0004   EPOCH_LENGTH     RW   65536       [31:0] epoch length in cycles, reads back max(value, 16)
 0x0008   EPOCH_COUNT      RO   0           [31:0] epochs ended since reset, bit 0 equals ``epoch_now``
 0x000C   TIME_LO          RO   0           copies the 48-bit timestamp into the time holding register,
@@ -383,7 +388,9 @@ Address  Name             Acc  Reset       Content
 0x0010   TIME_HI          RO   0           [15:0] bits 47:32 of the time holding register
 0x0014   ROOT_COUNT       RW   256         [15:0] root filter length in cycles, reads back max(value, 64)
 0x0018   ROOT_FLAGS       RO   0           [31:0] the 32 root flags
-0x001C   LOG_STATUS       RO   0           [7:0] index of the next entry to be written, [8] the log has wrapped
+0x001C   LOG_STATUS       RO   0           [7:0] index of the next entry to be written, [8] the log has
+                                           wrapped since the core reset or, from release 2.1, since the last
+                                           read of ``LOG_STATUS``
 0x0020   LOG_INDEX        RW   0           [7:0] entry read by LOG_LO
 0x0024   LOG_LO           RO   0           copies entry LOG_INDEX into the log holding register,
                                            returns bits 31:0 of the copy
@@ -395,10 +402,10 @@ Address  Name             Acc  Reset       Content
 =======  ===============  ===  ==========  ==============================================================
 
 Reset values are decimal unless written in hexadecimal. The holding
-registers reset to zero. ``LOG_STATUS[8]`` is set when the next-entry index
-wraps from 255 to 0 and stays set until reset. ``EXPORT_LEVEL`` counts records held in the FIFO
+registers reset to zero. ``EXPORT_LEVEL`` counts records held in the FIFO
 RAMs, and not those already moved into the export prefetch buffer or the
-output registers.
+output registers. The timing of ``LOG_STATUS[8]`` is given in the section
+Log wrap flag below.
 
 ``EXPORT_PEAK`` exists from release 1.1. In release 1.0 address 0x0034 is
 unmapped and reads as 0. Its timing is given in the section Peak FIFO level
@@ -558,6 +565,64 @@ three places are full, L therefore rises by one at each write of the
 arbiter and never falls, and in any cycle L lies between the records
 written less the records exported less 3 and the records written less the
 records exported.
+
+Log wrap flag
+~~~~~~~~~~~~~
+
+``LOG_STATUS[8]`` tells software that the event log has started to
+overwrite its entries. The log wraps at edge w when it loads the entry of
+logging cycle w-1 at index 255, so the next-entry index is 255 in cycle w-1
+and 0 from cycle w (section Root flags and the event log). At each edge e
+the flag takes the value of the first row whose condition holds.
+
+=================================================  ===========  =============
+Condition at edge e                                Flag from    Releases
+                                                   cycle e
+=================================================  ===========  =============
+core reset edge of the top logic (F+3 to R+2)      0            all
+the log wraps at edge e                            1            all
+a ``LOG_STATUS`` read was accepted at edge e-1     0            2.1 and later
+none of the above                                  unchanged    all
+=================================================  ===========  =============
+
+In release 2.0 the flag is therefore set by the first wrap after a core
+reset and stays set until the next core reset. From release 2.1 it reports
+the wraps since the last ``LOG_STATUS`` read. A read accepted at edge A
+returns the flag and the index held in cycle A, and clears the flag at edge
+A+1. A wrap at edge A+1, whose entry is logged in cycle A, takes priority
+over the read. The read then returns index 255 with the flag as it was in
+cycle A, the flag is 1 from cycle A+1, and the next read returns it. A wrap
+at edge A or earlier is returned by the read and cleared at A+1. No wrap is
+lost between two reads whose values reach the master, and several wraps
+between two reads are returned as one.
+
+The core accepts each transfer once, at A, however many core cycles the
+register port holds ``csr_req`` high (section Transfer timing). A read
+therefore clears the flag once, at edge A+1, which ends the cycle in which
+its read data are taken, just as an ``EXPORT_PEAK`` read restarts the peak
+register once. A wrap at any later edge sets the flag again, also while the
+master still holds the request or ``csr_ack`` is high, and only the next
+``LOG_STATUS`` transfer clears it. A write to ``LOG_STATUS`` is ignored and
+leaves the flag as it is, and so do reads of every other register,
+``LOG_LO`` and ``LOG_HI`` included.
+
+A core reset clears the flag at edges F+3 to R+2, whatever read or wrap
+falls in the same cycle. A read that the core accepted and had not
+acknowledged when its reset began is carried out again from R+5 (section
+Resets at the register port) and returns 0 in bit 8. The flag is a scan
+register, so shift mode leaves it undefined until the core reset is applied.
+
+A register-port reset alone leaves the flag as it is. A ``LOG_STATUS`` read
+that the core has accepted is carried out once even when the register-port
+reset discards its acknowledge, so the flag is cleared at A+1 and the value
+that the read returned never reaches the master. A wrap that only this value
+reported is lost, exactly as an ``EXPORT_PEAK`` read cut off in the same way
+loses the highest level of its interval (section Peak FIFO level). A wrap
+at A+1 still leaves the flag set. If the master still holds ``csr_req``
+after the register-port reset, the read is carried out again as a new
+transfer and returns the flag as it stands at that transfer's accept edge.
+A read that the register-port reset cuts off before the core accepts it is
+not carried out and leaves the flag as it is.
 
 Root flags and the event log
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
