@@ -186,8 +186,13 @@ module four_state_tb;
 
   initial begin
     logic [31:0] read_data;
+    logic [31:0] expected_id;
     int          failed;
     failed = 0;
+    if (!$value$plusargs("expected_id=%h", expected_id)) begin
+      $display("FAIL no +expected_id, the ID read has nothing to be checked against");
+      failed++;
+    end
 
     // Both resets at their minimum lengths, reg_rst_n for 4 reg_clk cycles and rst_n for
     // 16 clk cycles, with rst_n rising after reg_rst_n as the interface requires.
@@ -205,7 +210,7 @@ module four_state_tb;
     register_access(1'b1, 16'h0014, 32'd64, read_data);
     register_access(1'b1, 16'h4000, 32'd16, read_data);
     register_access(1'b1, 16'h6000, 32'd16, read_data);
-    expect_read(16'h0000, 32'h54524320);
+    expect_read(16'h0000, expected_id);
     expect_read(16'h4000, 32'd16);
 
     // each reset alone in mid-traffic, at its minimum length
@@ -214,7 +219,7 @@ module four_state_tb;
     #200 reg_rst_n = 1'b0;
     #40 reg_rst_n = 1'b1;
     register_access(1'b1, 16'h0014, 32'd64, read_data);
-    expect_read(16'h0000, 32'h54524320);
+    expect_read(16'h0000, expected_id);
     #600;
 
     checking = 0;

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# env: LEVEL (trc_slice or trc_top), FROM (a stage database such as placed or cts, or final for
-# the sign-off netlists), SLICE_NETLIST and TOP_NETLIST (a .odb or .v that overrides FROM), WORK, THREADS
+# env: LEVEL (trc_slice, trc_top, or trc_top_log_wrap_clear for release 2.1's top on release 2.0's
+# slice), FROM (a stage database such as placed or cts, or final for the sign-off netlists),
+# SLICE_NETLIST and TOP_NETLIST (a .odb or .v that overrides FROM), WORK, THREADS
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
@@ -28,7 +29,7 @@ for tool in openroad yosys verilator; do
   command -v "$tool" >/dev/null || fail "$tool is not installed"
 done
 case "$level" in
-  trc_slice|trc_top) ;;
+  trc_slice|trc_top|trc_top_log_wrap_clear) ;;
   *) fail "unknown level $level" ;;
 esac
 rm -rf "$work"
@@ -44,11 +45,13 @@ slice_flops=$(scan_flops "$work/trc_slice.v")
 [ "$slice_flops" -gt 0 ] || fail "the slice netlist has no scan flops"
 netlists=("$work/trc_slice.v")
 plusargs=("+slice_flops=$slice_flops")
-if [ "$level" = trc_top ]; then
-  scripts/scan_shift/netlist.sh "${TOP_NETLIST:-$(source_of trc_top)}" "$work/trc_top.v" || fail "no top netlist"
+if [ "$level" != trc_slice ]; then
+  scripts/scan_shift/netlist.sh "${TOP_NETLIST:-$(source_of "$level")}" "$work/trc_top.v" || fail "no top netlist"
   grep -qE '^ *trc_slice ' "$work/trc_top.v" || fail "the top netlist instantiates no trc_slice"
   top_flops=$(scan_flops "$work/trc_top.v")
   [ "$top_flops" -gt 0 ] || fail "the top netlist has no scan flops"
+  spare_flops=$(grep -cE '^ *SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ +spare_[0-9]+_flop ' "$work/trc_top.v")
+  echo "top scan flops: $top_flops, spare flops among them: $spare_flops"
   # one lockup latch where top chain 7 passes to the register-port tree, and one at each slice scan input
   lockups=$(grep -cE '^ *DLLx[0-9]+_ASAP7_75t_[A-Z]+ +scan_lockup_(top|[0-3]_[0-7]) ' "$work/trc_top.v")
   [ "$lockups" -eq 33 ] || fail "the top netlist has $lockups lockup latches, expected 33"
