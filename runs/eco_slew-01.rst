@@ -99,3 +99,68 @@ The second round was not run, so hold at FF stands at the first round's
 +5.1 ps with 11 endpoints under the 10 ps margin, which the second round
 repairs in trc_top-19. No sign-off run was made on this database, and the
 slice's ECO was not run (the slice finishes from its routed database).
+
+Later reading
+-------------
+
+The two sections were tested apart after release 2.0 with the installed
+OpenROAD (26Q2), in scratch copies. ``flow/lib/eco.tcl`` was not changed.
+
+The setup repair changes nothing. A session set up as the fix step on a copy
+of the 2.0 top's ECO database (placement estimate with the extraction read
+back, fill removed, the top's global route setup, incremental global route
+started) ran ``repair_timing -setup -setup_margin 5``, which printed
+``RSZ-0098 No setup violations found``. The database written before and after
+it was byte for byte the same, and so were the net order, the cells, the wire
+entries, the guides and the worst setup and hold slack at both corners. After
+``global_route -end_incremental``, the written database and the guides were
+the same as those of the same session without the repair.
+
+``check_antennas`` changes nothing either, and it does not order the wires.
+On a copy of the 2.0 slice's ECO database, and on the flow's stock ``gcd``
+example for the kit after its nets were routed again in the fix step's way,
+the database written after it equals the one written before it, and no net is
+marked as wire-ordered. On ``gcd`` the same holds for the fix step's other
+commands after the route (``design_is_routed``, fill, ``global_connect``,
+``check_placement``). The reason given above and in the script's comment is therefore not what
+this OpenROAD does.
+
+What orders the wires is extraction: ``extract_parasitics`` re-encodes every
+routed net in memory and stores its RC network. A database written after it
+is larger, and a detailed route in a later session reads its wires as broken.
+This reproduces both figures of the failed attempt:
+
+=============================================  ==================  ==============================
+Database written                               Size                detailed_route in a later
+                                                                   session (two nets rerouted)
+=============================================  ==================  ==============================
+2.0 top ECO, as the fix step writes it         47.1 MB             not run
+2.0 top ECO, after ``extract_parasitics``      55.0 MB (+16.9%)    not run
+failed attempt above (usually 46.2 MB)         53.9 MB (+16.7%)    ``checkConnectivity break``
+``gcd``, as ``detailed_route`` writes it       1.26 MB             no violation
+``gcd``, after ``extract_parasitics``          1.39 MB (+10.4%)    ``checkConnectivity break``,
+                                                                   then signal 11
+=============================================  ==================  ==============================
+
+On ``gcd`` the extraction took the wire entries from 29,297 to 13,785, and the
+later route printed 40 lines like the first below before it stopped on the
+failed reroute's error::
+
+    Error: _009_ Error: 2 pin not visited #guides = 16
+    Error: checkConnectivity break, net _009_
+
+The first attempt's fix database was thus most likely written after an
+extraction in the same session. The script of that attempt (commit 97868ea)
+writes before it extracts, as the present one does, and the steps were run by
+hand, so what wrote it that way is not known. The released ECO databases
+carry the router's own wires (no net marked as ordered), and in release 2.0
+no reroute step ran a detailed route, since both levels' fix steps left no
+open net.
+
+Not run: a full ECO round without the two sections, with an open net for the
+reroute step, which is what would show that they can go. A narrower test on
+the 2.0 slice (274 nets routed again) stopped with DRT-1231 in its third
+iteration after 75 minutes at two threads, as trc_slice-18's narrow reroute
+sets did, so the route tests above used ``gcd``. Any session that writes a
+database after ``extract_parasitics`` leaves one that detailed routing cannot
+route incrementally.

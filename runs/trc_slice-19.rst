@@ -52,3 +52,61 @@ static drop 0.298% (VSS, functional) and 0.042% (shift). The target check on
 the final database: SLVT 11.5% of cells, hold buffers 6.31% of cell area,
 264 spare cells counted apart, utilization 56.1% at the floorplan. Scan
 shift passed on every chain (677 to 678 flops, spares included).
+
+Later reading
+-------------
+
+The clock slew of 56.2 ps at TT (46.3 ps in release 1.x, limit 60 ps) was
+traced after the release on the release build's databases. OpenROAD's timer
+read the recorded sign-off run's layout with its TT extraction, the TT
+libraries and ``sdc/trc_slice_func.sdc`` with propagated clocks, and listed
+the slew at every ``CLK`` pin. Its worst pin is the one that sign-off reports::
+
+    56.2 ps  u_heavy_hitter.g_entry[0].u_entry.key[11]$_DFF_P_/CLK
+             on clknet_3_5_0_u_heavy_hitter.g_entry[0].u_entry.entry_clk
+
+The net is a leaf of the gated tree of heavy-hitter entry 0 (80 flops
+behind ``u_gate.u_icg``). Its driver, ``clkbuf_3_5_0_...`` (``BUFx8``), has
+10 loads: nine ``key`` flops and one of the tree's dummy loads (an ``INVx4``).
+The buffer stands at (49.4, 65.6) um beside that inverter, while the flops lie
+between y 24 and 34 um, so the net carries 10.6 fF of wire against 5.3 to
+7.0 fF of pins. The slew is 24.4 ps at the buffer's output and 56.2 ps at the
+far flop, which makes the wire the cause rather than the buffer's drive.
+Neither a spare flop nor a reset register is on the net (the spare flops hang
+on the ungated leaves).
+
+The cause is the placement. Global placement of release 2.0 spread the flops
+of heavy-hitter entries 0 to 3 and 5 to 7 over 81 to 89 um of the slice's
+123 um height (entry 0 from y 18.0 to 107.1 um). The spread is already in the
+global placement database, and the spare groups go in after global
+placement, so they did not cause it. The tree
+builder makes an H-tree for each gated net over the region of its sinks,
+and over such a tall region a leaf buffer ends up as far as 48.6 um from its
+farthest flop. The heavy-hitter RTL is unchanged from release 1.x. What
+global placement saw differently is the twelve reset registers, which now
+drive the units' resets in place of the ``rst_n`` pin, and the cause was not
+followed further. The ECO adds 0.9 ps: trc_slice-17, with the same
+placement and tree and no ECO, read 55.3 ps.
+
+No release 1.x slice database is kept. The only earlier slice on disk is a
+build of trc_slice-10 (the release 1.0 RTL before the boundary hold margin),
+identified by its cell area (4,333.0 um2) and its clock slew (44.6 ps), both
+as recorded. It was read the same way, on the parasitics extracted for its
+views. The release 2.0 slice reads 56.2 ps on its own view parasitics as well.
+
+=========================================  ======================  ======================
+Figure (TT)                                trc_slice-10            trc_slice-19
+=========================================  ======================  ======================
+worst clock pin                            44.6 ps, entry 11       56.2 ps, entry 0
+                                           ``key[31]``             ``key[11]``
+its leaf net                               ``BUFx8``, 8 loads,     ``BUFx8``, 10 loads,
+                                           9.0 fF of wire          10.6 fF of wire
+farthest flop from its leaf buffer         43.9 um                 48.6 um
+heavy-hitter entries over 75 um tall       none (74.0 um at most)  7 (81.3 to 89.1 um)
+clock pins over 45 ps / 50 ps              0 / 0                   36 / 18
+=========================================  ======================  ======================
+
+Not checked: the worst pin of the release 1.x layout itself (trc_slice-11 to
+trc_slice-16), whose placement differs from trc_slice-10's, and whether the
+reset registers alone move the heavy-hitter entries, since no placement was
+run again.

@@ -44,13 +44,20 @@ set lines {}
 set channel [open $variables_file]
 set text [read $channel]
 close $channel
+
+# Paths in the checkout go in relative to its root, so that the same content gives the same
+# digest at any checkout path. Paths outside it, such as the platform's, stay absolute.
+set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+set text [string map [list $root/ ""] $text]
+
 foreach line [lsort [split $text \n]] {
     if {[string trim $line] eq ""} continue
     lappend lines $line
     set value [string range $line [expr {[string first = $line] + 1}] end]
     foreach word [regexp -all -inline {\S+} $value] {
-        if {[file isfile $word]} {
-            lappend lines "  $word [file_digest $word]"
+        set path [file join $root $word]
+        if {[file isfile $path]} {
+            lappend lines "  $word [file_digest $path]"
         }
     }
 }

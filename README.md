@@ -67,10 +67,6 @@ Known weaknesses:
   an estimate.
 * Mutants that survive the testbench (slice 2 of 30, top 1 of 30) are taken
   as equivalent at the ports by reasoning, not proof.
-* A build folder serves only the checkout path that built it, because the
-  stage digests hold absolute paths.
-* The four-state script still expected release 1.x's `ID` until the release
-  run; no check runs it before that run, so CI did not see it.
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `design_review.rst`, `integration.rst`), the run records, the layout
