@@ -148,6 +148,61 @@ name = "old_flag_at_multiplexer"
 build = "env FAULT=old_flag_at_multiplexer openroad -no_init -exit eco/log_wrap_clear/fault.tcl"
 fails = "equiv"
 
+# Mutants are drawn in the modules that the patch set changes (trc_event_log,
+# trc_register_core) and the top itself; every other module is left unmutated, since its
+# mutants are those of release 2.0's own sign-off.
+[[mutants.keep]]
+module = "clock_gate"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "clock_mux"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "log_ram"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "revision_bit"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "sync_2ff"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_export"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_record_fifo"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_record_link"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_register_port"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_root_detector"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_shift_clocks"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_slice"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_time_base"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
 # The change's own figures: a metal-only change adds, removes, moves and resizes no cell, and
 # reroutes the planned nets (about twenty) with room for the neighbours that detailed routing
 # may have to move.

@@ -120,6 +120,61 @@ from = ["reg_rst_n"]
 to = ["u_port_reset_sync.meta_q"]
 reason = "the register-port reset is asserted asynchronously and synchronized in the reg_clk domain before use"
 
+# Mutants are drawn in the modules that the patch set changes (trc_event_log,
+# trc_register_core) and the top itself; every other module is left unmutated, since its
+# mutants are those of release 2.0's own sign-off.
+[[mutants.keep]]
+module = "clock_gate"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "clock_mux"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "log_ram"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "revision_bit"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "sync_2ff"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_export"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_record_fifo"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_record_link"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_register_port"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_root_detector"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_shift_clocks"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_slice"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
+[[mutants.keep]]
+module = "trc_time_base"
+reason = "unchanged by release 2.1, whose mutants fall in the modules that its patch changes"
+
 # The change's own figures: a metal-only change adds, removes, moves and resizes no cell, and
 # reroutes the planned nets (about twenty) with room for the neighbours that detailed routing
 # may have to move.

@@ -1,5 +1,5 @@
 diff --git tb/trc_tb.sv tb/trc_tb.sv
-index 4a059bb..e1834e8 100644
+index 4a059bb..8e09d12 100644
 --- tb/trc_tb.sv
 +++ tb/trc_tb.sv
 @@ -580,6 +580,7 @@ module trc_tb;
@@ -36,7 +36,7 @@ index 4a059bb..e1834e8 100644
      finish_traffic();
    endtask
  
-@@ -1995,6 +2008,215 @@ module trc_tb;
+@@ -1995,6 +2008,217 @@ module trc_tb;
      cycles(200);
      reg_read(ADDR_LOG_STATUS, data);
      read_logs(model.event_log.write_index - 40, 40);
@@ -166,8 +166,10 @@ index 4a059bb..e1834e8 100644
 +  task automatic wrap_at_read(bit flag, int wrap_after, int unsigned hold = 0, bit port_reset = 0);
 +    logic [31:0] data;
 +    string what;
-+    what = $sformatf("LOG_STATUS read with a wrap at %s, the flag %0d before, held %0d cycles%s",
-+                     edge_text(wrap_after), flag, hold, port_reset ? ", cut off by reg_rst_n" : "");
++    what = $sformatf("LOG_STATUS read with a wrap at %s, the flag %0d before, held %0d cycles",
++                     edge_text(wrap_after), flag, hold);
++    if (port_reset)
++      what = {what, ", cut off by reg_rst_n"};
 +    log_entries((LOG_DEPTH - 1 - model.event_log.write_index) % LOG_DEPTH + (flag ? LOG_DEPTH : 0));
 +    if (!flag)
 +      reg_expect(ADDR_LOG_STATUS, 32'h0FF, {what, ", before"});
@@ -252,7 +254,7 @@ index 4a059bb..e1834e8 100644
    endtask
  
    // register map, reset values, clamps, byte addresses and unmapped space
-@@ -2006,7 +2228,7 @@ module trc_tb;
+@@ -2006,7 +2230,7 @@ module trc_tb;
      logic [15:0] read_only [$];
  
      reg_expect(ADDR_ID, ID_VALUE, "ID");
@@ -261,7 +263,7 @@ index 4a059bb..e1834e8 100644
      reg_expect(ADDR_EXPORT_PEAK, 0, "EXPORT_PEAK reset value");
      for (logic [15:0] address = 0; address <= ADDR_EXPORT_PEAK; address += 4)
        reg_read(address, data);
-@@ -2153,7 +2375,8 @@ module trc_tb;
+@@ -2153,7 +2377,8 @@ module trc_tb;
    endtask
  
    // the request rises in the first clk cycle after rst_n rises
@@ -271,7 +273,7 @@ index 4a059bb..e1834e8 100644
      logic [31:0] data;
      bit completed;
      wait_csr_idle();
-@@ -2162,8 +2385,8 @@ module trc_tb;
+@@ -2162,8 +2387,8 @@ module trc_tb;
      repeat (2) @(negedge reg_clk);
      #9.7;
      rst_n = 1;
@@ -282,7 +284,7 @@ index 4a059bb..e1834e8 100644
    endtask
  
    // the request rises with reg_rst_n
-@@ -2283,6 +2506,8 @@ module trc_tb;
+@@ -2283,6 +2508,8 @@ module trc_tb;
  
    // A read that a register port reset cuts off while csr_req stays high is sampled again
    // from Q+2 as a new transfer, so its acknowledge rises at Q+5 with the core idle.
@@ -291,7 +293,7 @@ index 4a059bb..e1834e8 100644
    task automatic read_through_register_reset(logic [15:0] address, int unsigned offset);
      int unsigned wait_count;
      wait_csr_idle();
-@@ -2305,6 +2530,7 @@ module trc_tb;
+@@ -2305,6 +2532,7 @@ module trc_tb;
      end while (csr_ack !== 1'b1 && wait_count < 100);
      check($sformatf("read of %h held through a register port reset, csr_ack edge", address),
            reg_edge, port_release_edge + 5);
@@ -299,7 +301,7 @@ index 4a059bb..e1834e8 100644
      if (!model.access_done || !model.access_result_known)
        fail($sformatf("read of %h held through a register port reset: no result", address));
      else begin
-@@ -2313,7 +2539,7 @@ module trc_tb;
+@@ -2313,7 +2541,7 @@ module trc_tb;
        reads_checked++;
      end
      if (address == ADDR_ID)
@@ -308,7 +310,7 @@ index 4a059bb..e1834e8 100644
      csr_req = 0;
      while (csr_ack === 1'b1)
        @(negedge reg_clk);
-@@ -2367,7 +2593,7 @@ module trc_tb;
+@@ -2367,7 +2595,7 @@ module trc_tb;
      expect_reset(what, ADDR_EXPORT_LEVEL, 0, written_address, written_value);
      expect_reset(what, ADDR_EXPORT_PEAK, 0, written_address, written_value);
      expect_reset(what, ADDR_EXPORT_COUNT, 0, written_address, written_value);
@@ -317,7 +319,7 @@ index 4a059bb..e1834e8 100644
      expect_reset(what, ADDR_EPOCH_LENGTH, 65536, written_address, written_value);
      expect_reset(what, ADDR_EPOCH_COUNT, 0, written_address, written_value);
      expect_reset(what, ADDR_TIME_HI, 0, written_address, written_value);
-@@ -2470,7 +2696,7 @@ module trc_tb;
+@@ -2470,7 +2698,7 @@ module trc_tb;
      // the first access after a core reset, with headers on port 1 in every cycle
      valid_percent[1] = 100;
      read_across_core_reset(ADDR_TIME_LO, 3, "TIME_LO");
@@ -326,7 +328,7 @@ index 4a059bb..e1834e8 100644
      read_across_core_reset(ADDR_EPOCH_LENGTH, 65536, "EPOCH_LENGTH");
      read_across_core_reset(ADDR_EXPORT_PEAK, 0, "EXPORT_PEAK");
      read_across_core_reset(slice_address(1, CFG_FLIT_COUNT), 1, "FLIT_COUNT");
-@@ -2504,6 +2730,139 @@ module trc_tb;
+@@ -2504,6 +2732,139 @@ module trc_tb;
      finish_traffic();
    endtask
  
@@ -466,7 +468,7 @@ index 4a059bb..e1834e8 100644
    task automatic run_resets();
      logic [31:0] data;
      restart();
-@@ -2633,6 +2992,8 @@ module trc_tb;
+@@ -2633,6 +2994,8 @@ module trc_tb;
  
      peak_under_register_reset();
      finish_traffic();
