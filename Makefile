@@ -243,17 +243,19 @@ $(LOG_WRAP)/stamps/plan.sha: $(LOG_WRAP)/synth.odb FORCE
 $(LOG_WRAP)/plan.tcl: $(LOG_WRAP)/stamps/plan.sha
 	@mkdir -p $(LOG_WRAP)/reports
 	python3 eco/log_wrap_clear/plan.py build/trc_top/synth.v $(LOG_WRAP)/synth.v build/trc_top/final.v $@ \
-		$(LOG_WRAP_LIBERTY) -- $(LOG_WRAP_MACRO_LEFS) | tee $(LOG_WRAP)/reports/plan.log
+		$(LOG_WRAP_LIBERTY) -- $(LOG_WRAP_MACRO_LEFS) > $(LOG_WRAP)/reports/plan.log 2>&1; \
+		status=$$?; cat $(LOG_WRAP)/reports/plan.log; test $$status -eq 0
 
 $(LOG_WRAP)/stamps/patch.sha: $(LOG_WRAP)/plan.tcl FORCE
 	$(call content_stamp,$(LOG_WRAP)/plan.tcl build/trc_top/final.odb eco/log_wrap_clear/patch.tcl,$(LOG_WRAP_HOLD_DELAY) / $(LOG_WRAP_BUFFERED_TAPS))
 
 $(LOG_WRAP)/patched.odb: $(LOG_WRAP)/stamps/patch.sha
 	env ECO_PLAN=$(LOG_WRAP)/plan.tcl ECO_START=build/trc_top/final.odb ECO_REPORTS=$(LOG_WRAP)/reports \
-		ECO_CHANGED=$(LOG_WRAP)/changed_nets.txt ECO_SPARE_FLOP=$(LOG_WRAP)/spare_flop.txt ECO_OUTPUT=$@ \
+		ECO_CHANGED=$(LOG_WRAP)/changed_nets.txt ECO_TAPPED=$(LOG_WRAP)/tapped_nets.txt \
+		ECO_SPARE_FLOP=$(LOG_WRAP)/spare_flop.txt ECO_OUTPUT=$@ \
 		ECO_HOLD_DELAY='$(LOG_WRAP_HOLD_DELAY)' ECO_BUFFERED_TAPS='$(LOG_WRAP_BUFFERED_TAPS)' \
-		openroad -no_init -exit eco/log_wrap_clear/patch.tcl 2>&1 | tee $(LOG_WRAP)/reports/patch.log; \
-		test $${PIPESTATUS[0]} -eq 0
+		openroad -no_init -exit eco/log_wrap_clear/patch.tcl > $(LOG_WRAP)/reports/patch.log 2>&1; \
+		status=$$?; grep "^patch:\|^ \|rror" $(LOG_WRAP)/reports/patch.log; test $$status -eq 0
 
 # the equivalence reference: the patched RTL's synthesis, with its flag named as the spare flop
 $(LOG_WRAP)/reference.v: $(LOG_WRAP)/patched.odb
@@ -270,25 +272,50 @@ $(LOG_WRAP)/reports/pre_route_timing.txt: $(LOG_WRAP)/stamps/timing.sha
 	mkdir -p $(LOG_WRAP)/timing
 	for session in $(LOG_WRAP_TIMING); do \
 		set -- $$(echo $$session | tr : ' '); \
-		env ECO_STATE=$$1 ECO_CORNER=$$2 ECO_MODE=$$3 ECO_START=$(CURDIR)/build/trc_top/final.odb \
+		{ env ECO_STATE=$$1 ECO_CORNER=$$2 ECO_MODE=$$3 ECO_START=$(CURDIR)/build/trc_top/final.odb \
 			ECO_PATCHED=$(CURDIR)/$(LOG_WRAP)/patched.odb ECO_CHANGED=$(CURDIR)/$(LOG_WRAP)/changed_nets.txt \
 			ECO_SPEF=$(CURDIR)/$(LOG_WRAP_SPEF) ECO_WORK=$(CURDIR)/$(LOG_WRAP)/timing ECO_PLAN=$(CURDIR)/$(LOG_WRAP)/plan.tcl \
 			ECO_SPARE_FLOP=$(CURDIR)/$(LOG_WRAP)/spare_flop.txt \
 			$(call orfs,trc_top_log_wrap_clear) run RUN_SCRIPT=$(CURDIR)/eco/log_wrap_clear/timing.tcl \
-			RUN_LOG_NAME_STEM=timing_$$1_$$2_$$3 > $(LOG_WRAP)/timing/$$1_$$2_$$3.log 2>&1 & \
+			RUN_LOG_NAME_STEM=timing_$$1_$$2_$$3 > $(LOG_WRAP)/timing/$$1_$$2_$$3.log 2>&1; \
+		echo $$? > $(LOG_WRAP)/timing/$$1_$$2_$$3.status; } & \
 	done; \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	test $$status -eq 0 || { echo "FAIL a timing session, see $(LOG_WRAP)/timing"; exit 1; }
+	wait; \
+	for session in $(LOG_WRAP_TIMING); do \
+		test "$$(cat $(LOG_WRAP)/timing/$$(echo $$session | tr : _).status)" = 0 \
+			|| { echo "FAIL timing session $$session, see $(LOG_WRAP)/timing"; exit 1; }; \
+	done
 	python3 eco/log_wrap_clear/timing_table.py $(LOG_WRAP)/timing $@
+
+# the same sessions on the routed change with its own sign-off extraction, after sign-off
+.PHONY: timing-log-wrap-clear
+timing-log-wrap-clear:
+	rm -f $(LOG_WRAP)/timing/final_*
+	for session in $(foreach corner,slow fast,$(foreach mode,func shift,final:$(corner):$(mode))); do \
+		set -- $$(echo $$session | tr : ' '); \
+		{ env ECO_STATE=$$1 ECO_CORNER=$$2 ECO_MODE=$$3 ECO_FINAL=$(CURDIR)/$(LOG_WRAP)/final.odb \
+			ECO_FINAL_SPEF=$(CURDIR)/build/signoff/trc_top_log_wrap_clear/parasitics/SS.spef \
+			ECO_CHANGED=$(CURDIR)/$(LOG_WRAP)/changed_nets.txt ECO_WORK=$(CURDIR)/$(LOG_WRAP)/timing \
+			ECO_PLAN=$(CURDIR)/$(LOG_WRAP)/plan.tcl ECO_SPARE_FLOP=$(CURDIR)/$(LOG_WRAP)/spare_flop.txt \
+			$(call orfs,trc_top_log_wrap_clear) run RUN_SCRIPT=$(CURDIR)/eco/log_wrap_clear/timing.tcl \
+			RUN_LOG_NAME_STEM=timing_$$1_$$2_$$3 > $(LOG_WRAP)/timing/$$1_$$2_$$3.log 2>&1; \
+		echo $$? > $(LOG_WRAP)/timing/$$1_$$2_$$3.status; } & \
+	done; \
+	wait; \
+	for corner in slow fast; do for mode in func shift; do \
+		test "$$(cat $(LOG_WRAP)/timing/final_$${corner}_$$mode.status)" = 0 \
+			|| { echo "FAIL timing session final $$corner $$mode, see $(LOG_WRAP)/timing"; exit 1; }; \
+	done; done
+	python3 eco/log_wrap_clear/timing_table.py $(LOG_WRAP)/timing $(LOG_WRAP)/reports/final_timing.txt final
 
 # the route of the changed nets, and the splice into the patched database
 $(LOG_WRAP)/stamps/route.sha: $(LOG_WRAP)/reports/pre_route_timing.txt FORCE
-	$(call content_stamp,$(LOG_WRAP)/patched.odb $(LOG_WRAP)/changed_nets.txt eco/log_wrap_clear/route.py eco/log_wrap_clear/splice.py flow/trc_top/route.tcl)
+	$(call content_stamp,$(LOG_WRAP)/patched.odb $(LOG_WRAP)/changed_nets.txt $(LOG_WRAP)/tapped_nets.txt eco/log_wrap_clear/route.py eco/log_wrap_clear/splice.py flow/trc_top/route.tcl)
 
 $(LOG_WRAP)/eco.odb: $(LOG_WRAP)/stamps/route.sha
 	env ECO_LEFS='$(LOG_WRAP_LEFS)' ECO_DEF=$(LOG_WRAP)/patched.def ECO_CHANGED=$(LOG_WRAP)/changed_nets.txt \
-		ECO_WIRES=$(LOG_WRAP)/wires.json ECO_REPORT=$(LOG_WRAP)/reports/route_drc.rpt \
-		ECO_ROUTE_TCL=flow/trc_top/route.tcl ECO_THREADS=$(NUM_CORES) \
+		ECO_TAPPED=$(LOG_WRAP)/tapped_nets.txt ECO_WIRES=$(LOG_WRAP)/wires.json \
+		ECO_REPORT=$(LOG_WRAP)/reports/route_drc.rpt ECO_ROUTE_TCL=flow/trc_top/route.tcl ECO_THREADS=$(NUM_CORES) \
 		openroad -python -no_init -exit eco/log_wrap_clear/route.py > $(LOG_WRAP)/reports/route.log 2>&1; \
 		status=$$?; grep "^route:" $(LOG_WRAP)/reports/route.log; test $$status -eq 0
 	env ECO_PATCHED=$(LOG_WRAP)/patched.odb ECO_WIRES=$(LOG_WRAP)/wires.json ECO_START=build/trc_top/final.odb \
@@ -297,9 +324,27 @@ $(LOG_WRAP)/eco.odb: $(LOG_WRAP)/stamps/route.sha
 	@mkdir -p $(call results,trc_top_log_wrap_clear)
 	cp build/trc_top/final.sdc $(call results,trc_top_log_wrap_clear)/5_route.sdc
 	cp build/trc_top/final.sdc $(LOG_WRAP)/eco.sdc
+	cp $(LOG_WRAP)/stamps/route.sha $(LOG_WRAP)/stamps/eco.sha
 
-.PHONY: eco-log-wrap-clear
+.PHONY: eco-log-wrap-clear image-log-wrap-clear handoff-log-wrap-clear
 eco-log-wrap-clear: $(LOG_WRAP)/final.gds $(LOG_WRAP)/reference.v
+
+# the change's area with only its own wires
+image-log-wrap-clear: $(LOG_WRAP)/final.gds
+	env QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(LOG_WRAP)/final.odb ECO_CHANGED=$(LOG_WRAP)/changed_nets.txt \
+		IMAGE_FILE=$(LOG_WRAP)/change.png openroad -no_init -exit eco/log_wrap_clear/image.tcl
+
+# hand-off of release 2.1: release 2.0's slice and the changed top, with the used spares
+# marked in the top's spare list and the top's LEF compared with release 1.1's pins
+LOG_WRAP_HANDOFF = build/handoff/log_wrap_clear
+LOG_WRAP_HANDOFF_BUILD = build/handoff_build/log_wrap_clear
+
+handoff-log-wrap-clear: $(LOG_WRAP)/final.gds
+	mkdir -p $(LOG_WRAP_HANDOFF_BUILD)
+	ln -sfn $(CURDIR)/build/trc_slice $(LOG_WRAP_HANDOFF_BUILD)/trc_slice
+	ln -sfn $(CURDIR)/$(LOG_WRAP) $(LOG_WRAP_HANDOFF_BUILD)/trc_top
+	$(MAKE) handoff HANDOFF_DIR=$(LOG_WRAP_HANDOFF) HANDOFF_BUILD=$(LOG_WRAP_HANDOFF_BUILD)
+	$(MAKE) lef-compare HANDOFF_DIR=$(LOG_WRAP_HANDOFF)
 
 # reports and views of a built stage
 VIEWS_FROM ?= placed
@@ -382,6 +427,25 @@ four-state:
 four-state-netlist:
 	FROM=$(SCRIPTS_FROM) scripts/four_state/run.sh
 
+# Release 2.1 is checked on its patched sources and its final top with release 2.0's slice,
+# each run expecting the ID of its own model. The old flag flop check takes the sign-off netlist.
+LOG_WRAP_SOURCE = $(LOG_WRAP)/source
+OLD_FLOP_NETLIST ?= build/signoff/trc_top_log_wrap_clear/layout/final.v
+
+.PHONY: four-state-log-wrap-clear scan-shift-log-wrap-clear old-flop-check
+four-state-log-wrap-clear: $(LOG_WRAP)/source.done
+	status=0; \
+	SOURCE=$(LOG_WRAP_SOURCE) WORK=build/scripts/four_state/log_wrap_clear_rtl scripts/four_state/run.sh || status=1; \
+	SOURCE=$(LOG_WRAP_SOURCE) FROM=final TOP_NETLIST=build/signoff/trc_top_log_wrap_clear/layout/final.v \
+		WORK=build/scripts/four_state/log_wrap_clear_final scripts/four_state/run.sh || status=1; \
+	exit $$status
+
+scan-shift-log-wrap-clear:
+	LEVEL=trc_top_log_wrap_clear FROM=final scripts/scan_shift/run.sh
+
+old-flop-check:
+	python3 scripts/eco/old_flop_fanout.py $(OLD_FLOP_NETLIST)
+
 targets-%: build/%/$(TARGETS_FROM).odb
 	LEVEL=$* ODB=$< openroad -no_init -exit scripts/check_targets.tcl
 
@@ -392,6 +456,7 @@ script-faults:
 	scripts/ir_map/fault.sh
 	scripts/scan_shift/fault.sh
 	scripts/four_state/fault.sh
+	scripts/eco/fault.sh
 	scripts/check_targets_fault.sh
 	scripts/flat_timing_fault.sh
 	scripts/check_floorplan_fault.sh
@@ -403,7 +468,7 @@ script-faults:
 # static drop of both rails in both modes at both levels, with a map of each, from the
 # sign-off runs of both levels and their shift variants; the maps are drawn even where a
 # drop check fails
-SIGNOFF_RUNS = trc_slice trc_slice_shift trc_top trc_top_shift
+SIGNOFF_RUNS = trc_slice trc_slice_shift trc_top trc_top_shift trc_top_log_wrap_clear trc_top_log_wrap_clear_shift
 run_dir = build/signoff/$(subst _shift,-shift,$1)
 map_name = $(if $(findstring _shift,$1),$1,$1_func)
 export drop_check = import json, sys; items = [i for i in json.load(open(sys.argv[1]))["checks"]["ir"]["items"] if i["name"].startswith("drop/")]; sys.exit(0 if len(items) == 2 and all(i["status"] == "pass" for i in items) else 1)
@@ -433,28 +498,40 @@ signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record); echo $$? > build/status/signoff_$*
 
 # every level from a clean checkout to GDS, its views and the hand-off, sign-off at each level
-# and its shift variant, then the own scripts and the drop maps. The slice's two sign-off runs
-# go beside the top's build, which needs only the slice's views and GDS. With RELEASE=1 the
-# release bars follow on all four configurations, once their recorded runs have ended, beside
+# and its shift variant, then release 2.1's metal-only change on the top with its hand-off and
+# sign-off, then the own scripts and the drop maps. The slice's two sign-off runs go beside the
+# top's build, which needs only the slice's views and GDS, and the change starts once the top's
+# sign-off has written the extraction that its pre-route timing reads. With RELEASE=1 the
+# release bars follow on all six configurations, once their recorded runs have ended, beside
 # the own scripts (a release compares its figures with the record, so it cannot be the
 # recorded run itself; signoff refuses --release with --record).
+#
+# SLICE_CORES and TOP_CORES pin each level's thread count, since detailed routing depends on
+# it: release 2.0 was built with 7 for the slice and 12 for the top.
+SLICE_CORES ?= $(NUM_CORES)
+TOP_CORES ?= $(NUM_CORES)
 RELEASE_JOBS ?= 6
-RELEASES = release-trc_slice release-trc_slice_shift release-trc_top release-trc_top_shift
+RELEASES = release-trc_slice release-trc_slice_shift release-trc_top release-trc_top_shift \
+	release-trc_top_log_wrap_clear release-trc_top_log_wrap_clear_shift
 
 .PHONY: signoff
 signoff:
-	$(MAKE) finish-trc_slice
-	$(MAKE) VIEWS_FROM=final views-trc_slice
+	$(MAKE) finish-trc_slice NUM_CORES=$(SLICE_CORES)
+	$(MAKE) VIEWS_FROM=final views-trc_slice NUM_CORES=$(SLICE_CORES)
 	@mkdir -p build/logs
 	$(MAKE) signoff-trc_slice signoff-trc_slice_shift > build/logs/signoff_slice.log 2>&1 & slice=$$!; \
-		$(MAKE) finish-trc_top; top=$$?; wait $$slice; cat build/logs/signoff_slice.log; exit $$top
-	$(MAKE) VIEWS_FROM=final views-trc_top
+		$(MAKE) finish-trc_top NUM_CORES=$(TOP_CORES); top=$$?; wait $$slice; cat build/logs/signoff_slice.log; exit $$top
+	$(MAKE) VIEWS_FROM=final views-trc_top NUM_CORES=$(TOP_CORES)
 	$(MAKE) handoff
 	$(MAKE) flow/trc_top/shift_power.toml
 	$(MAKE) -j2 SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) signoff-trc_top signoff-trc_top_shift
+	$(MAKE) VIEWS_FROM=final eco-log-wrap-clear image-log-wrap-clear NUM_CORES=$(TOP_CORES)
+	$(MAKE) handoff-log-wrap-clear
+	$(MAKE) -j2 SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) signoff-trc_top_log_wrap_clear signoff-trc_top_log_wrap_clear_shift
 	$(if $(RELEASE),$(MAKE) -j2 $(RELEASES) > build/logs/release.log 2>&1 & release=$$!;) \
 		$(MAKE) -k SCRIPTS_FROM=final TARGETS_FROM=final scan-shift-trc_slice scan-shift-trc_top \
 		four-state four-state-netlist targets-trc_slice targets-trc_top flat-timing ir-maps lef-compare \
+		scan-shift-log-wrap-clear four-state-log-wrap-clear old-flop-check timing-log-wrap-clear \
 		> build/logs/scripts.log 2>&1; echo $$? > build/status/scripts; cat build/logs/scripts.log \
 		$(if $(RELEASE),; wait $$release; cat build/logs/release.log)
 	test "$$(cat build/status/scripts)" = 0

@@ -66,6 +66,10 @@ top_function() {
 }
 step top-function top_function
 
+# release 2.1's patched testbench on the patched RTL, applied to a copy of the sources
+step eco-function-source make source-log-wrap-clear
+step eco-function verdict signoff/trc_top_log_wrap_clear.toml build/ci/eco-function --only lock,design,bench
+
 echo "failed steps: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

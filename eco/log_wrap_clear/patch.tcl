@@ -251,6 +251,7 @@ foreach net [$block getNets] {
 set report [open $::env(ECO_REPORTS)/planned_nets.txt w]
 puts $report "nets whose connections change, with their pins before and after"
 set routed [open $::env(ECO_CHANGED) w]
+set tapped [open $::env(ECO_TAPPED) w]
 foreach net $changed {
     set name [$net getName]
     set old [expr {[dict exists $before $name] ? [dict get $before $name] : "(new net)"}]
@@ -258,12 +259,25 @@ foreach net $changed {
     if {[llength [net_pins $net]] > 1} {
         puts $routed $name
     }
-    if {[$net getWire] ne "NULL"} {
+
+    # A net that only gains loads keeps its wire, and the route adds a branch to the new loads,
+    # so that its wires on the upper layers stay. Every other changed net loses its wire.
+    set gained {}
+    foreach pin [net_pins $net] {
+        if {$old ne "(new net)" && $pin ni $old} {
+            lappend gained $pin
+        }
+    }
+    set kept [expr {$old ne "(new net)" && [llength $gained] && [llength $gained] + [llength $old] == [llength [net_pins $net]]}]
+    if {$kept && [$net getWire] ne "NULL"} {
+        puts $tapped [join [list $name {*}$gained] \t]
+    } elseif {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 close $report
 close $routed
+close $tapped
 puts "patch: [llength $changed] nets change, listed in $::env(ECO_REPORTS)/planned_nets.txt"
 
 set channel [open $::env(ECO_SPARE_FLOP) w]

@@ -21,9 +21,9 @@ def fail(message):
     sys.exit(1)
 
 
-def hold(net, blocked):
+def hold(net, blocked, keep_out=None):
     """the net's wire as special wires, so that the router leaves it; the shapes on the routing
-    layers are also listed in blocked"""
+    layers are also listed in blocked, and a shape equal to keep_out is left out"""
     wire = net.getWire()
     swire = odb.dbSWire_create(net, "ROUTED")
     paths = odb.dbWirePathItr()
@@ -39,11 +39,85 @@ def hold(net, blocked):
                 odb.dbSBox_create(swire, via if via is not None else shape.getVia(), x, y, "NONE")
             else:
                 layer = shape.getTechLayer()
-                odb.dbSBox_create(swire, layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "NONE")
+                box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                if keep_out == (layer.getName(),) + box:
+                    continue
+                sbox = odb.dbSBox_create(swire, layer, *box, "NONE")
                 if layer.getName() in ROUTING_LAYERS:
-                    blocked.append((layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+                    blocked.append((layer,) + box)
+                    held_boxes.append([layer.getName(), box, swire, sbox])
     odb.dbWire_destroy(wire)
     net.setSpecial()
+
+
+def inst_center(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def wire_segments(net):
+    """the segments of a regular net's wire, as layer and box"""
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(step):
+            shape = step.shape
+            if not shape.isVia():
+                found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return found
+
+
+def wire_boxes(net):
+    """the metal boxes of a regular net's wire on the routing layers, vias included"""
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(step):
+            shape = step.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                for part in shape.getTechVia().getBoxes():
+                    found.append((part.getTechLayer().getName(), part.xMin() + x, part.yMin() + y,
+                                  part.xMax() + x, part.yMax() + y))
+            else:
+                found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return [box for box in found if box[0] in ROUTING_LAYERS]
+
+
+def corner_misses(names):
+    """(net, held box entry) pairs where a box of the net's new wire and a held box of another
+    net face each other diagonally closer than CORNER"""
+    cell = 1000
+    grid = {}
+    for entry in held_boxes:
+        layer, box = entry[0], entry[1]
+        for column in range(box[0] // cell, box[2] // cell + 1):
+            for row in range(box[1] // cell, box[3] // cell + 1):
+                grid.setdefault((layer, column, row), []).append(entry)
+    found = {}
+    for name in names:
+        net = block.findNet(name)
+        if net.getWire() is None:
+            continue
+        own = branch_parent.get(name)
+        for layer, x_min, y_min, x_max, y_max in wire_boxes(net):
+            for column in range((x_min - CORNER) // cell, (x_max + CORNER) // cell + 1):
+                for row in range((y_min - CORNER) // cell, (y_max + CORNER) // cell + 1):
+                    for entry in grid.get((layer, column, row), []):
+                        if entry[2].getNet().getName() == own:
+                            continue
+                        box = entry[1]
+                        dx = max(box[0] - x_max, x_min - box[2], 0)
+                        dy = max(box[1] - y_max, y_min - box[3], 0)
+                        if dx > 0 and dy > 0 and dx * dx + dy * dy < CORNER * CORNER:
+                            found[(name, id(entry))] = (name, entry)
+    return list(found.values())
 
 
 def release(net):
@@ -94,14 +168,26 @@ def routes(path, names):
 
 
 def markers(report):
-    """nets named in the router's violation report, and the number of violations"""
+    """the router's violations, each as the set of nets that it names; a short between a branch
+    and the tapped net that it joins is left out, since both are one net in the design"""
     text = open(report).read() if os.path.exists(report) else ""
-    count = len(re.findall(r"^\s*bbox = ", text, flags=re.M))
-    nets = set(re.findall(r"net:(\S+)", text))
-    return count, nets
+    found = []
+    for block_text in re.split(r"(?=violation type:)", text):
+        if "bbox = " not in block_text:
+            continue
+        nets = set(re.findall(r"net:(\S+)", block_text))
+        if len(nets) == 2 and any(branch_parent.get(name) in nets for name in nets):
+            continue
+        found.append(nets)
+    return found
 
 
 ROUTING_LAYERS = ("M2", "M3", "M4")
+
+# A corner of a new wire is kept 0.020 um from a held corner on the routing layers (the convex
+# corner spacing of M2 and M3), since the router checks corner spacing against regular wires
+# only: in the development route sign-off found new wires 0.018 to 0.020 um from held ones.
+CORNER = 20
 
 tech = Tech()
 for lef in os.environ["ECO_LEFS"].split():
@@ -116,15 +202,63 @@ for name in changed:
     if block.findNet(name) is None:
         fail("no net %s in the patched design" % name)
 
-# every other routed net is held
+# A tapped net keeps its wire, held like the others, and its new loads go to a branch net that
+# is routed to a pin laid over the tapped net's segment on M2 to M4 nearest to them. The
+# segment is left out of the held shapes, so that the branch lands on its own pin.
+branches = {}
+for line in open(os.environ["ECO_TAPPED"]):
+    words = line.rstrip("\n").split("\t")
+    if len(words) < 2:
+        continue
+    net = block.findNet(words[0])
+    loads = []
+    for pin in words[1:]:
+        inst_name, terminal = pin.rsplit("/", 1)
+        inst = block.findInst(inst_name)
+        if inst is None or inst.findITerm(terminal) is None:
+            fail("no pin %s for the branch of %s" % (pin, words[0]))
+        loads.append(inst.findITerm(terminal))
+    x = sum(inst_center(iterm.getInst())[0] for iterm in loads) / len(loads)
+    y = sum(inst_center(iterm.getInst())[1] for iterm in loads) / len(loads)
+    segments = [box for box in wire_segments(net) if box[0] in ROUTING_LAYERS
+                and max(box[3] - box[1], box[4] - box[2]) >= 300]
+    if not segments:
+        fail("net %s has no segment of 0.3 um on %s to branch from" % (words[0], " ".join(ROUTING_LAYERS)))
+    target = min(segments, key=lambda box: abs((box[1] + box[3]) / 2 - x) + abs((box[2] + box[4]) / 2 - y))
+    branch = odb.dbNet_create(block, words[0] + "_branch")
+    for iterm in loads:
+        iterm.disconnect()
+        iterm.connect(branch)
+    terminal = odb.dbBTerm_create(branch, words[0] + "_branch")
+    terminal.setIoType("INOUT")
+    pin = odb.dbBPin_create(terminal)
+    # the pin is the middle third of the segment, clear of the held vias at its ends
+    layer_name, x_min, y_min, x_max, y_max = target
+    if x_max - x_min >= y_max - y_min:
+        third = (x_max - x_min) // 3
+        x_min, x_max = x_min + third, x_max - third
+    else:
+        third = (y_max - y_min) // 3
+        y_min, y_max = y_min + third, y_max - third
+    odb.dbBox_create(pin, block.getDb().getTech().findLayer(layer_name), x_min, y_min, x_max, y_max)
+    pin.setPlacementStatus("FIRM")
+    branches[words[0]] = (branch.getName(), target)
+    print("route: %s branches at %s (%d, %d) to %d loads" % (words[0], target[0], target[1], target[2], len(loads)))
+routed_names = [branches[name][0] if name in branches else name for name in changed]
+branch_parent = {branch: name for name, (branch, target) in branches.items()}
+regular = set(routed_names)
+
+# every other routed net is held, the tapped nets without their branch segment
 held = 0
 blocked = []
+held_boxes = []
 for net in block.getNets():
-    if net.isSpecial() or net.getName() in changed or net.getWire() is None:
+    if net.isSpecial() or net.getName() in regular or net.getWire() is None:
         continue
-    hold(net, blocked)
+    hold(net, blocked, branches[net.getName()][1] if net.getName() in branches else None)
     held += 1
-print("route: %d nets held as special wires, %d to route, in %.0f s" % (held, len(changed), time.time() - started))
+print("route: %d nets held as special wires, %d to route (%d of them branches of tapped nets), in %.0f s"
+      % (held, len(routed_names), len(branches), time.time() - started))
 
 # The change stays on M2 to M4 and the vias from the M1 pins. The slice edge strips are
 # closed to global route as in the flow's own route.
@@ -132,8 +266,8 @@ design.evalTclString("set_thread_count %s" % os.environ.get("ECO_THREADS", "4"))
 design.evalTclString("set_routing_layers -signal %s-%s" % (ROUTING_LAYERS[0], ROUTING_LAYERS[-1]))
 design.evalTclString("source %s" % os.environ["ECO_ROUTE_TCL"])
 report = os.environ["ECO_REPORT"]
-routed = list(changed)
-for attempt in range(1, 4):
+routed = list(routed_names)
+for attempt in range(1, 6):
     # Global route counts special wires of signal nets as free capacity, so the held wires are
     # also given to it as obstructions while it runs. Without them its guides crossed full
     # tracks and detailed routing began with over a hundred shorts.
@@ -144,22 +278,45 @@ for attempt in range(1, 4):
     if os.path.exists(report):
         os.remove(report)
     design.evalTclString("detailed_route -output_drc %s -verbose 1" % report)
-    count, nets = markers(report)
+    violations = markers(report)
+    count = len(violations)
+    nets = set().union(*violations) if violations else set()
     print("route: attempt %d, %d violations" % (attempt, count))
     if count == 0:
-        break
+        corners = corner_misses(routed)
+        if not corners:
+            break
+
+        # Each held box at a corner is widened by 3 nm and its new neighbour routed again, so that
+        # the router's plain spacing check keeps the corner clear.
+        print("route: %d corners of new wires closer than %d nm to held corners, routed again: %s"
+              % (len(corners), CORNER, " ".join(sorted({name for name, _ in corners}))))
+        widened = {}
+        for name, entry in corners:
+            widened[id(entry)] = entry
+            wire = block.findNet(name).getWire()
+            if wire is not None:
+                odb.dbWire_destroy(wire)
+        for entry in widened.values():
+            layer, box, swire, sbox = entry
+            odb.dbSBox_destroy(sbox)
+            entry[1] = (box[0] - 3, box[1] - 3, box[2] + 3, box[3] + 3)
+            entry[3] = odb.dbSBox_create(swire, block.getDb().getTech().findLayer(layer), *entry[1], "NONE")
+        continue
 
     # A held neighbour in a marker is released and routed again beside the changed nets.
-    neighbours = sorted(name for name in nets if name not in routed and block.findNet(name) is not None
-                        and block.findNet(name).isSpecial() and block.findNet(name).getSigType() == "SIGNAL")
+    neighbours = sorted(name for name in nets if name not in routed and name not in branches
+                        and block.findNet(name) is not None and block.findNet(name).isSpecial()
+                        and block.findNet(name).getSigType() == "SIGNAL")
     if not neighbours:
         fail("%d violations against held or power shapes, see %s" % (count, report))
     print("route: neighbours routed again: %s" % " ".join(neighbours))
     for name in neighbours:
+        held_boxes[:] = [entry for entry in held_boxes if entry[2].getNet().getName() != name]
         release(block.findNet(name))
         routed.append(name)
 else:
-    fail("violations left after three attempts, see %s" % report)
+    fail("violations or close corners left after five attempts, see %s" % report)
 
 unrouted = [name for name in routed if block.findNet(name).getWire() is None]
 if unrouted:
@@ -169,7 +326,19 @@ design.writeDef(routed_def)
 wires = routes(routed_def, routed)
 if sorted(wires) != sorted(routed):
     fail("no routing in %s for %s" % (routed_def, " ".join(sorted(set(routed) - set(wires)))))
+
+# each tapped net's wire of release 2.0 with its branch appended
+kept = routes(os.environ["ECO_DEF"], list(branches))
+for name, (branch, target) in branches.items():
+    if name not in kept:
+        fail("no routing of %s in %s" % (name, os.environ["ECO_DEF"]))
+    wires[name] = kept[name] + wires.pop(branch)
 with open(os.environ["ECO_WIRES"], "w") as output:
     json.dump(wires, output, indent=0)
-print("route: %d nets routed (%d changed, %d neighbours) in %.0f s"
-      % (len(routed), len(changed), len(routed) - len(changed), time.time() - started))
+print("route: %d nets routed (%d of them branches of tapped nets, %d neighbours) in %.0f s"
+      % (len(routed), len(branches), len(routed) - len(routed_names), time.time() - started))
+
+# The session ends here without tearing down the design: OpenROAD aborted in its exit after the
+# branch pins were made (double free), although every output was written.
+sys.stdout.flush()
+os._exit(0)

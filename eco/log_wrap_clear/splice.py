@@ -50,6 +50,28 @@ def raw(net):
     return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
 
 
+def geometry(net):
+    """a wire's shapes as layer and box, the boxes of its vias included"""
+    if net.getWire() is None:
+        return set()
+    found = set()
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(step):
+            shape = step.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                for part in shape.getTechVia().getBoxes():
+                    found.add((part.getTechLayer().getName(), part.xMin() + x, part.yMin() + y,
+                               part.xMax() + x, part.yMax() + y))
+            else:
+                found.add((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return found
+
+
 patched = load(os.environ["ECO_PATCHED"])
 block = patched.getChip().getBlock()
 tech = patched.getTech()
@@ -68,23 +90,21 @@ for net in block.getNets():
     if net.isSpecial():
         continue
     before = start.findNet(net.getName())
-    if before is None or raw(before) != raw(net):
+    if (raw(before) if before is not None else None) != raw(net):
         rerouted.append(net.getName())
 missing = [net.getName() for net in start.getNets() if not net.isSpecial() and block.findNet(net.getName()) is None]
 layers = set()
-for name in wires:
-    for step in wires[name]:
-        if step[0] == "PATH":
-            layers.add(step[1])
-        elif step[0] == "VIA":
-            layers.update(box.getTechLayer().getName() for box in tech.findVia(step[1]).getBoxes())
+for name in rerouted:
+    before = start.findNet(name)
+    old = geometry(before) if before is not None else set()
+    layers.update(shape[0] for shape in old ^ geometry(block.findNet(name)))
 unexpected = sorted(set(rerouted) - set(wires))
 with open(os.environ["ECO_SUMMARY"], "w") as summary:
     summary.write("nets rerouted: %d\n" % len(rerouted))
     for name in sorted(rerouted):
         summary.write("  %s\n" % name)
     summary.write("nets of the start that are gone: %s\n" % (" ".join(missing) or "none"))
-    summary.write("layers of the new wires and vias: %s\n" % " ".join(sorted(layers)))
+    summary.write("layers on which wires or vias differ from the start: %s\n" % " ".join(sorted(layers)))
 print(open(os.environ["ECO_SUMMARY"]).read(), end="")
 if unexpected:
     fail("wires changed on nets that were not routed: %s" % " ".join(unexpected))

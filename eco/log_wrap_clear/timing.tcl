@@ -1,7 +1,8 @@
 # One corner and one mode a session, since with several corners loaded a generated clock's
 # latency mixes them. ECO_STATE is "before" (release 2.0's database with its sign-off
-# extraction) or "after" (the patched database before routing: the changed nets estimated
-# from placement, every other net extracted).
+# extraction), "after" (the patched database before routing: the changed nets estimated
+# from placement, every other net extracted) or "final" (the routed change with its own
+# sign-off extraction).
 set eco_corner $::env(ECO_CORNER)
 set eco_mode $::env(ECO_MODE)
 set eco_state $::env(ECO_STATE)
@@ -31,7 +32,11 @@ if {$eco_mode eq "shift"} {
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-read_db [expr {$eco_state eq "before" ? $::env(ECO_START) : $::env(ECO_PATCHED)}]
+switch $eco_state {
+    before { read_db $::env(ECO_START) }
+    after { read_db $::env(ECO_PATCHED) }
+    final { read_db $::env(ECO_FINAL) }
+}
 set ::clock_tree_built 1
 read_sdc [expr {$eco_mode eq "shift" ? $::env(SHIFT_SDC_FILE) : $::env(FUNC_SDC_FILE)}]
 set_propagated_clock [all_clocks]
@@ -44,7 +49,7 @@ close $channel
 
 # The extraction of release 2.0 serves every net that keeps its pins. The changed nets are
 # taken out of it and keep the placement estimate, with their new loads.
-set spef $::env(ECO_SPEF)
+set spef [expr {$eco_state eq "final" ? $::env(ECO_FINAL_SPEF) : $::env(ECO_SPEF)}]
 if {$eco_state eq "after"} {
     estimate_parasitics -placement
     set channel [open $spef]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""usage: timing_table.py WORK TABLE: the pre-route slacks before and after the change, and
-a failure where a path of the change would lose its margin"""
+"""usage: timing_table.py WORK TABLE [STATE]: the slacks before the change and after it (STATE
+"after", the pre-route estimate, or "final", the routed change), and a failure where a path of
+the change loses its margin"""
 
 import os
 import sys
@@ -8,6 +9,7 @@ import sys
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
 work, table = sys.argv[1:3]
+state = sys.argv[3] if len(sys.argv) > 3 else "after"
 
 
 def read(state, corner, mode):
@@ -23,10 +25,10 @@ def read(state, corner, mode):
     return rows
 
 
-results = {(state, corner, mode): read(state, corner, mode)
-           for state in ("before", "after") for corner in CORNERS for mode in MODES}
+results = {(name, corner, mode): read(name, corner, mode)
+           for name in ("before", state) for corner in CORNERS for mode in MODES}
 names = []
-for key in (("after", "slow", "func"), ("before", "slow", "func")):
+for key in ((state, "slow", "func"), ("before", "slow", "func")):
     for name in results[key]:
         if name not in names:
             names.append(name)
@@ -34,8 +36,12 @@ for key in (("after", "slow", "func"), ("before", "slow", "func")):
 misses = []
 with open(table, "w") as output:
     output.write("worst setup and hold slack in ps through each changed net and of each path of the\n")
-    output.write("change, before (release 2.0, extracted) and after (patched, changed nets estimated\n")
-    output.write("from placement); '-' where the net or path does not exist\n\n")
+    if state == "after":
+        output.write("change, before (release 2.0, extracted) and after (patched, changed nets estimated\n")
+        output.write("from placement); '-' where the net or path does not exist\n\n")
+    else:
+        output.write("change, before (release 2.0) and after (the routed change), each with its own sign-off\n")
+        output.write("extraction; '-' where the net or path does not exist\n\n")
     header = "%-46s" % "net or path"
     for corner in CORNERS:
         for mode in MODES:
@@ -48,7 +54,7 @@ with open(table, "w") as output:
                 cells = []
                 for index in range(2):
                     before = results[("before", corner, mode)].get(name, [None, None])[index]
-                    after = results[("after", corner, mode)].get(name, [None, None])[index]
+                    after = results[(state, corner, mode)].get(name, [None, None])[index]
                     cells.append("%s>%s" % ("-" if before is None else "%.1f" % before,
                                             "-" if after is None else "%.1f" % after))
                     if after is not None and after < 0:
