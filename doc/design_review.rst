@@ -12,12 +12,14 @@ Cases P1 to P8 come from the review of release 1.1, which adds
 ``EXPORT_PEAK`` to the released top as a functional ECO. Cases D1 to D7 come
 from the review of release 2.0, the tape-out base, which puts
 ``EXPORT_PEAK`` into the source and adds the revision bits, the spare cells,
-the slice's reset registers and the register core's reset window. Where
-the cover is named as the release 2.0 run, it is the release run of runs
-trc_slice-19 and trc_top-24 (commit 5954e2b), in which every configuration
-gave SIGNOFF PASS and every own script passed on the final databases, the
-four-state script after its expected ``ID`` was corrected (commit 37a9442;
-see the release record in ``runs/``).
+the slice's reset registers and the register core's reset window. Cases E1
+to E5 come from the review of the plan of release 2.1, which changes the top
+in metal alone so that a served ``LOG_STATUS`` read clears the log wrap flag
+and ``ID`` reads 0x54524321. Where the cover is named as the release 2.0
+run, it is the release run of runs trc_slice-19 and trc_top-24 (commit
+5954e2b), in which every configuration gave SIGNOFF PASS and every own script
+passed on the final databases, the four-state script after its expected
+``ID`` was corrected (commit 37a9442; see the release record in ``runs/``).
 
 Tests are runs of the top-level testbench (``+test=NAME``). Physical cases
 are covered by runs of the flow and of ``signoff``.
@@ -364,3 +366,77 @@ are covered by runs of the flow and of ``signoff``.
        every size figure counts them apart from the function's cells.
      - Nonthra-TRC Specification, section Cells and area; the target
        check's cell counts in the release 2.0 run
+   * - E1
+     - The change taps released nets (the register core's read decode, the
+       event log's write strobe and write index, the core reset) with far
+       loads on drivers that keep their 2.0 size. Release 1.1 lost 116 ps at
+       SS to one such load on ``root_flag[0]``'s first inverter, and the
+       top's worst setup paths have run through the register core (case P2),
+       so a tap on its decode can turn one negative. The choice of spares
+       helps only the new paths.
+     - serious
+     - Every changed net is timed at SS and FF in both modes before routing,
+       with the changed nets estimated from placement and every other net
+       from release 2.0's extraction. A net is tapped directly only where
+       every path through it keeps a positive margin, and otherwise through
+       the nearest free spare buffer. Each net's slack is listed before and
+       after. All five taps were made directly. The new paths into the spare
+       flop missed hold at FF by 2.5 ps, since its ungated leaf is about
+       80 ps later than the write index's gated leaf, and its D takes the
+       group's buffer and XOR2 in series.
+     - pre-route timing report
+       ``build/trc_top_log_wrap_clear/reports/pre_route_timing.txt``, whose
+       stage fails on a negative path; timing of the change's sign-off runs,
+       functional and shift (run trc_top_log_wrap_clear-01)
+   * - E2
+     - The old flag flop stays in place. Registers paired by name pair the
+       reference's flag with it, and since it never clears the proof fails.
+       With the flag unmatched on both sides, a difference shows only at the
+       next read after a wrap, at least about 512 cycles from reset, which no
+       bounded proof reaches.
+     - serious
+     - The reference is the patched RTL's synthesis with the released
+       settings, with its flag register renamed to the spare flop, so the
+       flag is matched to the spare flop and the old flop stays unmatched. A
+       check of its own shows that with ``scan_en`` and ``test_mode`` low the
+       old flop reaches only its chain successor's scan input and its own D.
+     - equivalence in the change's sign-off against the renamed reference,
+       with the planted faults ``old_flag_at_multiplexer``,
+       ``spare_d_tied_low``, ``clear_term_lost`` and ``revision_on_tielo``;
+       ``make old-flop-check`` on the sign-off netlist, and its fault script
+       ``scripts/eco/fault.sh``, in which the check fails on release 2.0's
+       netlist and with the successor's scan input cut
+   * - E3
+     - ``SDFHx1`` has only ``QN``, which drives both the read multiplexer and
+       the next flop's scan input. Leaving the old flag's output open floats
+       that scan input and breaks a top chain. Cutting only the multiplexer
+       branch lightens the net and shortens the scan hold path into the
+       successor at FF.
+     - serious
+     - Only the branch to ``_12198_/B2`` moves to the spare flop's ``QN``.
+       The old flop keeps its own next-state gate and its successor's scan
+       input, so every chain stays as in release 2.0, and the old flop's
+       paths are timed again at SS and FF in both modes before routing.
+     - scan shift through every chain on the 2.1 netlist (``make
+       scan-shift-log-wrap-clear``); the change's shift sign-off
+   * - E4
+     - A register-port reset that cuts off a ``LOG_STATUS`` read after the
+       core has served it loses the returned flag, and with it a wrap, while
+       the plan said that no wrap is lost and that a read changes only the
+       holding registers.
+     - minor
+     - The interface's read rule names the ``EXPORT_PEAK`` and
+       ``LOG_STATUS`` reads as the two with side effects, and the interface states the lost value
+       beside ``EXPORT_PEAK``'s case.
+     - the patched testbench's register-port reset test (a register-port
+       reset in each cycle of a ``LOG_STATUS`` read with the flag set);
+       Nonthra-TRC Interface, section Log wrap flag
+   * - E5
+     - The goal on rerouted nets named no figure, so it could not be written
+       into the configuration and could never fail.
+     - minor
+     - The plan lists the changed nets before routing (18, of which 17 are
+       routed), and the goal is at most 40 rerouted nets, with the margin for
+       neighbours that detailed routing may have to move.
+     - the goal ``nets_rerouted`` at most 40 in both configurations of the
+       change

@@ -342,8 +342,8 @@ ID register and revision bits
 
 ``ID`` holds the constant 0x545243 in bits 31:8 and a revision number in bits
 7:0. The high nibble of the revision counts base releases and the low nibble
-metal releases. Release 2.0 reads 0x20 there (``ID`` = 0x54524320), and
-releases 1.0 and 1.1 read 0x01.
+metal releases. Release 2.1 reads 0x21 there (``ID`` = 0x54524321), release
+2.0 reads 0x20 (0x54524320), and releases 1.0 and 1.1 read 0x01.
 
 Each revision bit is a ``revision_bit`` instance, which holds a ``TIEHIx1``
 and a ``TIELOx1`` cell and connects the one that its ``VALUE`` parameter
@@ -685,8 +685,8 @@ Spare cells
 Both levels carry spare cells, so that a later change of the function can be
 made in metal alone. Each group holds two NAND2, two NOR2, two inverters, one
 buffer, one AOI22, one XOR2 and one ``SDFHx1``, the design's scan flop, and
-one ``TIELOx1`` that ties every input of the group low. At the smallest
-size of each cell a group takes about 1.0 um2.
+one ``TIELOx1`` that ties every input of the group low. At the sizes
+placed (``x1``, and ``x2`` for the buffer) a group takes 1.24 um2.
 
 The count is about 1% of the level's own cells, so with ten spare cells in a
 group a level has one group per thousand cells. The cells are counted when
@@ -736,6 +736,286 @@ place.
 
 The CI floorplan check counts the groups of each level and checks their
 spacing.
+
+
+Metal-only change of release 2.1
+--------------------------------
+
+Release 2.1 changes the top in metal alone, on the final top database of
+release 2.0. ``LOG_STATUS[8]``, the event log's wrap flag, is cleared by a
+``LOG_STATUS`` read that the register core serves, and ``ID`` reads
+0x54524321 (Nonthra-TRC Interface, section Log wrap flag). The change
+reconnects the cells of one spare group and the tie pair of revision bit 0,
+and adds, removes, moves or resizes no cell. The slice, its views and its
+GDS are those of release 2.0. At the top the outline, the pins, the pin
+order, the clock tree, the base layers (every cell in its place, filler cells
+included) and the fill are those of release 2.0, and only the wires and vias
+of M1 to M4 change.
+
+Planning
+~~~~~~~~
+
+The reference of the change is the patched RTL, synthesized with the
+released top's settings. ``eco/log_wrap_clear/plan.py`` compares that
+synthesis with the released one at every register, clock-gate and macro
+input and output port, by simulating both netlists on the same 4,096 random
+patterns. Of the 4,173 sinks compared, two change:
+``u_event_log.wrapped_q/D``, the flag's next state, and
+``u_register_core.core_read_data[0]/D``, which carries revision bit 0. The
+plan stops if any other sink changes or disappears.
+
+The new next state is built from five terms, each of which is found as a net
+of the released layout. The plan writes each term as a function of register
+outputs (for ``serve``, the enable cone of the patched synthesis's entry
+gate), takes the released nets that give the same values in simulation, and
+proves each of them with a SAT miter of its combinational cone against the
+function. The patterns are biased so that a ``LOG_STATUS`` read and a full
+write index each come up in about a quarter of them. The plan then proves
+that the spare gates' function below gives the patched flag's next state.
+Its output (``plan.tcl``) lists the proved nets of each term, the old flag
+flop and the load that moves from it.
+
+Taps
+~~~~
+
+``eco/log_wrap_clear/patch.tcl`` takes each term from the proved net nearest
+to the chosen group. The distance is from the spare flop to the nearest pin
+of the net.
+
+===============  ============  ======================  ==================================================  ========
+Term             Net           Driver                  Content                                             Distance
+===============  ============  ======================  ==================================================  ========
+serve            ``_06843_``   ``_11106_`` (INVx3)     the event log's write strobe, enable of the entry   41.8 um
+                                                       gate ``u_event_log.u_entry_gate.u_icg``
+index_not_full   ``_05289_``   ``_16548_`` (OR3)       inverse of a full write index (all ones)            48.5 um
+reset            ``net3574``   ``place3583`` (BUFx2)   active-high core reset, one of six proved branches  23.4 um
+                                                       of its buffer tree (``net3571`` to ``net3576``)
+decode_own_read  ``_06837_``   ``_11100_`` (AND3)      decode cycle of a read of one of the register       35.0 um
+                                                       core's own registers
+word_not_status  ``_07448_``   ``_12196_`` (OR4)       inverse of the ``LOG_STATUS`` word select           40.2 um
+===============  ============  ======================  ==================================================  ========
+
+Spare gates
+~~~~~~~~~~~
+
+The group is chosen by the summed distance from its flop to the nearest pin
+of each term, to the load that moves and to the old flag flop. ``spare_9``
+comes to 283.9 um against 402.0 um for the next group, ``spare_10``. Its
+flop carries the flag, and its gates build the next state
+
+    next = ~(reset | ~(serve & all_ones | flag & ~(decode_own_read & status_word)))
+
+where ``all_ones`` is the full write index, ``status_word`` the
+``LOG_STATUS`` word select and ``flag`` the spare flop's value. The term
+``serve & all_ones`` is the wrap, and ``decode_own_read & status_word`` is
+the served ``LOG_STATUS`` read, so a wrap takes priority over the read and
+the reset over both, as in the interface. The spare flop is on an ungated
+leaf and loads its next state at every edge.
+
+==================  =======================================  ====================================
+Cell                Inputs                                   Output net
+==================  =======================================  ====================================
+spare_9_inverter_1  word_not_status                          ``log_wrap_clear_status_word``
+spare_9_nand_1      decode_own_read, status word             ``log_wrap_clear_clear_n``
+spare_9_nand_2      index_not_full on both inputs            ``log_wrap_clear_index_full``
+                    (an inverter)
+spare_9_inverter_2  spare flop ``QN``                        ``log_wrap_clear_flag``
+spare_9_aoi22       A1 serve, A2 index full, B1 flag,        ``log_wrap_clear_next_n``
+                    B2 clear
+spare_9_nor_1       reset, ``log_wrap_clear_next_n``         ``log_wrap_clear_next``
+spare_9_buffer      ``log_wrap_clear_next``                  ``log_wrap_clear_next_delay_buffer``
+spare_9_xor         A the buffer's output, B on the tie      ``log_wrap_clear_next_delay_xor``
+spare_9_flop        D from the XOR2                          ``spare_9_flop_scan`` (``QN``)
+==================  =======================================  ====================================
+
+The group's second NOR2 stays on its tie. The buffer and the XOR2, which
+passes its A input while B is low, delay the new paths into the flop for
+hold (``LOG_WRAP_HOLD_DELAY`` in the Makefile). Without them those paths
+missed hold at FF by 2.5 ps on the pre-route estimate. They start at the
+write index registers, which sit behind the event log's clock gate, and the
+ungated leaf of the spare flop reaches it about 80 ps after the gated leaf
+reaches the write index (287.6 ps against 208.2 ps of clock latency at FF).
+The plan had expected the ungated leaf to be the earlier one, and at this
+group it is the later. With the two stages the worst hold into the flop is
++25.7 ps at FF on the estimate.
+
+Old flag flop and revision bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The old flag flop ``u_event_log.wrapped_q$_SDFF_PN0_`` stays in place and in
+its chain. Its ``QN`` net (``_00155_``) fed three pins: the read multiplexer
+``_12198_/B2``, its own next-state gate ``_16549_/A1`` and the scan input of
+its chain successor ``u_event_log.write_index_q[0]$_SDFF_PN0_/SI``. Only the
+read-multiplexer pin moves, to the spare flop's ``QN`` net
+``spare_9_flop_scan``, which also keeps the spare flop's own chain successor.
+The old flop's next-state gate and its successor's scan input stay, so every
+chain is as in release 2.0 (Design Review, case E3).
+
+Revision bit 0 moves from 0 to 1. The input ``_12389_/A1`` (AO21) of the
+read data leaves the ``TIELOx1`` of its pair and joins the ``TIEHIx1``, and the
+``TIELOx1`` keeps a net of one pin. The bit's net is routed again whole with
+the other changed nets, so its wire is not limited to M1 and M2.
+
+Changed nets and layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch lists every net whose pins change (``reports/planned_nets.txt``).
+The 17 nets with two or more pins are routed (``changed_nets.txt``). The
+six nets that only gain loads, the five taps and the spare flop's ``QN`` net,
+keep their release 2.0 wire, and the route adds a branch to the new loads
+(``tapped_nets.txt``). The other eleven lose their wires and are routed
+whole.
+
+======================================================  ==============================================
+Net                                                     Change
+======================================================  ==============================================
+``_00155_``                                             old flag ``QN``, loses ``_12198_/B2``
+``_06843_``, ``_05289_``, ``net3574``, ``_06837_``,     each tap gains its spare gate input
+``_07448_``
+``spare_9_flop_scan``                                   spare flop ``QN``, gains ``_12198_/B2`` and
+                                                        ``spare_9_inverter_2/A``
+``spare_9_low``                                         the group's tie, keeps only
+                                                        ``spare_9_nor_2`` and ``spare_9_xor/B``
+``u_register_core.g_revision[0].u_revision_bit.value``  from the ``TIELOx1`` to the ``TIEHIx1``
+eight ``log_wrap_clear_*`` nets                         new, between the spare gates and into the
+                                                        spare flop's D
+``u_register_core.g_revision[0].u_revision_bit.low``    the unused ``TIELOx1`` alone, renamed from
+                                                        ``.high``, not routed
+======================================================  ==============================================
+
+The route of the changed nets and branches is held to M2 to M4, and the cell
+pins are on M1. The change therefore touches M1 to M4 and V1 to V3, and V4
+to V9 and M5 to M9 keep the wires, vias and fill of release 2.0. Three of the
+taps (``_06837_``, ``_06843_`` and ``net3574``) run on M5 and M6 in release
+2.0. Routed whole again, they lost those vias in the first development
+route, so a tap keeps its wire and gains only a branch.
+
+Routing
+~~~~~~~
+
+``eco/log_wrap_clear/route.py`` reads the patched design from its DEF and
+turns every other routed net into special wires, so that the router keeps
+them as fixed shapes and routes only the changed nets. Global route counts
+the special wires of signal nets as free capacity, so the held wires on M2
+to M4 are also given to it as obstructions while it runs.
+
+A tapped net is held like the others, but its new loads move to a branch net
+whose pin is the middle third of the tapped net's M2 to M4 segment (of at
+least 0.3 um) nearest to them. That segment is left out of the held shapes,
+so the branch lands on its own pin. A short between a branch and its own
+tapped net is not counted, since both are one net in the design. Any other
+held signal net named in a violation is released and routed again.
+
+The router does not check corner spacing against special wires. In the
+first development route sign-off found new wires 0.018 to 0.020 um from the
+corners of held ones on M2 and M3, where the convex corner spacing is
+0.020 um. After each clean detailed route the script therefore measures
+every diagonal gap between a new wire and a held shape on M2 to M4. A held
+box closer than 0.020 um is widened by 3 nm, the new net is routed again,
+and the route is repeated, for up to five attempts. The route of the
+development run met one such corner, on the branch of ``_05289_``.
+
+``eco/log_wrap_clear/splice.py`` encodes the new wires into the patched
+database. It then compares every other net's wire with release 2.0's final
+database, byte for byte, and fails if a net that was not routed differs
+(``reports/rerouted.txt`` lists the rerouted nets and the layers on which any
+wire or via differs from release 2.0). For a tapped net the wire of release
+2.0 is written again with the branch appended.
+
+Pre-route timing
+~~~~~~~~~~~~~~~~
+
+Every changed net is timed ahead of routing, on the database before and
+after the change, at SS and FF in both modes, one corner and mode a session
+(``eco/log_wrap_clear/timing.tcl``). Before the change the database is
+release 2.0's with its sign-off extraction. After it, the changed nets take
+the placement estimate with their new loads, and every other net keeps the
+sign-off extraction of release 2.0 (the SS extraction, which both corners
+read). A term is tapped directly only where every path through its net keeps
+a positive margin, and otherwise through the nearest free spare buffer
+(``LOG_WRAP_BUFFERED_TAPS``). All five terms were tapped directly. The report
+``reports/pre_route_timing.txt`` gives every changed net and the paths into
+and out of both flags, and the stage fails if any of them is negative
+(Design Review, case E1).
+
+====================  =============  =============  =============  =============
+Net, functional mode  SS setup (ps)  SS hold (ps)   FF setup (ps)  FF hold (ps)
+                      before/after   before/after   before/after   before/after
+====================  =============  =============  =============  =============
+``_06843_``           259.5 / 337.3  220.6 / 165.5  568.5 / 620.9  105.0 / 71.2
+``_05289_``           593.9 / 485.5  113.2 / 121.8  782.0 / 749.3  51.1 / 25.7
+``net3574``           328.8 / 359.1  129.2 / 98.5   596.5 / 605.6  43.5 / 27.8
+``_06837_``           259.5 / 342.9  146.4 / 123.8  579.0 / 640.6  61.5 / 28.6
+``_07448_``           454.4 / 472.3  194.0 / 172.4  697.2 / 709.1  88.5 / 55.8
+``_00155_``           661.0 / 851.5  53.2 / 41.1    817.4 / 911.6  21.8 / 15.5
+spare flop D          - / 396.5      - / 127.0      - / 681.3      - / 25.7
+====================  =============  =============  =============  =============
+
+The hold figures are the same in shift mode. Note that the placement estimate
+reads some tapped nets lighter than the extraction did: the setup slack
+through ``_06837_`` and ``_06843_`` rises by about 80 ps at SS although each
+net gains a load. After sign-off, ``make timing-log-wrap-clear`` repeats the
+sessions on the routed change with its own sign-off extraction
+(``reports/final_timing.txt``). The routed and signed-off slacks are given in
+the record of run trc_top_log_wrap_clear-01.
+
+Equivalence
+~~~~~~~~~~~
+
+Sign-off proves the changed netlist equal to a reference built by
+``eco/log_wrap_clear/reference.py``: the patched RTL's synthesis with the
+released settings, in which the flag register is renamed to the spare flop.
+Equivalence therefore matches the flag to the spare flop and leaves the old
+flop unmatched (Design Review, case E2). Matched by name, the flag would
+pair with the old flop, which never clears. Left unmatched on both sides, a
+difference would show only at the next read after a wrap, beyond the reach
+of a bounded proof from reset.
+
+The old flop's fan-out is then checked on its own by
+``scripts/eco/old_flop_fanout.py`` (``make old-flop-check``). With
+``scan_en`` and ``test_mode`` held low, the old flop may reach only its own D
+and its successor's scan input, which the successor ignores while its SE is
+low. ``scripts/eco/fault.sh`` shows the check failing on release 2.0's
+netlist, where the flop reaches the read data through ``_12198_``, and on a
+copy whose successor scan input is cut.
+
+Sign-off
+~~~~~~~~
+
+The change has two sign-off configurations with the top's locked limits,
+``signoff/trc_top_log_wrap_clear.toml`` (functional) and
+``signoff/trc_top_log_wrap_clear_shift.toml`` (shift). Both include the
+frozen table ``eco/log_wrap_clear/frozen.toml``, which starts from release
+2.0's final top database and keeps the base layers, ports, pins, pin order,
+outline and clock tree, and the wires, vias and fill of V4 to V9 and M5 to
+M9. Both set the
+change's goals.
+
+=================  =====
+Goal               Limit
+=================  =====
+cells_added        0
+cells_removed      0
+cells_moved        0
+cells_resized      0
+nets_rerouted      40
+=================  =====
+
+The limit on rerouted nets covers the 17 planned nets and the neighbours
+that detailed routing may have to move. The functional configuration has
+five planted faults, each written by ``eco/log_wrap_clear/fault.tcl`` into the
+change's final database in a copy of the project, and each must fail its
+check.
+
+=========================  =====================================================  ===========
+Fault                      Damage                                                 Must fail
+=========================  =====================================================  ===========
+revision_on_tielo          revision bit 0 back on its ``TIELOx1``                 equiv
+spare_d_tied_low           the spare flop's D back on the group's tie             equiv
+clear_term_lost            ``spare_9_nand_1/A`` (decode_own_read) on the tie      equiv
+base_cell_moved            the old flag flop moved by one site (0.054 um)         frozen
+old_flag_at_multiplexer    ``_12198_/B2`` back on the old flag                    equiv
+=========================  =====================================================  ===========
 
 
 Floorplan
@@ -1013,14 +1293,14 @@ The spare cells and the unused tie cell of each revision bit are counted
 apart from the function's cells in every size figure. They carry none of the
 present function. They exist only to carry later changes of it, which a
 tape-out base must allow in metal alone, and their number is set by that
-need and not by a size. At the smallest cell sizes they come to the
-following.
+need and not by a size. In the final databases of release 2.0 they come to
+the following.
 
 =========  ======================  =====  ========
 Level      Cells                   Count  Area
 =========  ======================  =====  ========
-trc_slice  24 spare groups of 11   264    24.5 um2
-trc_top    10 spare groups of 11   110    10.2 um2
+trc_slice  24 spare groups of 11   264    29.7 um2
+trc_top    12 spare groups of 11   132    14.9 um2
 trc_top    unused revision ties    8      0.35 um2
 =========  ======================  =====  ========
 

@@ -28,6 +28,18 @@ eight fixed tie pairs, the slice reset through twelve reset registers, spare
 cells at both levels, and the routed ECO at both levels. Release 1.1 stays
 buildable from its commit da1c28d.
 
+**Release 2.1 is not released yet.** It changes the top in metal alone, on
+release 2.0's final database: a served `LOG_STATUS` read clears the log's
+wrap flag, and `ID` reads 0x5452_4321. Nine spare cells of one group and one
+revision tie are reconnected, 17 nets are routed again on M1 to M4 with
+every other wire of 2.0 kept, and no cell is added, removed, moved or
+resized. Its development run trc_top_log_wrap_clear-01, on release 2.0's
+build, passes every check of both configurations of the change but the
+record, which that run wrote (`runs/trc_top_log_wrap_clear-01.rst`). The
+release run, one `make signoff RECORD=1 RELEASE=1 SLICE_CORES=7 TOP_CORES=12`
+in a fresh clone with an empty build folder, which also confirms release 2.0
+from one clean build, has not been made.
+
 ## Targets
 
 Release 1.x: trc_slice-15 and trc_top-19 (release 1.0), the top's ECO of
@@ -50,6 +62,22 @@ trc_top-24, the release run. Setup and hold per corner are in
 | scan: equal slice chains, every flop on a chain | 673 and 674 per slice chain, top 322 and 323 | 677 and 678, top 325 and 326, spares included (scan shift on the final netlists) |
 | DRC and LVS | pass | pass |
 
+Release 2.1 against 2.0 at the top (development run trc_top_log_wrap_clear-01
+against trc_top-24):
+
+| figure | release 2.0 | release 2.1 (development run) |
+| --- | --- | --- |
+| setup, functional, SS / TT / FF | +41.7 / +229.2 / +287.5 ps | +41.7 / +229.2 / +287.5 ps |
+| hold, both modes, SS / TT / FF | +30.3 / +16.9 / +9.0 ps | +30.3 / +16.9 / +9.0 ps |
+| clock slew at TT | 34.1 ps | 34.1 ps |
+| power, functional and shift | 140.5 and 28.4 mW | 140.5 and 28.4 mW |
+| static IR drop, functional, worst rail | 1.840% | 1.840% |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 |
+| nets rerouted (goal at most 40) | | 17 |
+| layers changed | | M1 to M4 and V1 to V3 |
+| spares used | none | spare group 9: 2 inverters, 2 NAND2, AOI22, NOR2, buffer, XOR2, flop; revision bit 0's TIEHI |
+| `ID` | 0x5452_4320 | 0x5452_4321 |
+
 Known weaknesses:
 
 * The routed ECO routes every signal net again, since narrower reroute sets
@@ -59,8 +87,12 @@ Known weaknesses:
   M2 to M6 over the slices' edge strips (trc_top-23); without it a net was
   sent down from M7 onto the strip at slice 3's east edge (trc_top-22).
 * The routed ECO's setup repair and the antenna count are kept although
-  they changed nothing in release 1.x, because the reroute failed without
-  them (run record eco_slew-01).
+  they change nothing; the reroute that once failed without them most likely
+  read a database written after an extraction (run record eco_slew-01).
+* Release 2.1's route holds every other net as special wires, against which
+  the router checks no corner spacing, so an own check of the diagonal gaps
+  stands in for it; and its pre-route timing reads release 2.0's SS
+  extraction at both corners.
 * Spare groups at the top stand in one line, since its free rows are a
   strip about 21 um high north of the slices and the gaps at the SRAMs.
 * The SRAM views are typical only, so every SRAM timing and power figure is
@@ -85,10 +117,11 @@ installed.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the four-state simulation of the RTL, function checks with coverage and mutants at both levels, the top's beside the slice's placement, the slice through placement with its checks, the slice's views from placement, the top through placement, the early constraint runs and the floorplan and scan check at both levels, spares and revision ties included (18 min 23 s on eight threads beside one 7-thread run, local run of `.ci/run` on a clean clone of commit d50cf65) |
+| `make ci` | the test command: the four-state simulation of the RTL, function checks with coverage and mutants at both levels, the top's beside the slice's placement, the slice through placement with its checks, the slice's views from placement, the top through placement, the early constraint runs and the floorplan and scan check at both levels, spares and revision ties included, then release 2.1's patched testbench on the patched RTL (18 min 23 s on eight threads beside one 7-thread run, local run of `.ci/run` on a clean clone of commit d50cf65, before the 2.1 step, whose bench took 111 s alone) |
 | `make place-trc_slice`, `make place-trc_top` | a level through detailed placement; `synth`, `floorplan`, `gpl`, `cts`, `route`, `eco` (repairs on the routed database) and `finish` name the other stages |
 | `make views-trc_slice` | the slice's abstract LEF, Liberty per corner, netlist, SPEF and SDC for the top (`VIEWS_FROM=final` once routed) |
-| `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level and its shift variant (`RECORD=1` records them, and `RELEASE=1` then runs `signoff run --release` on all four), the project's own scripts (scan shift, four-state, targets, flat timing, the hand-off LEFs against release 1.1's) and the drop maps; several hours |
+| `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level and its shift variant, then release 2.1's change with its hand-off and its two configurations (`RECORD=1` records them, and `RELEASE=1` then runs `signoff run --release` on all six), the project's own scripts (scan shift, four-state, targets, flat timing, the hand-off LEFs against release 1.1's, and for 2.1 scan shift, four-state, the old flag flop check and the final timing of the change) and the drop maps; `SLICE_CORES` and `TOP_CORES` pin each level's threads; several hours |
+| `make eco-log-wrap-clear` | release 2.1's metal-only change on the top's final database: plan, patch, pre-route timing, route of the changed nets with every other wire kept, splice and finish, in `build/trc_top_log_wrap_clear/`; `make handoff-log-wrap-clear` writes its hand-off with the used spares marked |
 | `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/handoff/`, each read back by the tool that consumes it, and each level's spare cells with their places (`LEVEL_spares.csv`) |
 | `make ir-maps` | a map of the static drop of both rails from each sign-off run of both levels and both workloads (`build/ir/maps/`) |
 | `make script-faults` | shows each of the project's own checks failing on a damaged input |
