@@ -13,7 +13,10 @@ NEEDS.trc_top = views-trc_slice
 # of the sources with the patch set applied, and its own stages start from the top's final
 # database
 CONFIG.trc_top_log_wrap_clear = eco/log_wrap_clear/config.mk
-NEEDS.trc_top_log_wrap_clear = views-trc_slice build/trc_top_log_wrap_clear/source.done
+# The change stands on the slice's final views, which make signoff writes before it; they
+# are not a prerequisite here, since views-trc_slice would otherwise rebuild them from the
+# slice's placement.
+NEEDS.trc_top_log_wrap_clear = build/trc_top_log_wrap_clear/source.done
 
 config = $(or $(CONFIG.$1),flow/$1/config.mk)
 results = build/$1/orfs/results/asap7/$1/base
