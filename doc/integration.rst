@@ -579,6 +579,11 @@ Peak FIFO level). Software written for release 2.0 that reads
 ``LOG_STATUS`` more than once and relies on the flag staying set must keep
 its own copy of the flag.
 
+``make handoff-log-wrap-clear`` writes the hand-off of release 2.1 to
+``build/handoff/log_wrap_clear/``. Its ``trc_top_spares.csv`` marks the nine
+spare cells that the change uses (column ``used``), so that a later metal
+release starts from the cells still free.
+
 Sign-off status
 ---------------
 

@@ -1,6 +1,19 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 changes the top in metal alone on release 2.0's final database
+(``LOG_STATUS[8]`` cleared by a served read, ``ID`` 0x5452_4321). Its
+development run trc_top_log_wrap_clear-01 was made on release 2.0's build.
+Its release run has not been made. It is one
+``make signoff RECORD=1 RELEASE=1 SLICE_CORES=7 TOP_CORES=12`` in a fresh clone
+of the release commit with an empty build folder, which rebuilds release 2.0
+at both levels with the thread counts of trc_slice-19 and trc_top-24, so that
+its databases, netlists and GDS can be compared with theirs, and then builds
+and signs off the change on that database.
+
 Release 2.0
 -----------
 

@@ -130,6 +130,15 @@ sign-off failed only on slew, which the hold rounds' splits then closed.
 RTL freeze
 ----------
 
+Runs of release 2.1's metal-only change on the top, each with a record beside
+this file. Timing is at SS from sign-off's extraction; hold is at FF.
+
+=========================  ==============================================  ===============  ========  ======  ========  ========  =====  ==========================================
+Run                        State                                           Stage reached    WNS (ps)  TNS     Hold WNS  Overflow  DRC    Change
+=========================  ==============================================  ===============  ========  ======  ========  ========  =====  ==========================================
+trc_top_log_wrap_clear-01  on release 2.0's build, e0a6913, recorded       SIGNOFF PASS     +41.7     0       +9.0      0         0      0 cells changed; 17 nets on M1 to M4
+=========================  ==============================================  ===============  ========  ======  ========  ========  =====  ==========================================
+
 RTL freeze is declared at commit a2866d4, the last commit that changed
 ``rtl/``, on the results of trc_slice-10 and trc_top-08. The slice outline is
 76.464 x 123.120 um (9,414.2 um2), 55.9% utilized at the floorplan. An RTL

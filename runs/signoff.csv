@@ -87,3 +87,33 @@ trc_top_export_peak-shift,setup_slack_ns,0
 trc_top_export_peak-shift,synth_cells,10354
 trc_top_export_peak-shift,timed_endpoints,13246
 trc_top_export_peak-shift,wire_length_um,171677
+trc_top_log_wrap_clear,bench_export_records_per_cycle,0.5
+trc_top_log_wrap_clear,bench_headers_per_cycle,4
+trc_top_log_wrap_clear,cell_area_um2,2088.38
+trc_top_log_wrap_clear,core_area_um2,58753.7
+trc_top_log_wrap_clear,die_area_um2,60000
+trc_top_log_wrap_clear,excepted_endpoints,1758
+trc_top_log_wrap_clear,exceptions,17
+trc_top_log_wrap_clear,hold_slack_ns,0.00899
+trc_top_log_wrap_clear,max_delays_ns,13.5
+trc_top_log_wrap_clear,period_ns,1
+trc_top_log_wrap_clear,power_mw,140.485
+trc_top_log_wrap_clear,setup_slack_ns,0
+trc_top_log_wrap_clear,synth_cells,10301
+trc_top_log_wrap_clear,timed_endpoints,13280
+trc_top_log_wrap_clear,wire_length_um,171335
+trc_top_log_wrap_clear-shift,bench_export_records_per_cycle,0.5
+trc_top_log_wrap_clear-shift,bench_headers_per_cycle,4
+trc_top_log_wrap_clear-shift,cell_area_um2,2088.38
+trc_top_log_wrap_clear-shift,core_area_um2,58753.7
+trc_top_log_wrap_clear-shift,die_area_um2,60000
+trc_top_log_wrap_clear-shift,excepted_endpoints,1758
+trc_top_log_wrap_clear-shift,exceptions,17
+trc_top_log_wrap_clear-shift,hold_slack_ns,0.00899
+trc_top_log_wrap_clear-shift,max_delays_ns,13.5
+trc_top_log_wrap_clear-shift,period_ns,1
+trc_top_log_wrap_clear-shift,power_mw,28.3987
+trc_top_log_wrap_clear-shift,setup_slack_ns,0
+trc_top_log_wrap_clear-shift,synth_cells,10301
+trc_top_log_wrap_clear-shift,timed_endpoints,13280
+trc_top_log_wrap_clear-shift,wire_length_um,171335

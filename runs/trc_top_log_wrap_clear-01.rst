@@ -4,8 +4,8 @@ trc_top_log_wrap_clear-01: release 2.1 development run
 State: the metal-only change of release 2.1 built by ``make eco-log-wrap-clear``
 on the build of release 2.0 (the databases of runs trc_slice-19 and trc_top-24,
 copied into the development build folder), at commit cbfb0e4 of the change's
-scripts, then ``signoff run`` on ``signoff/trc_top_log_wrap_clear.toml`` and its
-shift variant, not recorded. This is not the release run of 2.1: that one is
+scripts, then ``signoff run --record`` on ``signoff/trc_top_log_wrap_clear.toml``
+and its shift variant at commit e0a6913. This is not the release run of 2.1: that one is
 a single ``make signoff RECORD=1 RELEASE=1`` from an empty build folder, which
 also rebuilds release 2.0, and it has not been made.
 
@@ -15,6 +15,13 @@ OpenROAD's exit (``double free or corruption``), so the splice, the copy of
 the SDC and ``make eco-log-wrap-clear`` with ``-o`` on the routed database
 were run by hand after it. ``route.py`` now ends with ``os._exit`` after its
 last output, which the next build runs for the first time.
+
+A ``make handoff-log-wrap-clear`` started in the same folder while the first
+sign-off runs of this build were going rebuilt the slice's views from its
+placement over its final views, because the change's synthesis then pulled
+``views-trc_slice`` (it no longer does). Those runs were stopped, the slice's
+folder was copied again from release 2.0's build, and both configurations
+were signed off again with ``--record``; the figures below are from those runs.
 
 The change
 ----------
@@ -102,12 +109,52 @@ spare's ungated leaf reaches it at 287.6 ps, the write index's gated leaf at
 Sign-off
 --------
 
-FIGURES
+Both configurations give SIGNOFF PASS: the functional one 31 checks passed,
+the planted faults 5 of 5 caught, the shift one 30 passed. Frozen passes on
+its 17 items (base layers, ports, pins, pin order, outline, clock tree, and
+the wires, vias and fill of V4 to M9), equivalence with the renamed reference
+and the RTL comparison pass, and the goals hold: 0 cells added, removed,
+moved or resized, 17 nets rerouted against at most 40. Mutants: 29 of 30 and
+18 of 20 of the drawn controls.
+
+The project's own scripts on this build::
+
+    SCAN SHIFT PASS      (top: 2601 flops, 12 spare flops among them, 325 to 326 a chain)
+    FOUR STATE PASS      (patched RTL, expected ID 0x54524321)
+    FOUR STATE PASS      (2.1 top netlist with release 2.0's slice)
+    OLD FLOP FANOUT PASS (the old flag reaches only its own D and its successor's SI)
+    PASS lef .../log_wrap_clear/trc_top/trc_top.lef: outline and 883 pins with their shapes, in order, equal
+
+After sign-off, ``make timing-log-wrap-clear`` times the routed change with its
+own extraction (``reports/final_timing.txt``). The routed paths into the
+spare flop have +296.2 ps of setup at SS and +50.9 ps of hold at FF, and the
+old flag's scan path into its successor +16.9 ps of hold at FF, against
++21.8 ps in release 2.0 (design review case E3). The tapped nets lost setup
+where the estimate had read a gain: ``_06837_`` and ``_06843_`` from 259.5 to
+215.8 ps at SS.
 
 Before and after
 ----------------
 
-TABLE
+==========================================  ===========================  ===========================
+figure                                      release 2.0 (trc_top-24)     release 2.1 (this run)
+==========================================  ===========================  ===========================
+setup, functional, SS / TT / FF             +41.7 / +229.2 / +287.5 ps   +41.7 / +229.2 / +287.5 ps
+hold, functional, SS / TT / FF              +30.3 / +16.9 / +9.0 ps      +30.3 / +16.9 / +9.0 ps
+hold, shift, SS / FF                        +30.3 / +9.0 ps              +30.3 / +9.0 ps
+worst signal slew                           no pin over its limit        no pin over its limit
+                                                                         (against the slices' 40 ps:
+                                                                         33.0 ps)
+clock slew at TT                            34.1 ps                      34.1 ps
+power, functional / shift                   140.5 / 28.4 mW              140.5 / 28.4 mW
+static IR drop, functional / shift          1.840% / 0.356%              1.840% / 0.356%
+spares used                                 none                         group 9: 9 cells, and revision
+                                                                         bit 0's TIEHI
+nets rerouted, layers changed               none                         17; M1 to M4, V1 to V3
+==========================================  ===========================  ===========================
+
+The layout picture of the change's area, with only the changed nets' wires
+drawn, is ``runs/trc_top_log_wrap_clear_change.png``.
 
 Left open
 ---------
@@ -115,4 +162,9 @@ Left open
 * The release run of 2.1 has not been made, so release 2.0 is not yet
   confirmed from one clean build, and the six release checks have not run.
 * The pre-route sessions read the SS extraction of release 2.0 at both
-  corners.
+  corners, and their placement estimate read two tapped nets 80 ps better
+  than the routed change gave.
+* The route holds every other net as special wires, against which the
+  router checks no corner spacing; the own check of diagonal gaps stands in
+  for that rule.
+* The development build was not one make (see State).
