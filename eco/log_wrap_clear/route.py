@@ -55,23 +55,9 @@ def inst_center(inst):
     return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
 
 
-def wire_segments(net):
-    """the segments of a regular net's wire, as layer and box"""
-    found = []
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    step = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(step):
-            shape = step.shape
-            if not shape.isVia():
-                found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    return found
-
-
-def wire_boxes(net):
-    """the metal boxes of a regular net's wire on the routing layers, vias included"""
+def wire_boxes(net, vias=True):
+    """the boxes of a regular net's wire on the routing layers, as layer and box, with the metal
+    boxes of its vias unless vias is false"""
     found = []
     paths = odb.dbWirePathItr()
     paths.begin(net.getWire())
@@ -81,6 +67,8 @@ def wire_boxes(net):
         while paths.getNextShape(step):
             shape = step.shape
             if shape.isVia():
+                if not vias:
+                    continue
                 x, y = shape.getViaXY()
                 for part in shape.getTechVia().getBoxes():
                     found.append((part.getTechLayer().getName(), part.xMin() + x, part.yMin() + y,
@@ -220,8 +208,7 @@ for line in open(os.environ["ECO_TAPPED"]):
         loads.append(inst.findITerm(terminal))
     x = sum(inst_center(iterm.getInst())[0] for iterm in loads) / len(loads)
     y = sum(inst_center(iterm.getInst())[1] for iterm in loads) / len(loads)
-    segments = [box for box in wire_segments(net) if box[0] in ROUTING_LAYERS
-                and max(box[3] - box[1], box[4] - box[2]) >= 300]
+    segments = [box for box in wire_boxes(net, vias=False) if max(box[3] - box[1], box[4] - box[2]) >= 300]
     if not segments:
         fail("net %s has no segment of 0.3 um on %s to branch from" % (words[0], " ".join(ROUTING_LAYERS)))
     target = min(segments, key=lambda box: abs((box[1] + box[3]) / 2 - x) + abs((box[2] + box[4]) / 2 - y))
