@@ -103,7 +103,8 @@ takes it at each edge that follows an edge at which ``rst_n`` was sampled
 low, that is, one edge after the pin (release 1.x: at the same edge). Pipeline data registers (the time and key stages,
 SRAM data, forwarding words, record-queue entries and ``rec_data``) have no
 reset value and reload during reset, and no output or state that they feed
-is used before reset ends.
+is used before reset ends. The VC input register resets to zero occupancy and
+no stall.
 
 
 Header descriptor and VC status
@@ -152,6 +153,7 @@ slice logic takes reset values                  edges F+5 to R+4
 timestamp, epoch counter and epoch cycle are 0  cycle R+2
 first edge at which the core accepts a request  R+5
 first header accepted                           sampled at R+5
+first VC status counted by the VC filters       sampled at R+5
 ==============================================  =================
 
 The timestamp counts every cycle from then on, so T(c) = c - R - 2 for
@@ -245,8 +247,8 @@ leave in the order of ports 2, 3, 0 and 1, and the start link is 2 again
 afterwards.
 
 Records of one port leave in their sampling order. A testbench that does not
-follow the cycle at which each link fills can match records by port and
-sequence number. ``EXPORT_COUNT`` increments at the edge at which a second
+follow the cycle at which each link fills can match records by port, time and
+key. ``EXPORT_COUNT`` increments at the edge at which a second
 beat moves.
 
 A core reset lowers ``exp_valid`` at edge F+3, even in the middle of a
@@ -449,7 +451,8 @@ Slice register bus
 If the slice samples ``cfg_req`` at edge e, a write loads the register at
 edge e+1 and a read takes the value held in cycle e. ``cfg_rdata`` carries
 the result from edge e+2 until the next request's result replaces it. A write
-returns zero on ``cfg_rdata``. ``cfg_rdata`` resets to zero.
+returns zero on ``cfg_rdata``. ``cfg_rdata`` resets to zero. Requests can
+come in consecutive cycles.
 
 
 Concurrent requests
@@ -487,7 +490,10 @@ A flow is never held in two entries. At the slice's roll edge (the edge that
 ends the cycle in which the slice's time register holds ``epoch_roll`` high,
 edge kL + R + 5 for epoch k with L unchanged) every valid entry whose epoch
 bit equals the new ``epoch_now`` is cleared, except an entry that a header
-updates at that same edge. Reset clears every entry.
+updates at that same edge. Reset clears every entry. A roll clears only the
+valid bit, so HH_STATE(i) then returns the entry's old epoch and count with
+bit 31 low, and HH_KEY_LO(i) and HH_KEY_HI(i) return its old key. A reset
+zeroes the whole entry.
 
 Register writes while flits flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -663,7 +669,9 @@ The FIFO holds 512 records. When it is full the arbiter stops writing, the
 link registers stay full, ``rec_ready`` stays low, and each slice's record
 queue fills. Later samples are then dropped and counted in ``DROP_COUNT``.
 Which samples are dropped depends on the cycle at which space returns, so a
-testbench finds them from the gaps in each port's sequence numbers. After the
+testbench finds them by matching each port's records, in order, to its
+samples by time and key. The gaps in the sequence numbers show the drops only
+while a port drops fewer than 32 samples in a row. After the
 stream drains, exported plus dropped records equal ``SAMPLE_COUNT`` for each
 port. With the FIFO never full, no record is dropped, even with every port
 sampling at N = 16.
