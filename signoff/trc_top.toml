@@ -165,6 +165,14 @@ patch = "tests/cases/faults/read_data_bit_3.patch"
 build = "true"
 fails = "bench"
 
+# planted fault of the event log entry's state bit (interface, section Root flags and the
+# event log: the entry carries the logged pair's own root flag), caught by the roots run
+
+[[fault]]
+patch = "tests/cases/faults/serve_state_from_lower_pick.patch"
+build = "true"
+fails = "bench"
+
 # planted faults of the release 2.0 reset distribution and revision number (interface,
 # sections Start-up, time and epochs and Resets at the register port)
 

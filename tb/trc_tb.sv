@@ -1888,6 +1888,31 @@ module trc_tb;
     reg_read(ADDR_LOG_STATUS, data);
     read_logs(0, 3);
 
+    // Two pairs of port 1 change in one cycle, one below and one above the round-robin
+    // pointer, to opposite flags: each entry carries its own pair's flag, in both directions.
+    @(tick);
+    set_occupancy(1, 1, 30);
+    cycles(100);
+    // pair 9 was served last, so the pointer stands at pair 10
+    for (int round = 0; round < 2; round++) begin
+      log_entry_t upper;
+      log_entry_t lower;
+      @(tick);
+      set_occupancy(1, 1, round == 0 ? 0 : 30);
+      set_occupancy(1, 5, round == 0 ? 30 : 0);
+      cycles(100);
+      upper = model.event_log.entries[(model.event_log.write_index + LOG_DEPTH - 2) % LOG_DEPTH];
+      lower = model.event_log.entries[(model.event_log.write_index + LOG_DEPTH - 1) % LOG_DEPTH];
+      if (upper.pair != 13 || upper.state != (round == 0) || lower.pair != 9 || lower.state != (round == 1)
+          || lower.timestamp != upper.timestamp + 1)
+        fail($sformatf("roots: pairs 13 and 9 were not logged together with opposite flags in round %0d",
+                       round));
+      read_logs(model.event_log.write_index - 2, 2);
+    end
+    @(tick);
+    set_occupancy(1, 1, 0);
+    cycles(100);
+
     // short pulses against the filter of port 3
     for (int width = 1; width <= 9; width++) begin
       @(tick);
