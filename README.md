@@ -117,7 +117,7 @@ installed.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the four-state simulation of the RTL, function checks with coverage and mutants at both levels, the top's beside the slice's placement, the slice through placement with its checks, the slice's views from placement, the top through placement, the early constraint runs and the floorplan and scan check at both levels, spares and revision ties included, then release 2.1's patched testbench on the patched RTL (14 min 47 s on eight threads, local run of `.ci/run` with an empty environment on a clean clone of commit a3c42b3) |
+| `make ci` | the test command: the four-state simulation of the RTL, function checks with coverage and mutants at both levels, the top's beside the slice's placement, the slice through placement with its checks, the slice's views from placement, the top through placement, the early constraint runs and the floorplan and scan check at both levels, spares and revision ties included, then release 2.1's patched testbench on the patched RTL (35 min 4 s on eight threads, local run of `.ci/run` with only PATH, PYTHON_EXE and QT_QPA_PLATFORM set and an empty HOME on a clean clone of commit 703e10b) |
 | `make place-trc_slice`, `make place-trc_top` | a level through detailed placement; `synth`, `floorplan`, `gpl`, `cts`, `route`, `eco` (repairs on the routed database) and `finish` name the other stages |
 | `make views-trc_slice` | the slice's abstract LEF, Liberty per corner, netlist, SPEF and SDC for the top (`VIEWS_FROM=final` once routed) |
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, `signoff run` at each level and its shift variant, then release 2.1's change with its hand-off and its two configurations (`RECORD=1` records them, and `RELEASE=1` then runs `signoff run --release` on all six), the project's own scripts (scan shift, four-state, targets, flat timing, the hand-off LEFs against release 1.1's, and for 2.1 scan shift, four-state, the old flag flop check and the final timing of the change) and the drop maps; `SLICE_CORES` and `TOP_CORES` pin each level's threads; several hours |
